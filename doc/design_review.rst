@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers with no part in it, in three passes: ordinary operation, limits and
+mode changes, and the budgets. A second review of the plan later added the
+cases marked S. Each row gives the failing case, the fix now in
+:doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Angle 0x0700 (k = 3, w = 0.5). Rotor gap cell 0 needs stator sectors 3 and 4. With the stator a cycle
+       behind, sector 4 arrives two beats after the rotor word that triggers the update.
+     - high
+     - Both sides sweep in step. Radial data of sector s arrive with the word of s+1.
+     - ``angle``, compared with the model over several substeps
+   * - R2
+     - Rotor cell 127 needs the old stator start sector, which was read first and rewritten L cycles later.
+       Seen at angle 0xFFFF.
+     - high
+     - The interpolator keeps the old gap-ring A of each side's start sector.
+     - ``wrap`` (angles 0xFFFF, 0xFE00, k = 127)
+   * - R3
+     - A wire stage on two rows only gives those rings another L. The word is written only when all four rings
+       are back, so a write meets a read of the same SRAM. A single stage also makes L even.
+     - high
+     - No per-row stage. Stages only in out-and-back pairs to all rows of a bank. L odd and equal in every bank.
+     - Sequencer and bank assertions in every bench run; the latency script
+   * - R4
+     - An iron cell of the gap ring with nu near 1/1000 makes a field formed inside the cell about 1000 times the
+       gap value, so torque would be taken in iron.
+     - high
+     - The torque term is the product of the full-width gap-face difference at nu = 1.0 and the full-width
+       angular difference.
+     - Model self-check with a known gap field; ``torque_iron``
+   * - R5
+     - The flux-linkage term is a 24 by 23 bit multiply with no stage before the output register.
+     - medium
+     - Two stages for the term, counted in L.
+     - Tile timing at placement; the latency script
+   * - R6
+     - ia = -32768 on a negatively wound sector gives +32768, which wraps in 16 bits. A right shift of the
+       current drops bits before the rounding.
+     - medium
+     - The top passes the current unchanged. The tile applies sign and shift at full width.
+     - ``negcurrent``
+   * - R7
+     - rst_n alone after an INIT write clears the clk end's toggles while the request stays set, and the held
+       command is replayed. hresetn alone makes the clk end perform an access nobody issued.
+     - high
+     - Both ends of the crossing are reset by either reset through synchronizers. ERROR until the clk end is out
+       of reset.
+     - ``resets``: each reset alone in mid-traffic, an access in the first cycle after each reset
+   * - R8
+     - The substep count's clock gate opens only on a write, so with rst_n held the register never takes its
+       reset value.
+     - high
+     - Every clock gate is also enabled while its domain's synchronized reset is asserted.
+     - Four-state simulation; ``registers`` reads every reset value
+   * - R9
+     - A substep count written during substep five ends the step early or with empty sums. A B-H table reload
+       runs over three substeps.
+     - high
+     - Configuration writes wait until the engine is between steps. Count and angle are latched at step start.
+     - ``config_hold``
+   * - R10
+     - Br = Bt = -2048 gives b2 = 2^23, whose index bits are zero, so the most saturated cell gets the first
+       segment.
+     - medium
+     - b2 is formed from the rounded fields and clamps to the last segment.
+     - ``saturate``; model self-check
+   * - R11
+     - Spine and row registers add about 5,700 flops to the top, and SRAM input hold at FF needs several
+       buffers on each of 2,112 pins.
+     - medium
+     - No spine registers. SRAM clocks tapped about 50 ps early. Tile terms summed from the tiles' own output
+       registers.
+     - Cell count at the first synthesis; SRAM pin hold at FF
+   * - R12
+     - Across the tile boundary data arrives about 32 ps after the clock at FF. Model errors of 5 to 40 ps
+       between the levels give hold misses on thousands of nets.
+     - medium
+     - Tile port budgets with minimum delays of about 40 ps. The top's tree is balanced to the routed tile's
+       latency at each corner.
+     - Flat timing across the hierarchy at FF
+   * - R13
+     - Eight 59 um tiles with seven 10 um channels need 542 um against a planned 525 um die.
+     - medium
+     - 5 um channels. Die height derived from the tile's scan-netlist outline.
+     - The floorplan check in CI
+   * - S1
+     - A stator tile cannot know its sector. At k = 5 it applies mask bit 0 to sector 5, so slots and teeth
+       take each other's nu and currents take wrong signs. Correct only at k = 0.
+     - high
+     - A 7-bit ``tin_start`` port, valid with ``tin_first``, loads the tile's sector count. The top drives 0 on
+       the rotor side and k on the stator side.
+     - ``angle``, ``wrap`` and ``workload`` with iron and winding masks that vary by sector
+   * - S2
+     - The same a + w(b - a) for both gap directions. At angle 0 stator cell 10 takes rotor sector 9 instead of
+       10. A model written from the same text hides it.
+     - high
+     - Mirrored formulas: rotor cell s from S[s+k] towards S[s+k+1], stator cell x from R[x-k] towards R[x-k-1].
+     - Model self-check with a rotated known field; ``angle``
+   * - S3
+     - The rotor gap interpolation had one cycle, with its wire, because stator sector s+k+1 reaches the read
+       register with rotor word s+1.
+     - medium
+     - Two delay stages on the own words in every bank, the interpolator in three cycles. L = 17, substep 147.
+     - Top timing at placement; the latency script; ``workload`` substep figure
+   * - S4
+     - An AHB write in the first cycle after hresetn rises is acknowledged while the port is still in its
+       synchronized reset, and lost.
+     - high
+     - The address phase is captured during the reset's release, and its data phase waits with hreadyout low
+       until the synchronized reset ends.
+     - ``resets``: write in the first cycle after hresetn, then read back
+   * - S5
+     - Each of a table's 32 writes waits separately, so steps run between them on a partly written table.
+     - high
+     - CTRL.HOLD stops new steps after the one in flight until software clears it. STATUS.HOLD_ACTIVE shows it.
+     - ``config_hold``
+   * - S6
+     - A balanced tree puts the stream registers about 480 ps after the clock pin, leaving little of the output
+       budget.
+     - medium
+     - No change. Port budgets count from the mean clock arrival at the port registers, which the chip's tree
+       meets, and those registers are held within 30 ps of that mean. The integration notes state it.
+     - Sign-off port budgets and port skew at both levels
