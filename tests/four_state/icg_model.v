@@ -1,0 +1,10 @@
+// Behaviour of the ASAP7 integrated clock gate for the four-state simulation: latch open while the clock is low.
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
