@@ -1,0 +1,63 @@
+# TILE FLOW
+# Synthesis is ORFS's. Floorplan, power grid and placement are the Tcl stages
+# in flow/tile, run by openroad through ORFS's run target, so that they see
+# the platform's settings. A stage runs again only when the content of one of
+# its inputs has changed.
+
+TILE_BUILD   ?= build/tile
+TILE_THREADS := 8
+TILE_VERILOG ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/fse_tile.json"))["files"]))')
+TILE_SDC     := constraints/fse_tile.sdc
+
+# The platform sets DONT_USE_CELLS with '=', so it is given here. DFFHQx4 has
+# no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+	WORK_HOME=$(CURDIR)/$(TILE_BUILD) \
+	NUM_CORES=$(TILE_THREADS) \
+	DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	TILE_ROOT=$(CURDIR) \
+	TILE_BUILD=$(CURDIR)/$(TILE_BUILD) \
+	TILE_VERILOG='$(abspath $(TILE_VERILOG))'
+TILE_RESULTS = $(TILE_BUILD)/results/asap7/fse_tile/base
+TILE_STAGE = $(PYTHON) flow/common/stage.py --stamps $(TILE_BUILD)/stamps
+TILE_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile
+
+# Register buses placed in bit slices, in this order from west to east.
+TILE_SLICES ?= *u_flux*east_flux_q* *u_flux*west_flux_q* *u_flux*outer_flux_q* *u_flux*inner_flux_q* \
+	*curl_q* *anew_q*
+
+TILE_COMMON_TCL := flow/common/liberty.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci
+
+tile-synth:
+	$(TILE_STAGE) 1_synth --inputs designs/fse_tile.json $(TILE_VERILOG) flow/tile/config.mk $(TILE_SDC) \
+		--outputs $(TILE_BUILD)/1_synth.v -- \
+		bash -c "rm -f $(TILE_RESULTS)/1_* && $(TILE_ORFS) $(CURDIR)/$(TILE_RESULTS)/1_2_yosys.v && \
+		cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v"
+	$(PYTHON) scripts/slvt_share.py $(TILE_BUILD)/1_synth.v
+
+tile-floorplan: tile-synth
+	$(TILE_STAGE) 2_1_floorplan --inputs $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl flow/common/scan.tcl \
+		$(TILE_COMMON_TCL) --outputs $(TILE_BUILD)/2_1_floorplan.odb -- \
+		$(TILE_RUN)/floorplan.tcl RUN_LOG_NAME_STEM=2_1_floorplan
+	$(TILE_STAGE) 2_2_pdn --inputs $(TILE_BUILD)/2_1_floorplan.odb flow/tile/pdn.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/2_floorplan.odb -- \
+		$(TILE_RUN)/pdn.tcl RUN_LOG_NAME_STEM=2_2_pdn
+
+tile-global-place: tile-floorplan
+	$(TILE_STAGE) 3_1_global_place --inputs $(TILE_BUILD)/2_floorplan.odb flow/tile/global_place.tcl \
+		flow/common/scan.tcl flow/common/slices.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/3_1_global_place.odb -- \
+		$(TILE_RUN)/global_place.tcl RUN_LOG_NAME_STEM=3_1_global_place TILE_SLICES='$(TILE_SLICES)'
+
+tile-place: tile-global-place
+	$(TILE_STAGE) 3_2_place --inputs $(TILE_BUILD)/3_1_global_place.odb flow/tile/place.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.v -- \
+		$(TILE_RUN)/place.tcl RUN_LOG_NAME_STEM=3_2_place
+	$(PYTHON) scripts/slvt_share.py $(TILE_BUILD)/3_place.v
+
+tile-ci: tile-place

@@ -1,0 +1,23 @@
+source $::env(TILE_ROOT)/flow/common/liberty.tcl
+read_db $::env(TILE_BUILD)/2_1_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+# Rails on M1 and M2 follow the rows. Straps on M5 cross the whole tile and
+# are its supply pins, which the top's M6 straps join. The pitch leaves
+# about 96% of the M5 tracks to signals.
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TILE_STRAP_PITCH) \
+  -offset [expr {$::env(TILE_STRAP_PITCH) / 2.0}] -extend_to_boundary
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+pdngen
+
+write_db $::env(TILE_BUILD)/2_floorplan.odb
