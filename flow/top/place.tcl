@@ -1,0 +1,130 @@
+source $::env(TOP_ROOT)/flow/top/open.tcl
+source $::env(TOP_ROOT)/flow/common/scan.tcl
+top_open $::env(TOP_BUILD)/2_floorplan.odb
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $::env(TOP_PLACE_DENSITY) -timing_driven
+
+# SCAN CHAINS
+# Chains 8 to 10 take the clk flops, split by height into equal lengths, and
+# chain 11 the hclk flops. A synchronizer's second stage follows its first
+# stage in the chain, so that the first stage feeds that flop alone and no
+# chain ends on it.
+proc domain_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc stitch_domain {flops chains} {
+  global block
+  set second {}
+  set by_y {}
+  foreach inst $flops {
+    if {[regexp {^(.*u_sync_\w+)\.q\M} [$inst getName] -> sync]} {
+      dict set second $sync $inst
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend by_y [list $inst $x $y]
+  }
+  set by_y [lsort -integer -index 2 $by_y]
+  set total [llength $by_y]
+  set lengths {}
+  set index 0
+  foreach chain $chains {
+    set first [expr {$index * $total / [llength $chains]}]
+    set last [expr {($index + 1) * $total / [llength $chains] - 1}]
+    set order {}
+    foreach inst [scan_snake [lrange $by_y $first $last] 8 0] {
+      lappend order $inst
+      if {[regexp {^(.*u_sync_\w+)\.meta_q} [$inst getName] -> sync]} {
+        if {![dict exists $second $sync]} {
+          error "place: no second stage for [$inst getName]"
+        }
+        lappend order [dict get $second $sync]
+        dict unset second $sync
+      }
+    }
+    scan_connect_chain $block $order "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend lengths [llength $order]
+    incr index
+  }
+  if {[dict size $second] > 0} {
+    error "place: no first stage for [dict keys $second]"
+  }
+  return $lengths
+}
+
+set clk_flops [domain_flops clk]
+set hclk_flops [domain_flops hclk]
+set scan_total [llength [scan_flops]]
+if {[llength $clk_flops] + [llength $hclk_flops] != $scan_total} {
+  error "place: [llength $clk_flops] clk and [llength $hclk_flops] hclk flops of $scan_total scan flops"
+}
+puts "place: clk chains [stitch_domain $clk_flops {8 9 10}], hclk chain [stitch_domain $hclk_flops {11}]"
+
+estimate_parasitics -placement
+puts "place: after global placement"
+report_worst_slack -max
+report_tns
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# ELECTRICAL REPAIR
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set rpt $reports/3_place_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 1 > $rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 1 >> $rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt
+
+set cells 0
+set flops 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isSequential]} {
+    incr flops
+  }
+  if {[string match $::env(TOP_SLVT_CELLS) [$master getName]]} {
+    incr slvt
+  }
+}
+set summary [open $reports/3_place_summary.txt w]
+puts $summary [format "cells %d\nflops %d\nslvt_cells %d\nslvt_pct %.1f\ncell_area_um2 %.1f" \
+  $cells $flops $slvt [expr {100.0 * $slvt / $cells}] $area]
+puts $summary [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+puts [exec cat $reports/3_place_summary.txt]
+
+top_write 3_place
+write_verilog $::env(TOP_BUILD)/3_place.v

@@ -1,0 +1,75 @@
+include = "signoff/fse_top.limits.toml"
+design = "designs/fse_top.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fse_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fse_top.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fse_tile"
+lef = "build/tile/fse_tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "build/tile/fse_tile_slow.lib", typical = "build/tile/fse_tile_typ.lib", fast = "build/tile/fse_tile_fast.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs; each reaches only two-flop synchronizers, in its own domain and in the other"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "shift holds scan_en high, so the synchronizers shift their chain and take no reset"
+
+# REGISTER CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.request_q", "u_ahb_port.host_reset_q"]
+reason = "request toggle and host reset level from hclk, each through a two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.ack_q", "u_ahb_port.clk_up_q", "u_ahb_port.host_reset_seen"]
+reason = "acknowledge toggle, clk end up and reset echo from clk, each through a two-flop synchronizer into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.host_addr_q", "u_ahb_port.host_write_q", "u_ahb_port.host_wdata_q", "u_ahb_port.host_block_q"]
+reason = "held in hclk from the request toggle until the acknowledge; the clk end captures them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.response_rdata_q", "u_ahb_port.response_err_q"]
+reason = "held in clk until the next request; the hclk end takes them on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "the AHB-Lite slave ignores burst type and protection"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for SDFH after synthesis and stitches chains 8 to 11 by location; the RTL ties scan_out[11:8] low"
