@@ -204,23 +204,29 @@ module fse_tile_config (
   assign gap_inner = flags_q[1];
 
   // READ PORT
+  logic [31:0] table_word;
+  logic [31:0] iron_word;
+  logic [31:0] wneg_word;
   logic [31:0] read_word;
   logic [31:0] rdata_q;
 
+  assign table_word = table_words[32 * address_q[4:0] +: 32];
+  assign iron_word  = iron_mask[32 * address_q[1:0] +: 32];
+  assign wneg_word  = wneg_mask[32 * address_q[1:0] +: 32];
+
   always_comb begin
-    read_word = 32'd0;
     if (address_q < ADDR_IRON) begin
-      read_word = table_words[32 * address_q[4:0] +: 32];
+      read_word = table_word;
     end else begin
       case (address_q)
         ADDR_IRON,
         ADDR_IRON + 7'd1,
         ADDR_IRON + 7'd2,
-        ADDR_IRON + 7'd3:   read_word = iron_mask[32 * address_q[1:0] +: 32];
+        ADDR_IRON + 7'd3:   read_word = iron_word;
         ADDR_WNEG,
         ADDR_WNEG + 7'd1,
         ADDR_WNEG + 7'd2,
-        ADDR_WNEG + 7'd3:   read_word = wneg_mask[32 * address_q[1:0] +: 32];
+        ADDR_WNEG + 7'd3:   read_word = wneg_word;
         ADDR_CANG:          read_word = {16'd0, cang_q};
         ADDR_COUT:          read_word = {16'd0, cout_q};
         ADDR_CIN:           read_word = {16'd0, cin_q};
