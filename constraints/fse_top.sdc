@@ -87,17 +87,27 @@ set_output_delay {*}$at_hclk -max $test_budget_out [get_ports {scan_out[11]}]
 set_output_delay {*}$at_hclk -min 0 [get_ports {scan_out[11]}]
 
 # scan enable and test mode reach both domains
+# In the flow they are timed at the functional clock, but they only change
+# between shift cycles, whose clock is 5 ns, hence the multicycle path.
 if {$mode eq "flow"} {
   set test_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$at_clk -max $test_budget_in $test_controls
   set_input_delay {*}$at_clk -min 0 $test_controls
   set_input_delay {*}$at_hclk -max $test_budget_in -add_delay $test_controls
   set_input_delay {*}$at_hclk -min 0 -add_delay $test_controls
+  set_multicycle_path 5 -setup -from $test_controls
+  set_multicycle_path 4 -hold -from $test_controls
 }
 
 # RESETS
-# rst_n and hresetn are asynchronous. Each reaches only the first stage of
-# its synchronizers, in both domains, and is bounded to one clk period.
+# rst_n and hresetn are asynchronous. Each reaches only the first stages of
+# its synchronizers, in both domains, and is bounded there to one clk period.
+# The input delays only give the timer a start.
+set_input_delay {*}$at_clk -max 0 [get_ports rst_n]
+set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+set_input_delay {*}$at_hclk -max 0 [get_ports hresetn]
+set_input_delay {*}$at_hclk -min 0 [get_ports hresetn]
+
 set rst_first_stages [get_cells {u_sync_rst.meta_q* u_ahb_port.u_sync_rst.meta_q*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $rst_first_stages
 set_false_path -hold -from [get_ports rst_n] -to $rst_first_stages
@@ -108,18 +118,32 @@ set_false_path -hold -from [get_ports hresetn] -to $hrst_first_stages
 
 # CLOCK DOMAIN CROSSINGS
 # Each path between the domains is bounded to one clk period, with no hold
-# check. The toggles and the reset handshake end on synchronizer first
-# stages.
+# check. Toggles and levels end on synchronizer first stages.
 
-# request toggle and host reset, hclk to clk
-set to_clk_syncs [get_cells {u_ahb_port.u_sync_request.meta_q* u_ahb_port.u_sync_host_reset.meta_q*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $to_clk_syncs
-set_false_path -hold -from [get_clocks hclk] -to $to_clk_syncs
+# request toggle, hclk to clk
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb_port.request_q*] \
+  -to [get_cells u_ahb_port.u_sync_request.meta_q*]
+set_false_path -hold -from [get_cells u_ahb_port.request_q*] -to [get_cells u_ahb_port.u_sync_request.meta_q*]
 
-# acknowledge toggle, clk end up and reset echo, clk to hclk
-set to_hclk_syncs [get_cells {u_ahb_port.u_sync_ack.meta_q* u_ahb_port.u_sync_clk_up.meta_q* u_ahb_port.u_sync_echo.meta_q*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $to_hclk_syncs
-set_false_path -hold -from [get_clocks clk] -to $to_hclk_syncs
+# host reset level, hclk to clk
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb_port.host_reset_q*] \
+  -to [get_cells u_ahb_port.u_sync_host_reset.meta_q*]
+set_false_path -hold -from [get_cells u_ahb_port.host_reset_q*] -to [get_cells u_ahb_port.u_sync_host_reset.meta_q*]
+
+# acknowledge toggle, clk to hclk
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb_port.ack_q*] \
+  -to [get_cells u_ahb_port.u_sync_ack.meta_q*]
+set_false_path -hold -from [get_cells u_ahb_port.ack_q*] -to [get_cells u_ahb_port.u_sync_ack.meta_q*]
+
+# clk end out of reset, clk to hclk
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb_port.clk_up_q*] \
+  -to [get_cells u_ahb_port.u_sync_clk_up.meta_q*]
+set_false_path -hold -from [get_cells u_ahb_port.clk_up_q*] -to [get_cells u_ahb_port.u_sync_clk_up.meta_q*]
+
+# host reset echo, clk to hclk
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_ahb_port.u_sync_host_reset.q*] \
+  -to [get_cells u_ahb_port.u_sync_echo.meta_q*]
+set_false_path -hold -from [get_cells u_ahb_port.u_sync_host_reset.q*] -to [get_cells u_ahb_port.u_sync_echo.meta_q*]
 
 # The address, write data and control of a request are held in the hclk
 # domain from the request toggle until the acknowledge, and the clk end takes
