@@ -72,3 +72,11 @@ set_input_delay {*}$outside -max $budget_max [get_ports {scan_en test_mode scan_
 set_input_delay {*}$outside -min $budget_min [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max $budget_max [get_ports {scan_out*}]
 set_output_delay {*}$outside -min $budget_min [get_ports {scan_out*}]
+
+# The flow alone times the two test inputs over five cycles, the shift
+# period, because they change only between shift and capture and both
+# signoff modes hold them constant.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+}

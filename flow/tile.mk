@@ -25,16 +25,20 @@ TILE_RESULTS = $(TILE_BUILD)/results/asap7/fse_tile/base
 TILE_STAGE = $(PYTHON) flow/common/stage.py --stamps $(TILE_BUILD)/stamps
 TILE_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile
 
-# Register buses placed in bit slices, in this order from west to east.
-TILE_SLICES ?= *u_flux*east_flux_q* *u_flux*west_flux_q* *u_flux*outer_flux_q* *u_flux*inner_flux_q* \
-	*curl_q* *anew_q*
+# Register buses in bit slices: the flux and curl registers and the new
+# potential share the slices, and the update's output registers stand beside
+# the tout_data pins that they drive. Synthesis names the registers that
+# drive a module output after that output (curl, a_out).
+TILE_SLICES ?= {*u_flux.east_flux_q\[*} {*u_flux.angular_flux_q\[*} {*u_flux.outer_flux_q\[*} \
+	{*u_flux.inner_flux_q\[*} {*u_flux.curl\[*} {*u_update.a_new_q\[*} \
+	{*u_update.a_out\[* tout_data 0} {*u_update.flux_out\[* tout_data 64} {*u_update.torque_out\[* tout_data 111}
 
 TILE_COMMON_TCL := flow/common/liberty.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci
 
 tile-synth:
-	$(TILE_STAGE) 1_synth --inputs designs/fse_tile.json $(TILE_VERILOG) flow/tile/config.mk $(TILE_SDC) \
+	$(TILE_STAGE) 1_synth --inputs designs/fse_tile.json $(TILE_VERILOG) flow/tile/config.mk \
 		--outputs $(TILE_BUILD)/1_synth.v -- \
 		bash -c "rm -f $(TILE_RESULTS)/1_* && $(TILE_ORFS) $(CURDIR)/$(TILE_RESULTS)/1_2_yosys.v && \
 		cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v"

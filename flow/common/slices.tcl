@@ -1,7 +1,7 @@
 # SLICE PLACEMENT
 # Each register bus becomes one column of flops, bit 0 to the south, with bit
-# k of every bus in the same horizontal slice k. A column stands where global
-# placement put the median of its flops. The flops are FIRM, so that repair
+# k of every bus in the same horizontal slice k, or beside the pin it drives.
+# A column stands where global placement put the median of its flops. The flops are FIRM, so that repair
 # and legalization leave them where they are, and each keeps its site as
 # properties for the check after routing.
 
@@ -68,20 +68,46 @@ proc slice_free_x {taken row_index x width site_width x_min x_max} {
   error "slices: row $row_index is full"
 }
 
-# Places the buses and returns the number of flops placed.
-proc slice_place {patterns} {
+# The row whose centre lies nearest the centre of a port's pin.
+proc slice_pin_row {rows port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "slices: no port $port"
+  }
+  set box [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
+  set best 0
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    set centre [expr {[lindex $rows $index 0] + $height / 2}]
+    set best_centre [expr {[lindex $rows $best 0] + $height / 2}]
+    if {abs($centre - $pin_y) < abs($best_centre - $pin_y)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# Places the buses and returns the number of flops placed. A bus is given as
+# a pattern alone, for the shared bit slices, or as a pattern, a port bus and
+# the port bit of its bit 0, to stand at the height of those pins.
+proc slice_place {buses} {
   set block [ord::get_db_block]
   set rows [slice_rows]
-  set buses {}
+  set columns {}
   set widest 0
-  foreach pattern $patterns {
+  foreach spec $buses {
+    lassign $spec pattern port offset
     set bits [slice_bits $pattern]
-    lappend buses [list $pattern $bits [slice_median_x $bits]]
-    set widest [expr {max($widest, [lindex $bits end 0] + 1)}]
+    lappend columns [list $pattern $bits [slice_median_x $bits] $port $offset]
+    if {$port eq ""} {
+      set widest [expr {max($widest, [lindex $bits end 0] + 1)}]
+    }
   }
 
   # Slices share the rows evenly, centred, so that the widest bus spans the core.
-  set rows_per_slice [expr {max(1, [llength $rows] / $widest)}]
+  set rows_per_slice [expr {max(1, [llength $rows] / max(1, $widest))}]
   set first_row [expr {([llength $rows] - $rows_per_slice * $widest) / 2 + $rows_per_slice / 2}]
 
   # Fixed cells already in the rows (taps and end caps) are obstacles.
@@ -102,11 +128,15 @@ proc slice_place {patterns} {
   }
 
   set placed 0
-  foreach bus $buses {
-    lassign $bus pattern bits column_x
+  foreach column $columns {
+    lassign $column pattern bits column_x port offset
     foreach entry $bits {
       lassign $entry bit inst
-      set row_index [expr {$first_row + $bit * $rows_per_slice}]
+      if {$port eq ""} {
+        set row_index [expr {$first_row + $bit * $rows_per_slice}]
+      } else {
+        set row_index [slice_pin_row $rows "$port\[[expr {$offset + $bit}]\]"]
+      }
       lassign [lindex $rows $row_index] y orient x_min x_max site_width
       set width [[$inst getMaster] getWidth]
       set x [slice_free_x $taken $row_index [expr {$column_x - $width / 2}] $width $site_width $x_min $x_max]
@@ -118,7 +148,8 @@ proc slice_place {patterns} {
       odb::dbIntProperty_create $inst fse_slice_y $y
       incr placed
     }
-    puts [format "slices: %s, %d bits at x %.2f um" $pattern [llength $bits] [expr {double($column_x) / [$block getDbUnitsPerMicron]}]]
+    puts [format "slices: %s, %d bits at x %.2f um%s" $pattern [llength $bits] \
+      [expr {double($column_x) / [$block getDbUnitsPerMicron]}] [expr {$port eq "" ? "" : " beside $port"}]]
   }
   return $placed
 }

@@ -5,8 +5,9 @@ tile_open $::env(TILE_BUILD)/2_floorplan.odb
 
 # SLICES
 # A wirelength-driven first placement gives each register bus its column.
+# Its initial step alone pulls everything to the pins, so it runs in full.
 # The buses then go into bit slices, FIRM, and the logic is placed around them.
-global_placement -skip_nesterov_place -density $::env(TILE_PLACE_DENSITY)
+global_placement -density $::env(TILE_PLACE_DENSITY)
 set slice_flops [slice_place $::env(TILE_SLICES)]
 puts "global_place: $slice_flops flops in slices"
 
