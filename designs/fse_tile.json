@@ -37,6 +37,11 @@
       "rtl/fse_top.sv",
       "tb/fse_top_tb.sv"
     ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
     "instance": "dut.g_ring[8].u_tile",
     "plusargs": [
       "+test=workload",
