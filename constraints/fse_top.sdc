@@ -109,10 +109,13 @@ set_input_delay {*}$at_hclk -max 0 [get_ports hresetn]
 set_input_delay {*}$at_hclk -min 0 [get_ports hresetn]
 
 set rst_first_stages [get_cells {u_sync_rst.meta_q* u_ahb_port.u_sync_rst.meta_q*}]
+set hrst_first_stages [get_cells {u_ahb_port.u_sync_hresetn.meta_q*}]
+
+# rst_n into its clk and hclk synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $rst_first_stages
 set_false_path -hold -from [get_ports rst_n] -to $rst_first_stages
 
-set hrst_first_stages [get_cells {u_ahb_port.u_sync_hresetn.meta_q*}]
+# hresetn into its hclk synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to $hrst_first_stages
 set_false_path -hold -from [get_ports hresetn] -to $hrst_first_stages
 
