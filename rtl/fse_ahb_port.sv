@@ -281,7 +281,9 @@ module fse_ahb_port #(
     end
   end
 
-  assign hreadyout = hreadyout_q;
+  // hreadyout is held high from the moment hresetn is asserted, ahead of its
+  // synchronizer, so the raw reset also reaches this output through one gate.
+  assign hreadyout = hreadyout_q | ~hresetn;
   assign hresp     = hresp_q;
 
   // HCLK DATA REGISTERS
