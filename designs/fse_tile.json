@@ -27,6 +27,7 @@
     "top": "fse_top_tb",
     "files": [
       "rtl/fse_sync.sv",
+      "sim/fakeram7_64x256.sv",
       "rtl/fse_sram.sv",
       "rtl/fse_ahb_port.sv",
       "rtl/fse_regs.sv",
