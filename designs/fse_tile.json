@@ -43,7 +43,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.g_ring[8].u_tile",
+    "instance": "dut.g_ring[7].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=angle",

@@ -70,7 +70,8 @@
   "spec": "doc/plan.rst",
   "model": "model/fse_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fse_tile"
   ],
   "platform": "asap7",
   "flow": {

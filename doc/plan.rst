@@ -159,6 +159,35 @@ sector, for a rotor ring the rotor sector. The phase current delivered to cell
 otherwise (winding code 0 also gives 0). The top passes it unchanged, and the
 tile applies sign and shift at full width (finding R6).
 
+Size and ring count
+-------------------
+
+The requirements estimate 26,000 cells per tile and 16,000 for the top's own
+logic, 432,000 placed cells in all at 16 rings, and let the ring count lie
+between 12 and 16 with the substep time unchanged. We set it from the first
+synthesis of each level.
+
+======================  ==========  =========  ===========================
+level                   cells       flops      run
+======================  ==========  =========  ===========================
+tile                    35,219      3,949      tile-01, synthesis
+top's own logic         42,745      7,116      top-01, synthesis, 16 rings
+======================  ==========  =========  ===========================
+
+The tile is 35% over its estimate. Its multipliers (three 16 by 25 face
+fluxes, the lookup's 16 by 16, the 24 by 23 flux-linkage term, the 25 by 25
+torque term and the two field squares) come to about 2,900 full adders, and
+every tile carries all of them, because one hardened tile serves every ring.
+The top's own logic is held mostly in the banks' pipeline registers and the
+sums. With about 37,000 placed cells per tile, 12 rings give about 480,000
+cells in all, 14 rings about 555,000 and 16 rings about 630,000. We therefore
+build RINGS = 12, the count nearest 432,000, and the total stays about 11%
+over the estimate. No function was cut or padded to reach a size.
+
+With 12 rings the floorplan has two columns of six tiles. Rings 0 to 5 are
+the rotor, ring 5 the rotor gap ring, ring 6 the stator gap ring and ring 11
+the outermost. The outer banks use two of their four slots.
+
 Memory
 ------
 

@@ -1,6 +1,6 @@
 // Field-solver engine: ring tiles, mesh banks, sequencer, gap interpolator, sums and the AHB-Lite port.
 module fse_top #(
-  parameter int RINGS = 16
+  parameter int RINGS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1637,7 +1637,7 @@ module fse_top_tb;
     expect_write(mesh_addr(9, 76, 1), 32'hABCD_8765, "MESH nu");
     expect_write(mesh_addr(6, 77, 2), 32'hFABC_5923, "MESH field");
     expect_write(mesh_addr(4, 77, 3), 32'hFFFF_FFFF, "MESH word 3");
-    expect_write(mesh_addr(15, 127, 0), 32'h007F_FFFF, "MESH A");
+    expect_write(mesh_addr(rings - 1, 127, 0), 32'h007F_FFFF, "MESH A");
     batch_read(mesh_addr(5, 77, 0), 32'hFF80_0001, "A sign-extended");
     batch_read(mesh_addr(5, 77, 1), 32'h1357, "nu beside a written A");
     batch_read(mesh_addr(5, 77, 2), 32'h0, "field beside a written A");
