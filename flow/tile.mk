@@ -33,12 +33,12 @@ TILE_SLICES ?= {*u_flux.east_flux_q\[*} {*u_flux.angular_flux_q\[*} {*u_flux.out
 	{*u_flux.inner_flux_q\[*} {*u_flux.curl\[*} {*u_update.a_new_q\[*} \
 	{*u_update.a_out\[* tout_data 0} {*u_update.flux_out\[* tout_data 64} {*u_update.torque_out\[* tout_data 111}
 
-TILE_COMMON_TCL := flow/common/liberty.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
+TILE_COMMON_TCL := flow/common/liberty.tcl flow/common/checks.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci tile-image
 
 tile-synth:
-	$(TILE_STAGE) 1_synth --inputs designs/fse_tile.json $(TILE_VERILOG) flow/tile/config.mk \
+	$(TILE_STAGE) 1_synth --inputs $(TILE_VERILOG) flow/tile/config.mk \
 		--outputs $(TILE_BUILD)/1_synth.v -- \
 		bash -c "rm -f $(TILE_RESULTS)/1_* && $(TILE_ORFS) $(CURDIR)/$(TILE_RESULTS)/1_2_yosys.v && \
 		cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v"
@@ -65,3 +65,6 @@ tile-place: tile-global-place
 	$(PYTHON) scripts/slvt_share.py $(TILE_BUILD)/3_place.v
 
 tile-ci: tile-place
+
+tile-image: tile-place
+	QT_QPA_PLATFORM=offscreen $(TILE_RUN)/image.tcl RUN_LOG_NAME_STEM=image TILE_IMAGE=$(CURDIR)/runs/fse_tile_place.png

@@ -1,4 +1,5 @@
 source $::env(TILE_ROOT)/flow/common/scan.tcl
+source $::env(TILE_ROOT)/flow/common/checks.tcl
 
 # NETLIST
 read_lef $::env(TECH_LEF)
@@ -9,7 +10,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 source $::env(TILE_ROOT)/flow/common/liberty.tcl
 read_verilog $::env(TILE_BUILD)/1_synth.v
 link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
+flow_read_sdc $::env(SDC_FILE)
 
 # SCAN FLOPS
 set swapped [scan_swap_flops]

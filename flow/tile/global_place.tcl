@@ -30,4 +30,9 @@ set scan_outputs [lsort -dictionary $scan_outputs]
 set lengths [scan_stitch [scan_flops] $scan_inputs $scan_outputs]
 puts "global_place: scan chains of $lengths flops"
 
+# CHECKS
+global_connect
+flow_check_supplies
+flow_check_constraints
+
 write_db $::env(TILE_BUILD)/3_1_global_place.odb

@@ -1,8 +1,10 @@
 # Opens a stage's input database with both corners, the SDC and the wire models.
+source $::env(TILE_ROOT)/flow/common/checks.tcl
+
 proc tile_open {odb} {
   source $::env(TILE_ROOT)/flow/common/liberty.tcl
   read_db $odb
-  read_sdc $::env(SDC_FILE)
+  flow_read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

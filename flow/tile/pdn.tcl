@@ -1,4 +1,5 @@
 source $::env(TILE_ROOT)/flow/common/liberty.tcl
+source $::env(TILE_ROOT)/flow/common/checks.tcl
 read_db $::env(TILE_BUILD)/2_1_floorplan.odb
 
 # SUPPLY NETS
@@ -19,5 +20,6 @@ add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TIL
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen
+flow_check_supplies
 
 write_db $::env(TILE_BUILD)/2_floorplan.odb

@@ -24,11 +24,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# CHECKS
+global_connect
+flow_check_supplies
+flow_check_constraints
+
 # REPORTS
 estimate_parasitics -placement
 set rpt $reports/3_place_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $rpt
+report_checks -path_delay max -corner slow -from [all_registers] -to [all_registers] \
+  -group_path_count 10 -endpoint_path_count 1 -fields {slew cap input_pins fanout} -digits 1 >> $rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 >> $rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $rpt
@@ -42,12 +49,12 @@ set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" && [$master getType] ne "CORE_TIEHIGH" && [$master getType] ne "CORE_TIELOW"} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   incr cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isSequential]} {
+  if {[regexp {^(SDF|DFF)} [$master getName]]} {
     incr flops
   }
   if {[string match $::env(TILE_SLVT_CELLS) [$master getName]]} {
