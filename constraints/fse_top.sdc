@@ -87,16 +87,14 @@ set_output_delay {*}$at_hclk -max $test_budget_out [get_ports {scan_out[11]}]
 set_output_delay {*}$at_hclk -min 0 [get_ports {scan_out[11]}]
 
 # scan enable and test mode reach both domains
-# In the flow they are timed at the functional clock, but they only change
-# between shift cycles, whose clock is 5 ns, hence the multicycle path.
+# In the flow they are left free, but they only change between shift cycles,
+# so they are bounded as in shift: 1 ns outside and 5 ns to every endpoint.
 if {$mode eq "flow"} {
   set test_controls [get_ports {scan_en test_mode}]
-  set_input_delay {*}$at_clk -max $test_budget_in $test_controls
+  set_input_delay {*}$at_clk -max 1000 $test_controls
   set_input_delay {*}$at_clk -min 0 $test_controls
-  set_input_delay {*}$at_hclk -max $test_budget_in -add_delay $test_controls
-  set_input_delay {*}$at_hclk -min 0 -add_delay $test_controls
-  set_multicycle_path 5 -setup -from $test_controls
-  set_multicycle_path 4 -hold -from $test_controls
+  set_max_delay 5000 -from $test_controls
+  set_min_delay 0 -from $test_controls
 }
 
 # RESETS

@@ -34,7 +34,7 @@ TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top
 
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-ci
+.PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -57,5 +57,13 @@ top-place: top-floorplan
 		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.v -- \
 		$(TOP_RUN)/place.tcl RUN_LOG_NAME_STEM=3_place
 	$(PYTHON) scripts/slvt_share.py $(TOP_BUILD)/3_place.v
+
+# Feed points for the IR-drop check, generated into the signoff configuration.
+top-bumps: top-floorplan
+	$(TOP_RUN)/bumps.tcl RUN_LOG_NAME_STEM=bumps TOP_BUMPS=$(CURDIR)/signoff/fse_top.bumps.toml
+
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/image.tcl RUN_LOG_NAME_STEM=image \
+		TOP_IMAGE=$(CURDIR)/runs/fse_top_place.png OR_ARGS=-gui
 
 top-ci: top-synth

@@ -38,10 +38,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_TILE_LIB_FAST)
 
 # FLOORPLAN
-# Two columns of eight tiles with 5 um channels, a 120 um spine between
-# them and a 5 um margin all round. The keep-out is a 30 um square on the
-# north edge over the spine axis.
-export TOP_TILE_ROWS    = 8
+# Two columns of tiles, half the rings each, with 5 um channels, a 120 um
+# spine between them and a 5 um margin all round. The keep-out is a 30 um
+# square on the north edge over the spine axis.
 export TOP_CHANNEL      = 5.0
 export TOP_MARGIN       = 5.0
 export TOP_SPINE        = 120.0

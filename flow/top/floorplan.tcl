@@ -44,8 +44,20 @@ set sram_height [microns [$sram getHeight]]
 set site [[$db findMaster $::env(TAP_CELL_NAME)] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
+
+# Each column holds half the rings, one tile a row.
+set tile_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fse_tile"} {
+    incr tile_count
+  }
+}
+if {$tile_count == 0 || $tile_count % 2} {
+  error "floorplan: $tile_count tiles, expected an even count"
+}
+set tile_rows [expr {$tile_count / 2}]
+
 set track_grid 0.048                  ;# M4 and M5 pitch, so that macro pins land on tracks
-set tile_rows $::env(TOP_TILE_ROWS)
 set channel $::env(TOP_CHANNEL)
 set margin $::env(TOP_MARGIN)
 set spine $::env(TOP_SPINE)
@@ -65,10 +77,13 @@ proc row_bottom {row} {
 
 set column_top [expr {[row_bottom [expr {$tile_rows - 1}]] + $tile_height}]
 set core_north [expr {$core_south + [snap_up [expr {$column_top - $core_south}] $row_height]}]
-set core_east [expr {$core_west + [snap_up [expr {2 * $tile_width + $spine}] $site_width]}]
+# An even number of sites puts the spine axis, and the keep-out, on the die's centre.
+set core_sites [expr {int(ceil((2 * $tile_width + $spine) / $site_width - 1e-6))}]
+set core_sites [expr {$core_sites + $core_sites % 2}]
+set core_east [expr {$core_west + $core_sites * $site_width}]
 set die_height [expr {$core_north + $core_south}]
 set die_width [expr {$core_east + $core_west}]
-set axis [snap_near [expr {$die_width / 2}] $site_width]
+set axis [expr {$die_width / 2}]
 set spine_west [expr {$core_west + $tile_width}]
 set spine_east [expr {$core_east - $tile_width}]
 
@@ -77,14 +92,14 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list $core_west $core_south $core_east $core_north]
 source $::env(MAKE_TRACKS)
 
-puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, spine from x %.3f to %.3f um, axis %.3f um" \
-  $tile_width $tile_height $die_width $die_height $spine_west $spine_east $axis]
+puts [format "floorplan: %d tile rows of %.3f x %.3f um, die %.3f x %.3f um, spine from x %.3f to %.3f um" \
+  $tile_rows $tile_width $tile_height $die_width $die_height $spine_west $spine_east]
 
 # TILES
-# Rotor ring r sits in row 7-r of the west column, pins east (R0). Stator ring
-# r sits in row r-8 of the east column, mirrored (MY) so that its pins face
-# the spine too. Row 0 is the south row and holds both gap rings.
-set tiles 0
+# Rotor ring r sits in row R/2-1-r of the west column, pins east (R0), for R
+# rings. Stator ring r sits in row r-R/2 of the east column, mirrored (MY) so
+# that its pins face the spine too. Row 0 is the south row and holds both gap
+# rings.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fse_tile"} continue
   if {![regexp {g_ring\\?\[(\d+)\\?\]} [$inst getName] -> ring]} {
@@ -101,19 +116,15 @@ foreach inst [$block getInsts] {
   }
   place_macro -macro_name [$inst getName] -location [list $x [row_bottom $row]] -orientation $orient
   $inst setPlacementStatus FIRM
-  incr tiles
-}
-if {$tiles != 2 * $tile_rows} {
-  error "floorplan: found $tiles tiles, expected [expr {2 * $tile_rows}]"
 }
 
 # SRAMS
-# Bank 0 (rings 0-3) and bank 1 (rings 4-7) feed the rotor column, so their
-# SRAMs face west (R0). Banks 2 (rings 8-11) and 3 (rings 12-15) face east
-# (MY). Both sides stand back to back on the spine axis. Each bank stacks its
-# even SRAM over its odd one beside the rows it feeds: the north banks just
-# south of the keep-out beside rows 7 and 6, the south banks beside rows 2
-# and 1.
+# Banks 0 (rotor inner rings) and 1 (rotor outer) feed the west column, so
+# their SRAMs face west (R0). Banks 2 (stator inner) and 3 (stator outer)
+# face east (MY). Both sides stand back to back on the spine axis. Each bank
+# stacks its even SRAM over its odd one beside the rows it feeds: banks 0 and
+# 3 just south of the keep-out beside the two north rows, banks 1 and 2
+# beside rows 1 and 2.
 set stack_grid [expr {$row_height * 8}]   ;# 2.16 um, common to rows and M4 tracks
 set north_top [expr {$die_height - $keepout - $sram_halo}]
 set south_center [expr {([row_bottom 1] + [row_bottom 2] + $tile_height) / 2}]

@@ -81,7 +81,9 @@ report_tns
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-repair_design
+# Gain-based buffering builds trees for the wide nets (scan_en reaches every
+# flop) instead of chains of repeaters.
+repair_design -buffer_gain 4.0
 detailed_placement
 
 # TIMING REPAIR
