@@ -32,7 +32,7 @@ export TILE_ASPECT      = 2
 export TILE_PIN_LAYER   = M4
 
 # POWER GRID
-export TILE_STRAP_PITCH = 10.8
+export TILE_STRAP_PITCH = 2.7
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

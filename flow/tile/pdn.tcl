@@ -10,8 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
 # Rails on M1 and M2 follow the rows. Straps on M5 cross the whole tile and
-# are its supply pins, which the top's M6 straps join. The pitch leaves
-# about 96% of the M5 tracks to signals.
+# are its supply pins, which the top's M6 straps join. The drop along the
+# thin rails grows with the square of the strap pitch: at 10.8 um the rails
+# alone lost about 30 mV between straps, so the pitch is 2.7 um, which
+# leaves about 86% of the M5 tracks to signals.
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
