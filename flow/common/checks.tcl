@@ -13,7 +13,7 @@ proc flow_read_sdc {sdc} {
 }
 
 proc flow_check_constraints {} {
-  if {![check_setup -verbose -unconstrained_endpoints]} {
+  if {![check_setup -verbose -no_clock -no_input_delay -no_output_delay -unconstrained_endpoints -loops -generated_clocks]} {
     error "checks: check_setup finds unclocked registers, missing port delays or unconstrained endpoints"
   }
 }
