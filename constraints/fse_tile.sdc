@@ -1,7 +1,7 @@
 # MODE
 # signoff names the mode (func or shift). The flow reads this file without
 # one and then leaves scan_en and test_mode free, so that placement repairs
-# the shift paths at the functional clock too.
+# the shift paths too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
@@ -40,10 +40,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered behind its pin. The maximum delays leave the top
-# its flop and up to 240 um of buffered spine wire (about 190 ps at SS). The
-# minimum delays of -40 ps cover the clock skew between the levels, so that
-# hold at the boundary is repaired once, inside the tile.
+# The data ports are registered behind their pins. The maximum delays leave
+# the top its flop and up to 240 um of buffered spine wire (about 190 ps at
+# SS). The minimum delays of -40 ps cover the clock skew between the levels,
+# so that hold at the boundary is repaired once, inside the tile.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget_max [expr {$mode eq "shift" ? 1000 : 650}]
