@@ -27,6 +27,7 @@ module fse_top_tb;
   localparam logic [31:0] ST_RESULT = 32'h08;
   localparam logic [31:0] ST_STEP   = 32'h10;
 
+  localparam int TILE_RING = 7;           // ring of the tile instance that the tile level is judged on
   localparam int SUBSTEP_LENGTH = 147;
   localparam int STEP_MARGIN = 8;
   localparam int LONGEST_STEP = 6 * SUBSTEP_LENGTH + STEP_MARGIN;
@@ -876,6 +877,20 @@ module fse_top_tb;
     fatal("clk-domain registers still answer ERROR after 64 reads");
   endtask
 
+  // The mesh window answers ERROR beyond the last ring, which shows whether the DUT has the case's ring count.
+  task automatic check_ring_count();
+    logic [31:0] data;
+    logic [1:0] code;
+    read_reg(mesh_addr(rings - 1, 0, 0), data, code);
+    if (code != OKAY)
+      fatal($sformatf("the case has %0d rings, the DUT fewer", rings));
+    if (rings < 16) begin
+      read_reg(mesh_addr(rings, 0, 0), data, code);
+      if (code != ERROR)
+        fatal($sformatf("the case has %0d rings, the DUT more", rings));
+    end
+  endtask
+
   task automatic power_on_reset();
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -890,6 +905,7 @@ module fse_top_tb;
     rst_n = 1'b1;
     await_crossing();
     expect_read(ID_ADDR, ID_VALUE, "ID");
+    check_ring_count();
   endtask
 
   task automatic pulse_rst_n(input int cycles);
@@ -1015,9 +1031,9 @@ module fse_top_tb;
     for (int s = every_word ? 0 : 3; s < 128; s += every_word ? 1 : 8)
       batch_read(WINDING_BASE + 16'(4 * s), 32'h0, $sformatf("WINDING[%0d] %s", s, when));
     for (int r = 0; r < rings; r++)
-      if (every_word || r == 0 || r == 8 || r == rings - 1)
+      if (every_word || r == 0 || r == TILE_RING || r == rings - 1)
         for (int a = 'h28; a < 128; a++)
-          if (a <= 'h30 || (every_word && r == 8 && (a == 'h31 || a == 'h3F || a == 'h40 || a == 'h5A || a == 'h7F)))
+          if (a <= 'h30 || (every_word && r == TILE_RING && (a == 'h31 || a == 'h3F || a == 'h40 || a == 'h5A || a == 'h7F)))
             batch_read(tile_addr(r, a), 32'h0, $sformatf("TILE[%0d][0x%h] %s", r, a, when));
     batch_check();
   endtask
@@ -1035,7 +1051,7 @@ module fse_top_tb;
         batch_read(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] %s", s, when));
     for (int r = 0; r < rings; r++)
       for (int a = 0; a < 128; a++)
-        if (tile_written[r][a] && (r == 8 || a == 'h20 || a == 'h27 || a == 'h2A || a == 'h2E || a == 'h2F || a == 'h30))
+        if (tile_written[r][a] && (r == TILE_RING || a == 'h20 || a == 'h27 || a == 'h2A || a == 'h2E || a == 'h2F || a == 'h30))
           batch_read(tile_addr(r, a), tile_shadow[r][a], $sformatf("TILE[%0d][0x%h] %s", r, a, when));
     batch_check();
   endtask
@@ -1103,34 +1119,22 @@ module fse_top_tb;
              ring_set, first_sector, sector_step, fields, cells, mismatches);
   endtask
 
-  // Each mesh read crosses to the clk domain, so all three fields of the whole mesh take about 6,000 reads. The
-  // workload reads A of every cell and the other fields where the sweeps start and wrap and at every fourth sector.
-  // The other runs read the rings that their case exercises. This keeps all runs together within 40 s.
+  // Each mesh read crosses to the clk domain, so all three fields of the whole mesh take thousands of reads. Only
+  // the workload reads them all, and the other runs read the rings that their case exercises, to keep all runs
+  // together within 40 s.
   task automatic compare_final_mesh();
     logic [15:0] all_rings;
     logic [15:0] gap_rings;
     logic [15:0] edge_rings;
-    logic [15:0] stator_rings;
-    int stator_start;
-    int rotor_edges [0:2];
     if (check_mesh == 0)
       return;
     expect_status(ST_IDLE | (ctrl_shadow[1] ? ST_HOLD : 32'h0), "before the mesh read");
     all_rings = 16'((32'h1 << rings) - 1);
     gap_rings = 16'(32'h3 << (rings / 2 - 1));
     edge_rings = 16'(32'h1 | (32'h1 << (rings - 1)));
-    stator_rings = all_rings & ~16'((32'h1 << (rings / 2)) - 1);
-    stator_start = int'(cur_words[n_steps - 1][63:57]);
-    rotor_edges = '{1, 126, 127};
     case (test_name)
-      "workload": begin
-        compare_cells(all_rings, 0, 1, 3'b001);
-        compare_cells(all_rings, 0, 4, 3'b110);
-        foreach (rotor_edges[i])
-          compare_cells(all_rings, rotor_edges[i], 128, 3'b110);
-        for (int d = -1; d <= 1; d++)
-          compare_cells(stator_rings, (stator_start + d) & 127, 128, 3'b110);
-      end
+      "workload":
+        compare_cells(all_rings, 0, 1, 3'b111);
       "angle", "wrap", "torque_iron": begin
         compare_cells(gap_rings, 0, 1, 3'b001);
         compare_cells(gap_rings, 1, 4, 3'b110);
@@ -1436,7 +1440,7 @@ module fse_top_tb;
   endtask
 
   function automatic bit tile_pattern_word(input int r, input int a);
-    if (r == 8)
+    if (r == TILE_RING)
       return a <= 'h31 || a == 'h5A || a == 'h7F;
     return a == 'h1F || a == 'h2A || a == 'h2E || a == 'h2F || a == 'h30;
   endfunction
@@ -1632,28 +1636,30 @@ module fse_top_tb;
       end
     batch_check();
 
-    // mesh window fields, each written alone
-    expect_write(mesh_addr(5, 77, 0), 32'h1280_0001, "MESH A");
-    expect_write(mesh_addr(9, 76, 1), 32'hABCD_8765, "MESH nu");
-    expect_write(mesh_addr(6, 77, 2), 32'hFABC_5923, "MESH field");
-    expect_write(mesh_addr(4, 77, 3), 32'hFFFF_FFFF, "MESH word 3");
+    // mesh window fields, each written alone, rings 0 to 3 sharing one word
+    expect_write(mesh_addr(1, 77, 0), 32'h1280_0001, "MESH A");
+    expect_write(mesh_addr(2, 77, 2), 32'hFABC_5923, "MESH field");
+    expect_write(mesh_addr(0, 77, 3), 32'hFFFF_FFFF, "MESH word 3");
+    expect_write(mesh_addr(3, 76, 1), 32'hABCD_8765, "MESH nu");
     expect_write(mesh_addr(rings - 1, 127, 0), 32'h007F_FFFF, "MESH A");
-    batch_read(mesh_addr(5, 77, 0), 32'hFF80_0001, "A sign-extended");
-    batch_read(mesh_addr(5, 77, 1), 32'h1357, "nu beside a written A");
-    batch_read(mesh_addr(5, 77, 2), 32'h0, "field beside a written A");
-    batch_read(mesh_addr(9, 76, 1), 32'h8765, "nu written");
-    batch_read(mesh_addr(9, 76, 0), 32'h0, "A beside a written nu");
-    batch_read(mesh_addr(6, 77, 2), 32'hFABC_F923, "field sign-extended");
-    batch_read(mesh_addr(6, 77, 0), 32'h0, "A beside a written field");
-    batch_read(mesh_addr(6, 77, 1), 32'h1357, "nu beside a written field");
-    batch_read(mesh_addr(4, 77, 0), 32'h0, "A beside word 3");
-    batch_read(mesh_addr(4, 77, 1), 32'h1357, "nu beside word 3");
-    batch_read(mesh_addr(4, 77, 2), 32'h0, "field beside word 3");
-    batch_read(mesh_addr(4, 77, 3), 32'h0, "word 3");
-    batch_read(mesh_addr(7, 77, 0), 32'h0, "A of the other ring in the word");
-    batch_read(mesh_addr(5, 76, 0), 32'h0, "A of the sector before");
-    batch_read(mesh_addr(5, 78, 0), 32'h0, "A of the sector after");
+    batch_read(mesh_addr(1, 77, 0), 32'hFF80_0001, "A sign-extended");
+    batch_read(mesh_addr(1, 77, 1), 32'h1357, "nu beside a written A");
+    batch_read(mesh_addr(1, 77, 2), 32'h0, "field beside a written A");
+    batch_read(mesh_addr(2, 77, 2), 32'hFABC_F923, "field sign-extended");
+    batch_read(mesh_addr(2, 77, 0), 32'h0, "A beside a written field");
+    batch_read(mesh_addr(2, 77, 1), 32'h1357, "nu beside a written field");
+    batch_read(mesh_addr(0, 77, 0), 32'h0, "A beside word 3");
+    batch_read(mesh_addr(0, 77, 1), 32'h1357, "nu beside word 3");
+    batch_read(mesh_addr(0, 77, 2), 32'h0, "field beside word 3");
+    batch_read(mesh_addr(0, 77, 3), 32'h0, "word 3");
+    batch_read(mesh_addr(3, 77, 0), 32'h0, "A of another ring in the word");
+    batch_read(mesh_addr(3, 77, 1), 32'h1357, "nu of another ring in the word");
+    batch_read(mesh_addr(3, 76, 1), 32'h8765, "nu written");
+    batch_read(mesh_addr(3, 76, 0), 32'h0, "A beside a written nu");
+    batch_read(mesh_addr(1, 76, 0), 32'h0, "A of the sector before");
+    batch_read(mesh_addr(1, 78, 0), 32'h0, "A of the sector after");
     batch_read(mesh_addr(rings - 1, 127, 0), 32'h007F_FFFF, "A positive");
+    batch_read(mesh_addr(rings - 1, 127, 1), 32'h1357, "nu beside a positive A");
     batch_check();
     if (rings < 16) begin
       expect_read_error(mesh_addr(rings, 0, 0), "MESH beyond RINGS");
@@ -1677,7 +1683,7 @@ module fse_top_tb;
     expect_read(CTRL_ADDR, 32'h1, "CTRL during a step");
     expect_read_error(mesh_addr(0, 0, 0), "MESH during a step");
     expect_write_error(mesh_addr(3, 0, 0), 32'h0012_3456, "MESH during a step");
-    expect_read(tile_addr(8, 'h28), tile_shadow[8]['h28], "TILE[8][0x28] during a step");
+    expect_read(tile_addr(TILE_RING, 'h28), tile_shadow[TILE_RING]['h28], "TILE word 0x28 during a step");
     if (n_results != 0)
       fail("step 0 ended before the checks made during it");
     ready_mode = 2;
