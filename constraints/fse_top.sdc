@@ -117,6 +117,11 @@ set_false_path -hold -from [get_ports rst_n] -to $rst_first_stages
 set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to $hrst_first_stages
 set_false_path -hold -from [get_ports hresetn] -to $hrst_first_stages
 
+# hresetn also raises hreadyout at once, ahead of its synchronizer. That path
+# is asynchronous too and gets one hclk period, output budget included.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
+set_false_path -hold -from [get_ports hresetn] -to [get_ports hreadyout]
+
 # CLOCK DOMAIN CROSSINGS
 # Each path between the domains is bounded to one clk period, with no hold
 # check. Toggles and levels end on synchronizer first stages.

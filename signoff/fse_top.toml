@@ -2,6 +2,11 @@ include = "signoff/fse_top.limits.toml"
 design = "designs/fse_top.json"
 patience = 4
 
+# The tile's views come from the tile flow; an early run may point at others
+# with -D tile_views=FOLDER.
+[vars]
+tile_views = "build/tile"
+
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/6_final.odb"
@@ -23,11 +28,17 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fse_tile"
-lef = "build/tile/fse_tile.lef"
-gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/fse_tile_slow.lib", typical = "build/tile/fse_tile_typ.lib", fast = "build/tile/fse_tile_fast.lib" }
+lef = "$tile_views/fse_tile.lef"
+gds = "$tile_views/6_final.gds"
+lib = { slow = "$tile_views/fse_tile_slow.lib", typical = "$tile_views/fse_tile_typ.lib", fast = "$tile_views/fse_tile_fast.lib" }
 
 # RESETS
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["hreadyout"]
+reason = "hreadyout rises combinationally while hresetn is low, as the interface asks; an output level, bounded in the SDC"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
