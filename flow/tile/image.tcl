@@ -1,15 +1,14 @@
 read_db $::env(TILE_BUILD)/3_place.odb
 
 # PLACEMENT PICTURE
-# Cells, the M5 straps, the pins and the slice registers highlighted.
+# Cells, signal pins and the slice registers highlighted. The supply
+# straps, every 2.7 um, would hide the cells and are left out.
 set view {
   gui::clear_highlights -1
   gui::clear_selections
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/Power" visible true
-  gui::set_display_controls "Nets/Ground" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Layers/M1" visible false
