@@ -47,6 +47,11 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW
+# The tiles' timing models carry no transition limit on their pins, so the
+# long spine wires into them get the kit's 320 ps from here.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the port registers. Shift
 # gives every port 1 ns of its 5 ns.

@@ -15,6 +15,6 @@ set view {
   gui::set_display_controls "Layers/*" visible false
   gui::fit
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / 1000.0}] $::env(TOP_IMAGE)
+  save_image -resolution [expr {$width / 2400.0}] $::env(TOP_IMAGE)
 }
 gui::show $view false
