@@ -1,4 +1,4 @@
-include = "signoff/fse_top.limits.toml"
+include = ["signoff/fse_top.limits.toml", "signoff/fse_top.bumps.toml"]
 design = "designs/fse_top.json"
 patience = 4
 
