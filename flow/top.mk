@@ -24,13 +24,16 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	TOP_ROOT=$(CURDIR) \
 	TOP_BUILD=$(CURDIR)/$(TOP_BUILD) \
-	TOP_VERILOG='$(abspath $(TOP_VERILOG))' \
-	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
-	TOP_TILE_LIB_SLOW=$(abspath $(TOP_TILE_LIB_SLOW)) \
-	TOP_TILE_LIB_FAST=$(abspath $(TOP_TILE_LIB_FAST))
+	TOP_VERILOG='$(abspath $(TOP_VERILOG))'
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/fse_top/base
 TOP_STAGE = $(PYTHON) flow/common/stage.py --stamps $(TOP_BUILD)/stamps
-TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top
+
+# Synthesis does not read the tile's views, so only the later stages get them.
+TOP_RUN = $(TOP_ORFS) \
+	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+	TOP_TILE_LIB_SLOW=$(abspath $(TOP_TILE_LIB_SLOW)) \
+	TOP_TILE_LIB_FAST=$(abspath $(TOP_TILE_LIB_FAST)) \
+	run RUN_SCRIPT=$(CURDIR)/flow/top
 
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
@@ -63,7 +66,6 @@ top-bumps: top-floorplan
 	$(TOP_RUN)/bumps.tcl RUN_LOG_NAME_STEM=bumps TOP_BUMPS=$(CURDIR)/signoff/fse_top.bumps.toml
 
 top-image: top-place
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/image.tcl RUN_LOG_NAME_STEM=image \
-		TOP_IMAGE=$(CURDIR)/runs/fse_top_place.png OR_ARGS=-gui
+	QT_QPA_PLATFORM=offscreen $(TOP_RUN)/image.tcl RUN_LOG_NAME_STEM=image TOP_IMAGE=$(CURDIR)/runs/fse_top_place.png
 
 top-ci: top-synth
