@@ -7,3 +7,4 @@ tile-05,tile,place,31.8,0.0,-42.4,0,,4795.8,34448,a47fd88
 top-01,top,place,-885.0,-4720700.4,-5.7,,,6765.9,46748,7fa9d83
 top-02,top,place,-22.6,-109.1,-14.5,,,6177.8,42190,6e0946e
 top-03,top,place,-27.2,-95.5,-14.5,,,6254.1,42371,051d66d
+top-04,top,pdn,,,,,,,,7cb37bd
