@@ -577,6 +577,7 @@ module fse_top_tb;
   bit          data_held = 1'b0;
   bit          data_during_step = 1'b0;
   int          data_results = 0;
+  logic [31:0] read_junk = 32'h6A09_E667;  // hwdata during reads
 
   function automatic bit is_transfer(input ahb_cmd_t cmd);
     return cmd.sel && (cmd.trans == NONSEQ || cmd.trans == SEQ);
@@ -677,7 +678,8 @@ module fse_top_tb;
           data_held = is_transfer(addr_phase) && is_held(addr_phase.addr, addr_phase.write, addr_phase.wdata);
           data_during_step = in_flight;
           data_results = n_results;
-          hwdata <= addr_phase.write ? addr_phase.wdata : ~addr_phase.wdata;
+          read_junk = read_junk * 32'd1664525 + 32'd1013904223;
+          hwdata <= addr_phase.write ? addr_phase.wdata : read_junk;
           addr_busy = 1'b0;
         end
         if (ahb_queue.size() > 0) begin
@@ -1048,7 +1050,8 @@ module fse_top_tb;
     batch_read(CTRL_ADDR, {30'h0, ctrl_shadow}, {"CTRL ", when});
     for (int s = 1; s < 128; s += 4)
       if (winding_written[s])
-        batch_read(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] %s", s, when));
+        repeat (2)
+          batch_read(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] %s", s, when));
     for (int r = 0; r < rings; r++)
       for (int a = 0; a < 128; a++)
         if (tile_written[r][a] && (r == TILE_RING || a == 'h20 || a == 'h27 || a == 'h2A || a == 'h2E || a == 'h2F || a == 'h30))
@@ -1678,7 +1681,7 @@ module fse_top_tb;
     // accesses during a step
     push_word(0, 0);
     wait_stream(0, 1, 2 * LONGEST_STEP, "current word 0");
-    clk_wait(step_length() / 4);
+    clk_wait(16);
     expect_status(ST_STEP, "during a step");
     expect_read(CTRL_ADDR, 32'h1, "CTRL during a step");
     expect_read_error(mesh_addr(0, 0, 0), "MESH during a step");
@@ -1689,6 +1692,20 @@ module fse_top_tb;
     ready_mode = 2;
     if (n_steps > 1)
       push_word(1, 0);
+
+    // held writes of every kind, each rewriting a value the run already has
+    batch_write(tile_addr(TILE_RING, 'h31), 32'h1);
+    batch_write(tile_addr(TILE_RING, 'h2F), tile_shadow[TILE_RING]['h2F]);
+    batch_write(BCAST_BASE + 16'h00C4, 32'h1);
+    batch_write(WINDING_BASE + 16'(4 * 69), {30'h0, winding_shadow[69]});
+    batch_write(SUBSTEPS_ADDR, 32'(substeps_shadow));
+    batch_write(SLOT_RINGS_ADDR, slot_shadow);
+    batch_write(PSI_SHIFT_ADDR, psi_shadow);
+    batch_write(TORQUE_SHIFT_ADDR, torque_shadow);
+    hclk_wait(2);
+    if (n_results != 0)
+      fail("step 0 ended before its held writes were issued");
+    batch_write_wait();
     wait_stream(1, 1, 2 * LONGEST_STEP, "the result of step 0");
     clk_wait(10);
     expect_status(ST_IDLE | ST_RESULT, "with a result waiting");
