@@ -8,3 +8,4 @@ top-01,top,place,-885.0,-4720700.4,-5.7,,,6765.9,46748,7fa9d83
 top-02,top,place,-22.6,-109.1,-14.5,,,6177.8,42190,6e0946e
 top-03,top,place,-27.2,-95.5,-14.5,,,6254.1,42371,051d66d
 top-04,top,pdn,,,,,,,,7cb37bd
+top-05,top,place,-0.3,-0.3,-10.1,,,6365.3,42985,61a5bac
