@@ -36,6 +36,7 @@ TILE_SLICES ?= {*u_flux.east_flux_q\[*} {*u_flux.angular_flux_q\[*} {*u_flux.out
 TILE_COMMON_TCL := flow/common/liberty.tcl flow/common/checks.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci tile-image
+.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds tile-views tile-route-image
 
 tile-synth:
 	$(TILE_STAGE) 1_synth --inputs $(TILE_VERILOG) flow/tile/config.mk \
@@ -68,3 +69,68 @@ tile-ci: tile-place
 
 tile-image: tile-place
 	QT_QPA_PLATFORM=offscreen $(TILE_RUN)/image.tcl RUN_LOG_NAME_STEM=image TILE_IMAGE=$(CURDIR)/runs/fse_tile_place.png
+
+# CLOCK TREE
+# LVT buffers, so that the tree has the flops' flavour. Clusters of at most
+# 20 sinks within 40 um give each clock gate's registers their own buffers.
+# Hold is repaired with a margin of 5 ps at both corners.
+TILE_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+TILE_CTS_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TILE_CTS_CLUSTER     := 20 40
+TILE_HOLD_MARGIN     := 5
+
+tile-cts: tile-place
+	$(TILE_STAGE) 4_cts --inputs $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl flow/tile/reports.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/4_cts.odb -- \
+		$(TILE_RUN)/cts.tcl RUN_LOG_NAME_STEM=4_cts TILE_CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) \
+		TILE_CTS_BUFFERS='$(TILE_CTS_BUFFERS)' TILE_CTS_CLUSTER='$(TILE_CTS_CLUSTER)' \
+		TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+
+# ROUTING
+# With the platform's 25% capacity reduction the hold-buffered inputs
+# overflowed beside the pins, while the tile used under a third of its
+# tracks. 15% routes them.
+TILE_GRT_ADJUSTMENT := 0.15
+
+tile-global-route: tile-cts
+	$(TILE_STAGE) 5_1_grt --inputs $(TILE_BUILD)/4_cts.odb flow/tile/global_route.tcl flow/tile/reports.tcl \
+		$(TILE_COMMON_TCL) --outputs $(TILE_BUILD)/5_1_grt.odb -- \
+		$(TILE_RUN)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt TILE_GRT_ADJUSTMENT=$(TILE_GRT_ADJUSTMENT) \
+		TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+
+tile-route: tile-global-route
+	$(TILE_STAGE) 5_2_route --inputs $(TILE_BUILD)/5_1_grt.odb flow/tile/detail_route.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/5_route.odb -- \
+		$(TILE_RUN)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+# FINAL DATABASE, NETLIST AND GDS
+tile-final: tile-route
+	$(TILE_STAGE) 6_final --inputs $(TILE_BUILD)/5_route.odb flow/tile/final.tcl flow/tile/reports.tcl \
+		flow/tile/physical.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_RESULTS)/6_final.def -- \
+		$(TILE_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
+
+tile-gds: tile-final
+	$(TILE_STAGE) 6_gds --inputs $(TILE_RESULTS)/6_final.def --outputs $(TILE_BUILD)/6_final.gds -- \
+		bash -c "rm -f $(TILE_RESULTS)/6_1_merged.gds && \
+		$(TILE_ORFS) do-klayout_tech do-klayout do-gds-merged && \
+		cp $(TILE_RESULTS)/6_1_merged.gds $(TILE_BUILD)/6_final.gds"
+
+# VIEWS FOR THE TOP
+# One session for each corner.
+TILE_VIEW_INPUTS = $(TILE_BUILD)/6_final.odb flow/tile/views.tcl flow/common/checks.tcl flow/tile/config.mk $(TILE_SDC)
+
+tile-views: tile-gds
+	$(TILE_STAGE) 7_views_slow --inputs $(TILE_VIEW_INPUTS) \
+		--outputs $(TILE_BUILD)/fse_tile_slow.lib $(TILE_BUILD)/fse_tile_slow.spef $(TILE_BUILD)/fse_tile.lef -- \
+		$(TILE_RUN)/views.tcl RUN_LOG_NAME_STEM=7_views_slow TILE_VIEW_CORNER=slow
+	$(TILE_STAGE) 7_views_typ --inputs $(TILE_VIEW_INPUTS) \
+		--outputs $(TILE_BUILD)/fse_tile_typ.lib $(TILE_BUILD)/fse_tile_typ.spef -- \
+		$(TILE_RUN)/views.tcl RUN_LOG_NAME_STEM=7_views_typ TILE_VIEW_CORNER=typ
+	$(TILE_STAGE) 7_views_fast --inputs $(TILE_VIEW_INPUTS) \
+		--outputs $(TILE_BUILD)/fse_tile_fast.lib $(TILE_BUILD)/fse_tile_fast.spef -- \
+		$(TILE_RUN)/views.tcl RUN_LOG_NAME_STEM=7_views_fast TILE_VIEW_CORNER=fast
+
+tile-route-image: tile-final
+	QT_QPA_PLATFORM=offscreen $(TILE_RUN)/image.tcl RUN_LOG_NAME_STEM=route_image \
+		TILE_IMAGE_SOURCE=6_final TILE_IMAGE=$(CURDIR)/runs/fse_tile_route.png

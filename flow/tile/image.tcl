@@ -1,6 +1,10 @@
-read_db $::env(TILE_BUILD)/3_place.odb
+set source 3_place
+if {[info exists ::env(TILE_IMAGE_SOURCE)]} {
+  set source $::env(TILE_IMAGE_SOURCE)
+}
+read_db $::env(TILE_BUILD)/$source.odb
 
-# PLACEMENT PICTURE
+# LAYOUT PICTURE
 # Cells, signal pins and the slice registers highlighted. The supply
 # straps, every 2.7 um, would hide the cells and are left out.
 set view {
