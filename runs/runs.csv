@@ -9,3 +9,5 @@ top-02,top,place,-22.6,-109.1,-14.5,,,6177.8,42190,6e0946e
 top-03,top,place,-27.2,-95.5,-14.5,,,6254.1,42371,051d66d
 top-04,top,pdn,,,,,,,,7cb37bd
 top-05,top,place,-0.3,-0.3,-10.1,,,6365.3,42985,61a5bac
+tile-06,tile,cts,-26.7,-653.7,3.7,,,5099.4,37476,9466fdd
+tile-07,tile,grt,-21.5,-150.2,5.0,0,,5104.4,37528,9466fdd
