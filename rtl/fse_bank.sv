@@ -21,10 +21,11 @@ module fse_bank (
   input  logic [15:0]        current_c,
   input  logic [15:0]        nu_init,
 
+  input  logic               mesh_load,      // loads the mesh command, two cycles ahead of cmd_mesh
   input  logic               mesh_hit,
   input  logic [1:0]         mesh_slot,
   input  logic [1:0]         mesh_field,
-  input  logic [31:0]        mesh_wdata,
+  input  logic [27:0]        mesh_wdata,
   output logic [63:0]        mesh_cell,
 
   output logic               tin_valid,
@@ -46,13 +47,47 @@ module fse_bank (
   output logic               delay_first
 );
 
+  // MESH COMMAND
+  // The mesh command is decoded beside the register port, up to half the
+  // spine away, so each bank keeps its own copy for the SRAM pins and the merge.
+  logic        mesh_clk;
+  logic        mesh_hit_q;
+  logic [1:0]  mesh_slot_q;
+  logic [1:0]  mesh_field_q;
+  logic [27:0] mesh_wdata_q;
+
+  fse_clock_gate u_gate_mesh (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (mesh_load),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (mesh_clk)
+  );
+
+  always_ff @(posedge mesh_clk) begin
+    if (!rst_n) begin
+      mesh_hit_q   <= 1'b0;
+      mesh_slot_q  <= 2'd0;
+      mesh_field_q <= 2'd0;
+    end else begin
+      mesh_hit_q   <= mesh_hit;
+      mesh_slot_q  <= mesh_slot;
+      mesh_field_q <= mesh_field;
+    end
+  end
+
+  always_ff @(posedge mesh_clk) begin
+    mesh_wdata_q <= mesh_wdata;
+  end
+
   // SRAM PINS
   // A mesh command only acts in the addressed bank.
   logic read_go;
   logic write_go;
 
-  assign read_go  = cmd_read & (~cmd_mesh | mesh_hit);
-  assign write_go = cmd_write & (~cmd_mesh | mesh_hit);
+  assign read_go  = cmd_read & (~cmd_mesh | mesh_hit_q);
+  assign write_go = cmd_write & (~cmd_mesh | mesh_hit_q);
 
   logic [1:0]      ram_ce_d;
   logic [1:0]      ram_we_d;
@@ -352,13 +387,13 @@ module fse_bank (
 
     always_comb begin
       mesh_word[slot] = read_cell[slot];
-      if (mesh_slot == 2'(slot)) begin
-        case (mesh_field)
-          2'd0:    mesh_word[slot][23:0]  = mesh_wdata[23:0];
-          2'd1:    mesh_word[slot][39:24] = mesh_wdata[15:0];
+      if (mesh_slot_q == 2'(slot)) begin
+        case (mesh_field_q)
+          2'd0:    mesh_word[slot][23:0]  = mesh_wdata_q[23:0];
+          2'd1:    mesh_word[slot][39:24] = mesh_wdata_q[15:0];
           2'd2: begin
-            mesh_word[slot][51:40] = mesh_wdata[11:0];
-            mesh_word[slot][63:52] = mesh_wdata[27:16];
+            mesh_word[slot][51:40] = mesh_wdata_q[11:0];
+            mesh_word[slot][63:52] = mesh_wdata_q[27:16];
           end
           default: mesh_word[slot] = read_cell[slot];
         endcase
@@ -366,18 +401,32 @@ module fse_bank (
     end
   end
 
-  assign mesh_cell = read_cell[mesh_slot];
+  assign mesh_cell = read_cell[mesh_slot_q];
 
   // PAD STAGE
+  // The mesh select reaches every bit of the word, so it is taken from a copy
+  // of cmd_mesh one cycle late, made here. A mesh write comes three cycles
+  // after cmd_mesh rises, and no sweep write follows within a cycle of its end.
+  // The copy is qualified with this bank's hit, which also keeps synthesis
+  // from merging the four banks' copies into one flop.
   logic [255:0] init_word;
   logic [255:0] pad_d;
+  logic         pad_mesh_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pad_mesh_q <= 1'b0;
+    end else begin
+      pad_mesh_q <= cmd_mesh & mesh_hit_q;
+    end
+  end
 
   assign init_word = {4{24'd0, nu_init, 24'd0}};
 
   always_comb begin
     if (cmd_init) begin
       pad_d = init_word;
-    end else if (cmd_mesh) begin
+    end else if (pad_mesh_q) begin
       pad_d = mesh_word;
     end else begin
       pad_d = write_q;
@@ -387,5 +436,18 @@ module fse_bank (
   always_ff @(posedge pad_clk) begin
     pad_q <= pad_d;
   end
+
+  // CHECKS
+  // The mesh command is loaded two cycles before the access reaches the bank
+  // and stays put until it ends.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(cmd_mesh && !$past(cmd_mesh)) || $past(mesh_load, 2));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(mesh_load && cmd_mesh));
+
+  // Every write of this bank outside INIT sees the late mesh select equal to cmd_mesh.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_go && !cmd_init) || (pad_mesh_q == cmd_mesh));
 
 endmodule

@@ -110,56 +110,75 @@ module fse_regs #(
   // Ring r sits in bank r/4 of its side, at slot r%4.
   logic [1:0] mesh_bank;
   logic [3:0] side_ring;
+  logic [3:0] mesh_hit_d;
+  logic [1:0] mesh_slot_d;
+  logic [1:0] mesh_field_d;
+  logic [6:0] mesh_sector_d;
+  logic       mesh_write_d;
 
-  assign side_ring   = (mesh_ring < 4'(HALF)) ? mesh_ring : mesh_ring - 4'(HALF);
-  assign mesh_bank   = {mesh_ring >= 4'(HALF), side_ring[2]};
-  assign mesh_slot   = side_ring[1:0];
-  assign mesh_sector = req_addr[10:4];
-  assign mesh_field  = req_addr[3:2];
-  assign mesh_write  = req_write & (mesh_field != 2'd3);
+  assign side_ring     = (mesh_ring < 4'(HALF)) ? mesh_ring : mesh_ring - 4'(HALF);
+  assign mesh_bank     = {mesh_ring >= 4'(HALF), side_ring[2]};
+  assign mesh_slot_d   = side_ring[1:0];
+  assign mesh_sector_d = req_addr[10:4];
+  assign mesh_field_d  = req_addr[3:2];
+  assign mesh_write_d  = req_write & (mesh_field_d != 2'd3);
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_hit
-    assign mesh_hit[bank] = (mesh_bank == 2'(bank));
+    assign mesh_hit_d[bank] = (mesh_bank == 2'(bank));
   end
 
   // REQUEST STATE
-  typedef enum logic [1:0] {
+  // Every answer leaves from registers, one cycle after it is decided, and
+  // ANSWER waits that cycle out so that the request is not taken again.
+  typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_HELD,
+    STATE_READ,
     STATE_TILE_READ,
-    STATE_MESH
+    STATE_MESH,
+    STATE_ANSWER
   } state_t;
 
   state_t     state_q;
   state_t     state_d;
   logic [1:0] wait_q;
+  logic       request_start;
+  logic       answer;
+  logic       answer_err;
   logic       write_now;
   logic       tile_read_start;
+  logic       mesh_go;
+
+  assign request_start = (state_q == STATE_IDLE) & req_valid;
 
   always_comb begin
     state_d         = state_q;
-    resp_done       = 1'b0;
-    resp_err        = 1'b0;
+    answer          = 1'b0;
+    answer_err      = 1'b0;
     write_now       = 1'b0;
     tile_read_start = 1'b0;
-    mesh_start      = 1'b0;
+    mesh_go         = 1'b0;
     case (state_q)
       STATE_IDLE: begin
         if (req_valid) begin
           if (substeps_bad || (is_mesh && busy)) begin
-            resp_done = 1'b1;
-            resp_err  = 1'b1;
+            answer     = 1'b1;
+            answer_err = 1'b1;
+            state_d    = STATE_ANSWER;
           end else if (is_held && busy) begin
             state_d = STATE_HELD;
           end else if (is_mesh) begin
-            mesh_start = 1'b1;
-            state_d    = STATE_MESH;
+            mesh_go = 1'b1;
+            state_d = STATE_MESH;
           end else if (is_tile && !req_write) begin
             tile_read_start = 1'b1;
             state_d         = STATE_TILE_READ;
+          end else if (!req_write) begin
+            state_d = STATE_READ;
           end else begin
-            write_now = req_write;
-            resp_done = 1'b1;
+            write_now = 1'b1;
+            answer    = 1'b1;
+            state_d   = STATE_ANSWER;
           end
         end
       end
@@ -168,24 +187,36 @@ module fse_regs #(
           state_d = STATE_IDLE;
         end else if (!busy) begin
           write_now = 1'b1;
-          resp_done = 1'b1;
-          state_d   = STATE_IDLE;
+          answer    = 1'b1;
+          state_d   = STATE_ANSWER;
+        end
+      end
+      STATE_READ: begin
+        if (!req_valid) begin
+          state_d = STATE_IDLE;
+        end else begin
+          answer  = 1'b1;
+          state_d = STATE_ANSWER;
         end
       end
       STATE_TILE_READ: begin
         if (!req_valid) begin
           state_d = STATE_IDLE;
         end else if (wait_q == 2'd2) begin
-          resp_done = 1'b1;
-          state_d   = STATE_IDLE;
+          answer  = 1'b1;
+          state_d = STATE_ANSWER;
         end
       end
-      default: begin
+      STATE_MESH: begin
         // The SRAM operation always completes, even when the request is withdrawn.
         if (mesh_done) begin
-          resp_done = req_valid;
-          state_d   = STATE_IDLE;
+          answer  = req_valid;
+          state_d = STATE_ANSWER;
         end
+      end
+      // ANSWER
+      default: begin
+        state_d = STATE_IDLE;
       end
     endcase
   end
@@ -199,6 +230,74 @@ module fse_regs #(
       wait_q  <= tile_read_start ? 2'd0 : wait_q + 2'd1;
     end
   end
+
+  // REQUEST REGISTERS
+  // The read selects and the mesh command are taken from the address once, as
+  // the request starts. The tile and bank ends of the read mux and the banks
+  // then see only register outputs, because they sit across the die.
+  logic             request_clk;
+  logic [RINGS-1:0] read_tile_q;
+  logic             read_mesh_q;
+  logic             read_winding_q;
+  logic             read_base_q;
+  logic [3:0]       mesh_hit_q;
+  logic [1:0]       mesh_slot_q;
+  logic [1:0]       mesh_field_q;
+  logic [6:0]       mesh_sector_q;
+  logic             mesh_write_q;
+  logic             mesh_start_q;
+
+  fse_clock_gate u_gate_request (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (request_start),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      read_tile_q    <= '0;
+      read_mesh_q    <= 1'b0;
+      read_winding_q <= 1'b0;
+      read_base_q    <= 1'b0;
+      mesh_hit_q     <= 4'd0;
+      mesh_slot_q    <= 2'd0;
+      mesh_field_q   <= 2'd0;
+      mesh_sector_q  <= 7'd0;
+      mesh_write_q   <= 1'b0;
+    end else begin
+      for (int ring = 0; ring < RINGS; ring++) begin
+        read_tile_q[ring] <= ~req_write & is_tile & (tile_ring == 4'(ring));
+      end
+      read_mesh_q    <= ~req_write & is_mesh;
+      read_winding_q <= ~req_write & is_winding;
+      read_base_q    <= ~req_write & is_base;
+      mesh_hit_q     <= mesh_hit_d;
+      mesh_slot_q    <= mesh_slot_d;
+      mesh_field_q   <= mesh_field_d;
+      mesh_sector_q  <= mesh_sector_d;
+      mesh_write_q   <= mesh_write_d;
+    end
+  end
+
+  // The banks load their own copy of the mesh command on this strobe, a cycle
+  // before the sequencer starts the access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_start_q <= 1'b0;
+    end else begin
+      mesh_start_q <= mesh_go;
+    end
+  end
+
+  assign mesh_start  = mesh_start_q;
+  assign mesh_hit    = mesh_hit_q;
+  assign mesh_slot   = mesh_slot_q;
+  assign mesh_field  = mesh_field_q;
+  assign mesh_sector = mesh_sector_q;
+  assign mesh_write  = mesh_write_q;
 
   // CONTROL REGISTERS
   logic write_ctrl;
@@ -401,8 +500,10 @@ module fse_regs #(
   logic        idle;
   logic        hold_active;
   logic [31:0] base_rdata;
+  logic [31:0] tile_rdata;
   logic [63:0] mesh_value;
   logic [31:0] mesh_rdata;
+  logic [31:0] read_data;
 
   assign idle        = ~step_active & ~init_active;
   assign hold_active = hold_q & ~step_active;
@@ -423,10 +524,23 @@ module fse_regs #(
     endcase
   end
 
-  assign mesh_value = mesh_cell[mesh_bank];
+  // Tile and bank words are selected by and-or with the one-hot selects.
+  always_comb begin
+    tile_rdata = 32'd0;
+    for (int ring = 0; ring < RINGS; ring++) begin
+      tile_rdata = tile_rdata | (cfg_rdata[ring] & {32{read_tile_q[ring]}});
+    end
+  end
 
   always_comb begin
-    case (mesh_field)
+    mesh_value = 64'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      mesh_value = mesh_value | (mesh_cell[bank] & {64{mesh_hit_q[bank]}});
+    end
+  end
+
+  always_comb begin
+    case (mesh_field_q)
       2'd0:    mesh_rdata = {{8{mesh_value[23]}}, mesh_value[23:0]};
       2'd1:    mesh_rdata = {16'd0, mesh_value[39:24]};
       2'd2:    mesh_rdata = {{4{mesh_value[63]}}, mesh_value[63:52], {4{mesh_value[51]}}, mesh_value[51:40]};
@@ -434,18 +548,47 @@ module fse_regs #(
     endcase
   end
 
-  always_comb begin
-    if (req_write) begin
-      resp_rdata = 32'd0;
-    end else if (is_mesh) begin
-      resp_rdata = mesh_rdata;
-    end else if (is_tile) begin
-      resp_rdata = cfg_rdata[tile_ring];
-    end else if (is_winding) begin
-      resp_rdata = {30'd0, winding_q[table_index]};
+  assign read_data = tile_rdata
+                   | (mesh_rdata & {32{read_mesh_q}})
+                   | ({30'd0, winding_q[table_index]} & {32{read_winding_q}})
+                   | (base_rdata & {32{read_base_q}});
+
+  // RESPONSE REGISTERS
+  logic        resp_done_q;
+  logic        resp_err_q;
+  logic        answer_clk;
+  logic [31:0] resp_rdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_done_q <= 1'b0;
+      resp_err_q  <= 1'b0;
     end else begin
-      resp_rdata = base_rdata;
+      resp_done_q <= answer;
+      resp_err_q  <= answer_err;
     end
   end
+
+  fse_clock_gate u_gate_answer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (answer),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (answer_clk)
+  );
+
+  // A write or an error is answered with zero data.
+  always_ff @(posedge answer_clk) begin
+    if (!rst_n) begin
+      resp_rdata_q <= 32'd0;
+    end else begin
+      resp_rdata_q <= (req_write | answer_err) ? 32'd0 : read_data;
+    end
+  end
+
+  assign resp_done  = resp_done_q;
+  assign resp_err   = resp_err_q;
+  assign resp_rdata = resp_rdata_q;
 
 endmodule
