@@ -64,7 +64,8 @@
       "+test=config_hold",
       "+test=saturate",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

@@ -242,16 +242,27 @@ class TileConfig:
 
 # ENGINE
 
+def rounding_tie(value, shift):
+    return shift > 0 and value & ((1 << shift) - 1) == 1 << (shift - 1)
+
+
 class Stats:
 
     def __init__(self):
         self.events = {}
+        self.ring_events = {}
         self.segments = set()
         self.max_abs_a = 0
         self.max_b2 = 0
 
-    def count(self, name):
+    def count(self, name, ring=None):
         self.events[name] = self.events.get(name, 0) + 1
+        if ring is not None:
+            key = (ring, name)
+            self.ring_events[key] = self.ring_events.get(key, 0) + 1
+
+    def ring_count(self, ring, name):
+        return self.ring_events.get((ring, name), 0)
 
 
 class Engine:
@@ -476,20 +487,22 @@ class Engine:
             flux = flux_term(a_new, negative, config["area"])
             torque = torque_term(a[west], a[s], a[east], a_outer)
 
-            self.tally(a_new, br, bt, config["iron"][s], current, negative)
+            self.tally(ring, a_new, br, bt, config["iron"][s], current, negative)
+            self.tally_roundings(ring, (a[s] << (30 + config["k_dt"])) + curl_value, 30 + config["k_dt"],
+                                 br, bt, config["iron"][s], config["table"])
             cells.append((a_new, nu_new, br, bt, flux, torque))
         return cells
 
-    def tally(self, a_new, br, bt, iron, current, negative):
+    def tally(self, ring, a_new, br, bt, iron, current, negative):
         stats = self.stats
         if iron:
             stats.segments.add(lookup_segment(br, bt)[0])
             if br * br + bt * bt >= 1 << 21:
-                stats.count("b_clamp")
+                stats.count("b_clamp", ring)
             if br == bt == -2048:
                 stats.count("b_corner")
         if current:
-            stats.count("inject_negative" if negative else "inject_positive")
+            stats.count("inject_negative" if negative else "inject_positive", ring)
         for name, value, bits in (("a", a_new, A_BITS), ("br", br, B_BITS), ("bt", bt, B_BITS)):
             if value == (1 << (bits - 1)) - 1:
                 stats.count(name + "_high")
@@ -497,6 +510,19 @@ class Engine:
                 stats.count(name + "_low")
         stats.max_abs_a = max(stats.max_abs_a, abs(a_new))
         stats.max_b2 = max(stats.max_b2, br * br + bt * bt)
+
+    # Ties of the single rounding, and the sign of the B-H slope used
+    def tally_roundings(self, ring, exact_a, shift_a, br, bt, iron, table):
+        stats = self.stats
+        if rounding_tie(exact_a, shift_a):
+            stats.count("a_tie", ring)
+        if iron:
+            segment, fraction = lookup_segment(br, bt)
+            base, slope = table[segment]
+            if slope:
+                stats.count("slope_negative" if slope < 0 else "slope_positive", ring)
+            if rounding_tie((base << 16) + slope * fraction, 16):
+                stats.count("nu_tie", ring)
 
     def substep(self, k, w, currents):
         configs = [tile.decode(ring) for ring, tile in enumerate(self.tiles)]

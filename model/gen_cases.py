@@ -401,6 +401,133 @@ def case_backpressure():
     return Case("backpressure", motor.writes(), currents, check_mesh=0)
 
 
+# STRESS CASE
+# Random per-ring configuration with every ring a slot ring. Masks are drawn per
+# sector, so no ring repeats every 64 sectors. Single-term constants of shift 3
+# and nu of exactly 1.0 in air cells put many A roundings on an exact tie, and
+# slopes of -1.0 and +-0.5 do the same for the lookup, so that the low bits of
+# the face fluxes and of the lookup product show in the results.
+
+STRESS_SEED = 30
+STRESS_TIE_SLOPES = (-0x8000, -0x4000, 0x4000, 0x2000)
+
+
+def random_mask(generator, density):
+    while True:
+        bits = [1 if generator.random() < density else 0 for _ in range(SECTORS)]
+        if bits[:SECTORS // 2] != bits[SECTORS // 2:] and 0 < sum(bits) < SECTORS:
+            return bits
+
+
+# The clamp segment is used with frac = 0xFFFF, where a slope of -1.0 + n/2^15
+# leaves the rounding n/2^16 of an LSB below one half.
+def random_table(generator, clamp_slope=None):
+    table = []
+    for segment in range(31):
+        base = generator.randrange(0x0400, 0x9000)
+        if generator.random() < 0.5:
+            slope = generator.choice(STRESS_TIE_SLOPES)
+        else:
+            slope = generator.randrange(-0x6000, 0x6000)
+        table.append(base | ((slope & 0xFFFF) << 16))
+    if clamp_slope is None:
+        clamp_slope = -0x8000 + generator.randrange(1, 64)
+    base = generator.randrange(0x9000, 0x10000)
+    table.append(base | ((clamp_slope & 0xFFFF) << 16))
+    return table
+
+
+def random_constant(generator, low_shift, high_shift):
+    first = fse.constant_term(generator.randrange(low_shift, high_shift + 1))
+    if generator.random() < 0.4:
+        return first
+    second_shift = (first & 0x0F) + generator.randrange(1, 4)
+    return fse.constant_word(first, fse.constant_term(second_shift, negate=generator.random() < 0.5))
+
+
+def random_field_constant(generator):
+    word = fse.constant_word(fse.constant_term(generator.randrange(0, 2), negate=generator.random() < 0.5),
+                             fse.constant_term(generator.randrange(1, 4), negate=generator.random() < 0.3))
+    return word
+
+
+class StressMotor:
+
+    def __init__(self, seed=STRESS_SEED, rings=RINGS):
+        generator = random.Random(seed)
+        self.rings = rings
+        self.rotor_gap = rings // 2 - 1
+        self.stator_gap = rings // 2
+        self.shared_table = random_table(generator)
+        self.winding = [generator.randrange(4) for _ in range(SECTORS)]
+        self.words = []
+        for ring in range(rings):
+            words = {}
+            if ring in (1, 8):
+                table = random_table(generator, -0x8000 + 3 if ring == 1 else None)
+                for segment, word in enumerate(table):
+                    words[fse.CFG_TABLE + segment] = word
+            iron = mask_words(random_mask(generator, {1: 0.8, 7: 0.3, 8: 0.3}.get(ring, 0.5)))
+            wneg = mask_words(random_mask(generator, 0.5))
+            for index in range(4):
+                words[fse.CFG_IRON + index] = iron[index]
+                words[fse.CFG_WNEG + index] = wneg[index]
+            if ring == 8:
+                words[fse.CFG_CANG] = fse.constant_term(3)
+                words[fse.CFG_COUT] = fse.constant_term(3)
+                words[fse.CFG_CIN] = fse.constant_term(3)
+            else:
+                words[fse.CFG_CANG] = random_constant(generator, 3, 4)
+                words[fse.CFG_COUT] = random_constant(generator, 3, 4)
+                words[fse.CFG_CIN] = random_constant(generator, 3, 4)
+            words[fse.CFG_CBR] = random_field_constant(generator)
+            words[fse.CFG_CBT] = random_field_constant(generator)
+            if ring == 1:
+                words[fse.CFG_CBR] = fse.constant_word(fse.constant_term(0), fse.constant_term(1))
+                words[fse.CFG_CBT] = fse.constant_word(fse.constant_term(0, negate=True), fse.constant_term(2, negate=True))
+            words[fse.CFG_JSHIFT] = generator.choice((0, 0, 1, 2, 3))
+            words[fse.CFG_KDT] = 0 if ring == 8 else generator.randrange(0, 3)
+            words[fse.CFG_AREA] = generator.randrange(8, 16)
+            words[fse.CFG_FLAGS] = {self.rotor_gap: fse.FLAG_GAP_OUTER, self.stator_gap: fse.FLAG_GAP_INNER}.get(ring, 0)
+            self.words.append(words)
+        self.psi_shift = 3
+        self.torque_shift = 20
+        self.substeps = 4
+
+    def writes(self):
+        writes = [(fse.ADDR_CTRL, fse.CTRL_INIT)]
+        for segment, word in enumerate(self.shared_table):
+            writes.append((bcast_address(fse.CFG_TABLE + segment), word))
+        for ring, words in enumerate(self.words):
+            for word in sorted(words):
+                writes.append((tile_address(ring, word), words[word]))
+        for sector in range(SECTORS):
+            writes.append((winding_address(sector), self.winding[sector]))
+        writes.append((fse.ADDR_SLOT_RINGS, (1 << self.rings) - 1))
+        writes.append((fse.ADDR_PSI_SHIFT, self.psi_shift))
+        writes.append((fse.ADDR_TORQUE_SHIFT, self.torque_shift))
+        writes.append((fse.ADDR_SUBSTEPS, self.substeps))
+        return writes
+
+
+def case_stress():
+    motor = StressMotor()
+    generator = random.Random(STRESS_SEED + 1)
+    angles = [0x3A7F, 0x3B12, 0xFF9C, 0x0061, 0x8E01, 0xC0DE]
+    currents = []
+    for angle in angles:
+        phases = [generator.choice((-1, 1)) * generator.randrange(8000, 16000) for _ in range(3)]
+        currents.append(fse.current_word(angle, *phases))
+    mid = [
+        (tile_address(8, fse.CFG_IRON + 1), generator.getrandbits(32)),
+        (tile_address(11, fse.CFG_WNEG + 2), generator.getrandbits(32)),
+        (tile_address(1, fse.CFG_TABLE + 9), motor.words[1][fse.CFG_TABLE + 9] ^ 0x00310000),
+        (winding_address(69), (motor.winding[69] + 1) % 4),
+        (winding_address(4), (motor.winding[4] + 2) % 4),
+    ]
+    return Case("stress", motor.writes(), currents, mid=mid, mid_step=2)
+
+
 CASE_BUILDERS = [
     case_workload,
     case_angle,
@@ -412,6 +539,7 @@ CASE_BUILDERS = [
     case_saturate,
     case_registers,
     case_backpressure,
+    case_stress,
 ]
 
 
@@ -453,7 +581,7 @@ def case_checks(case, engine, results):
     if case.name != "saturate":
         require(failures, not events.get("a_high") and not events.get("a_low"), "A reached a rail")
         require(failures, engine.stats.max_abs_a < full_scale // 2, "A above half scale")
-    if case.name in ("workload", "angle", "wrap", "torque_iron", "resets", "backpressure", "config_hold"):
+    if case.name in ("workload", "angle", "wrap", "torque_iron", "resets", "backpressure", "config_hold", "stress"):
         require(failures, sum(1 for row in sums if row[3]) >= len(sums) - 1, "torque mostly zero")
     if case.name == "workload":
         require(failures, len(engine.stats.segments) >= 12, "lookup used in fewer than 12 segments")
@@ -469,7 +597,19 @@ def case_checks(case, engine, results):
             require(failures, row[3] > 0, "torque of the skewed gap field not positive")
         for ring in (case.rings // 2 - 1, case.rings // 2):
             require(failures, all(nu < fse.NU_AIR // 2 for nu in engine.nu[ring]), "gap ring %d not all iron" % ring)
-    if case.name == "config_hold":
+    if case.name == "stress":
+        ring_count = engine.stats.ring_count
+        for ring in range(case.rings):
+            require(failures, ring_count(ring, "inject_negative") and ring_count(ring, "inject_positive"),
+                    "ring %d not injected with both winding signs" % ring)
+            require(failures, ring_count(ring, "slope_negative") and ring_count(ring, "slope_positive"),
+                    "ring %d lookup not used with slopes of both signs" % ring)
+        require(failures, ring_count(1, "b_clamp") >= 20, "ring 1 fields seldom reach the B^2 clamp")
+        require(failures, ring_count(1, "nu_tie") >= 100, "ring 1 lookup seldom rounds a tie")
+        require(failures, ring_count(8, "a_tie") >= 50, "ring 8 update seldom rounds a tie")
+        full = (1 << 31) - 1
+        require(failures, all(-full <= value < full for row in sums for value in row), "a result saturated")
+    if case.name in ("config_hold", "stress"):
         held = Case(case.name, case.setup[:-1], case.currents)
         _, baseline = run_case(held)
         require(failures, results[:case.mid_step + 1] == baseline[:case.mid_step + 1], "steps up to the write differ")

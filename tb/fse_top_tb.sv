@@ -553,6 +553,7 @@ module fse_top_tb;
     logic        sel;
     logic [2:0]  burst;
     logic [31:0] wdata;
+    logic        read_data;   // a read drives wdata on hwdata instead of junk
     int          seq;
   } ahb_cmd_t;
 
@@ -679,7 +680,7 @@ module fse_top_tb;
           data_during_step = in_flight;
           data_results = n_results;
           read_junk = read_junk * 32'd1664525 + 32'd1013904223;
-          hwdata <= addr_phase.write ? addr_phase.wdata : read_junk;
+          hwdata <= addr_phase.write || addr_phase.read_data ? addr_phase.wdata : read_junk;
           addr_busy = 1'b0;
         end
         if (ahb_queue.size() > 0) begin
@@ -705,6 +706,7 @@ module fse_top_tb;
     cmd.sel = 1'b1;
     cmd.burst = 3'b000;
     cmd.wdata = wdata;
+    cmd.read_data = 1'b0;
     cmd.seq = 0;
     return cmd;
   endfunction
@@ -970,6 +972,7 @@ module fse_top_tb;
   logic [15:0] batch_addr [$];
   logic [31:0] batch_expected [$];
   string       batch_name [$];
+  logic [32:0] batch_hwdata [$];   // bit 32 set: the read drives bits 31:0 on hwdata
 
   task automatic check_top_reset_values(input string when);
     batch_read(ID_ADDR, ID_VALUE, {"ID ", when});
@@ -989,15 +992,30 @@ module fse_top_tb;
     batch_addr.push_back(addr);
     batch_expected.push_back(expected);
     batch_name.push_back(name);
+    batch_hwdata.push_back(33'h0);
+  endtask
+
+  // A read whose data phase carries the inverse of the expected value on hwdata, so that a read that writes
+  // its register shows in the next read.
+  task automatic batch_read_inverted(input logic [15:0] addr, input logic [31:0] expected, input string name);
+    batch_read(addr, expected, name);
+    batch_hwdata[batch_hwdata.size() - 1] = {1'b1, ~expected};
   endtask
 
   task automatic batch_check();
     int first_seq;
     int seq;
     int slot;
+    ahb_cmd_t cmd;
     first_seq = ahb_pushed;
-    foreach (batch_addr[i])
-      ahb_push(make_cmd(batch_addr[i], 1'b0, '0), seq);
+    foreach (batch_addr[i]) begin
+      cmd = make_cmd(batch_addr[i], 1'b0, '0);
+      if (batch_hwdata[i][32]) begin
+        cmd.wdata = batch_hwdata[i][31:0];
+        cmd.read_data = 1'b1;
+      end
+      ahb_push(cmd, seq);
+    end
     if (batch_addr.size() > 0)
       ahb_wait(ahb_pushed - 1);
     foreach (batch_addr[i]) begin
@@ -1010,6 +1028,7 @@ module fse_top_tb;
     batch_addr.delete();
     batch_expected.delete();
     batch_name.delete();
+    batch_hwdata.delete();
   endtask
 
   task automatic batch_write(input logic [15:0] addr, input logic [31:0] data);
@@ -1051,7 +1070,7 @@ module fse_top_tb;
     for (int s = 1; s < 128; s += 4)
       if (winding_written[s])
         repeat (2)
-          batch_read(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] %s", s, when));
+          batch_read_inverted(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] %s", s, when));
     for (int r = 0; r < rings; r++)
       for (int a = 0; a < 128; a++)
         if (tile_written[r][a] && (r == TILE_RING || a == 'h20 || a == 'h27 || a == 'h2A || a == 'h2E || a == 'h2F || a == 'h30))
@@ -1150,6 +1169,8 @@ module fse_top_tb;
       end
       "registers":
         compare_cells(16'h0008, 0, 16, 3'b111);
+      "stress":
+        compare_cells(all_rings, 3, 16, 3'b111);
       default:
         compare_cells(all_rings, 5, 16, 3'b111);
     endcase
@@ -1337,6 +1358,60 @@ module fse_top_tb;
 
       wait_stream(2, i + 1, 2 * LONGEST_STEP + 800, $sformatf("the result of step %0d", i));
     end
+    compare_final_mesh();
+  endtask
+
+  // Configuration written during a step: CTRL without INIT completes at once, the held TILE and WINDING writes
+  // only after the step, and the later steps run on them.
+  task automatic test_stress();
+    int seq;
+    int first_seq;
+    int results_before;
+    logic [15:0] addr;
+    logic [31:0] data;
+    if (n_mid < 1 || mid_step + 1 >= n_steps)
+      fatal("stress case has no mid-step writes");
+    run_setup();
+    for (int i = 0; i <= mid_step; i++)
+      push_word(i, 0);
+    wait_stream(0, mid_step + 1, (mid_step + 1) * (LONGEST_STEP + 400) + 2000, $sformatf("current word %0d", mid_step));
+    cur_pause = 1'b1;
+    for (int i = mid_step + 1; i < n_steps; i++)
+      push_word(i, 0);
+    clk_wait(step_length() / 4);
+    expect_status(ST_STEP, "in the middle of a step");
+
+    results_before = n_results;
+    expect_write(CTRL_ADDR, 32'h1, "CTRL without INIT during a step");
+    if (n_results != results_before)
+      fail("CTRL write without INIT waited for the step to end");
+
+    first_seq = ahb_pushed;
+    for (int m = 0; m < n_mid; m++)
+      ahb_push(make_cmd(mid_words[m][47:32], 1'b1, mid_words[m][31:0]), seq);
+    ahb_wait(ahb_pushed - 1);
+    for (int m = 0; m < n_mid; m++) begin
+      addr = mid_words[m][47:32];
+      data = mid_words[m][31:0];
+      if (rsp_code[(first_seq + m) % RESPONSE_SLOTS] != OKAY)
+        fail($sformatf("mid-step write %0d to 0x%h answered %s", m, addr,
+                       code_name(rsp_code[(first_seq + m) % RESPONSE_SLOTS])));
+      else if (!is_held(addr, 1'b1, data))
+        fail($sformatf("mid-step write %0d to 0x%h is not a held write", m, addr));
+      else if (rsp_time[(first_seq + m) % RESPONSE_SLOTS] < result_time)
+        fail($sformatf("mid-step write %0d to 0x%h completed before step %0d ended", m, addr, mid_step));
+    end
+    if (n_results == results_before)
+      fail($sformatf("mid-step writes completed before step %0d ended", mid_step));
+    cur_pause = 1'b0;
+    wait_stream(2, n_steps, (n_steps - mid_step) * (LONGEST_STEP + 400) + 2000, "the results");
+
+    // every winding entry twice, each read driving the inverse of its value on hwdata
+    for (int s = 0; s < 128; s++)
+      repeat (2)
+        batch_read_inverted(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] at the end", s));
+    batch_check();
+    check_shadow_readback("at the end");
     compare_final_mesh();
   endtask
 
@@ -1727,7 +1802,8 @@ module fse_top_tb;
       test_name = "";
     if (test_name != "workload" && test_name != "angle" && test_name != "wrap" && test_name != "torque_iron"
         && test_name != "negcurrent" && test_name != "resets" && test_name != "config_hold"
-        && test_name != "saturate" && test_name != "registers" && test_name != "backpressure")
+        && test_name != "saturate" && test_name != "registers" && test_name != "backpressure"
+        && test_name != "stress")
       fatal($sformatf("unknown test '%s'", test_name));
     load_case();
     shadow_reset_clk_domain();
@@ -1748,6 +1824,7 @@ module fse_top_tb;
       "config_hold": test_config_hold();
       "registers": test_registers();
       "backpressure": test_backpressure();
+      "stress": test_stress();
       default: test_compare_only();
     endcase
     closing_checks();
