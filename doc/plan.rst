@@ -281,8 +281,9 @@ The tile owns one ring and updates one cell per cycle. Its input and output
 ports are registered right behind their pins. Its units are:
 
 ``fse_window``
-    Keeps the ring's own A and nu for sectors s-1, s and s+1, the radial data
-    of s, and the saved A of the start sector.
+    Keeps the ring's own A for sectors s-1, s and s+1 and its nu for s, the
+    radial data of s, and the saved A of the start sector. The west flux is
+    the previous beat's east flux, so no older nu is needed.
 
 ``fse_field``
     Forms Br from the angular difference and Bt from the radial difference,
@@ -323,7 +324,9 @@ Top (``fse_top``)
 
 ``fse_bank``
     Two ``fse_sram``, the parity select and read register, the delay stages, the
-    write register and the pad stage. Four instances.
+    write register and the pad stage. Four instances. Each bank keeps its own
+    registered copy of a mesh-window command and its write data, so that the
+    field merge does not cross the die in one cycle.
 
 ``fse_gap_interpolator``
     Both gap interpolations, three cycles, with the saved start-sector samples.
