@@ -55,7 +55,8 @@
       "+test=saturate",
       "+test=registers",
       "+test=backpressure",
-      "+test=stress"
+      "+test=stress",
+      "+test=sums"
     ]
   },
   "spec": "doc/plan.rst",

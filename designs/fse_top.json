@@ -65,7 +65,8 @@
       "+test=saturate",
       "+test=registers",
       "+test=backpressure",
-      "+test=stress"
+      "+test=stress",
+      "+test=sums"
     ]
   },
   "spec": "doc/plan.rst",

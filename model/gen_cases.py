@@ -528,6 +528,33 @@ def case_stress():
     return Case("stress", motor.writes(), currents, mid=mid, mid_step=2)
 
 
+# RESULT EDGES
+# Zero face constants and currents leave every A as preloaded, so the sums are
+# set exactly: psi_a = 2^32 - 1, which rounds up past the largest result,
+# psi_b below the negative range, and psi_c a rounding tie. A steep ring 0
+# cell drives the lookup past the top of the nu range.
+
+def case_sums():
+    writes = [(fse.ADDR_CTRL, fse.CTRL_INIT)]
+    for segment in range(32):
+        writes.append((bcast_address(fse.CFG_TABLE + segment), 0xFFF0 | (0x7FFF << 16)))
+    for index in range(4):
+        writes.append((bcast_address(fse.CFG_IRON + index), 0))
+        writes.append((bcast_address(fse.CFG_WNEG + index), 0))
+        writes.append((tile_address(0, fse.CFG_IRON + index), 0xFFFFFFFF))
+    writes.append((bcast_address(fse.CFG_CBR), fse.constant_word(fse.constant_term(0), fse.constant_term(0))))
+    writes.append((tile_address(0, fse.CFG_AREA), 0x7FFFFF))
+    writes.append((tile_address(1, fse.CFG_AREA), 1))
+    for sector, phase in ((10, 1), (20, 1), (30, 2), (40, 3)):
+        writes.append((winding_address(sector), phase))
+    writes.append((fse.ADDR_SLOT_RINGS, 0x3))
+    writes.append((fse.ADDR_PSI_SHIFT, 1))
+    writes.append((fse.ADDR_SUBSTEPS, 1))
+    for ring, sector, value in ((0, 10, 512), (1, 20, 511), (0, 30, -1024), (1, 40, 12345), (0, 60, (1 << 20) + 5 * 1024)):
+        writes.append((mesh_address(ring, sector, 0), value & 0xFFFFFFFF))
+    return Case("sums", writes, [fse.current_word(0x1234, 0, 0, 0)])
+
+
 CASE_BUILDERS = [
     case_workload,
     case_angle,
@@ -540,6 +567,7 @@ CASE_BUILDERS = [
     case_registers,
     case_backpressure,
     case_stress,
+    case_sums,
 ]
 
 
@@ -609,6 +637,9 @@ def case_checks(case, engine, results):
         require(failures, ring_count(8, "a_tie") >= 50, "ring 8 update seldom rounds a tie")
         full = (1 << 31) - 1
         require(failures, all(-full <= value < full for row in sums for value in row), "a result saturated")
+    if case.name == "sums":
+        require(failures, sums[0][:3] == [(1 << 31) - 1, -(1 << 31), 6172], "results miss their edges")
+        require(failures, engine.nu[0][59] == 0xFFFF, "lookup not clamped at the top of the nu range")
     if case.name in ("config_hold", "stress"):
         held = Case(case.name, case.setup[:-1], case.currents)
         _, baseline = run_case(held)

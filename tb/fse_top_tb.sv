@@ -1171,6 +1171,8 @@ module fse_top_tb;
         compare_cells(16'h0008, 0, 16, 3'b111);
       "stress":
         compare_cells(all_rings, 3, 16, 3'b111);
+      "sums":
+        compare_cells(16'h0003, 57, 2, 3'b111);
       default:
         compare_cells(all_rings, 5, 16, 3'b111);
     endcase
@@ -1803,7 +1805,7 @@ module fse_top_tb;
     if (test_name != "workload" && test_name != "angle" && test_name != "wrap" && test_name != "torque_iron"
         && test_name != "negcurrent" && test_name != "resets" && test_name != "config_hold"
         && test_name != "saturate" && test_name != "registers" && test_name != "backpressure"
-        && test_name != "stress")
+        && test_name != "stress" && test_name != "sums")
       fatal($sformatf("unknown test '%s'", test_name));
     load_case();
     shadow_reset_clk_domain();
