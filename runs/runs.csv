@@ -12,3 +12,4 @@ top-05,top,place,-0.3,-0.3,-10.1,,,6365.3,42985,61a5bac
 tile-06,tile,cts,-26.7,-653.7,3.7,,,5099.4,37476,9466fdd
 tile-07,tile,grt,-21.5,-150.2,5.0,0,,5104.4,37528,9466fdd
 top-06,top,place,-0.8,-1.4,-21.0,,,6406.6,43228,6a62707
+top-07,top,place,-101.5,-598.6,-21.3,,,6506.7,43924,2b2ccfe
