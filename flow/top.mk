@@ -4,7 +4,7 @@
 # timing views of the tile flow.
 
 TOP_BUILD   ?= build/top
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_VERILOG ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/fse_top.json"))["files"]))')
 TOP_SDC     := constraints/fse_top.sdc
 
@@ -38,6 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
+.PHONY: top-cts top-global-route top-route top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -69,3 +70,63 @@ top-image: top-place
 	QT_QPA_PLATFORM=offscreen $(TOP_RUN)/image.tcl RUN_LOG_NAME_STEM=image TOP_IMAGE=$(CURDIR)/runs/fse_top_place.png
 
 top-ci: top-synth
+
+# CLOCK TREE
+# LVT buffers, the flops' flavour, in clusters of at most 20 sinks within
+# 40 um. Each SRAM is tapped from the tree afterwards through its own
+# buffer, TOP_SRAM_LEAD ps ahead of its bank's registers. Hold is repaired
+# with a margin of 5 ps at both corners.
+TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+TOP_CTS_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_CTS_CLUSTER     := 20 40
+TOP_SRAM_LEAD       := 50
+TOP_CTS_TAP_BUFFER  := BUFx4_ASAP7_75t_L
+TOP_CTS_TAP_ROUNDS  := 4
+TOP_SRAM_REACH      := 80
+TOP_HOLD_MARGIN     := 5
+
+top-cts: top-place
+	$(TOP_STAGE) 4_cts --inputs $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/4_cts.odb -- \
+		$(TOP_RUN)/cts.tcl RUN_LOG_NAME_STEM=4_cts TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
+		TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' TOP_CTS_CLUSTER='$(TOP_CTS_CLUSTER)' \
+		TOP_SRAM_LEAD=$(TOP_SRAM_LEAD) TOP_CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) TOP_CTS_TAP_ROUNDS=$(TOP_CTS_TAP_ROUNDS) TOP_SRAM_REACH=$(TOP_SRAM_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+# ROUTING
+# The M5 to M7 straps already take about a fifth of those layers, so the
+# router keeps a capacity reduction of 20% on top of them.
+TOP_GRT_ADJUSTMENT := 0.20
+
+top-global-route: top-cts
+	$(TOP_STAGE) 5_1_grt --inputs $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/reports.tcl \
+		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_1_grt.odb -- \
+		$(TOP_RUN)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
+		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+top-route: top-global-route
+	$(TOP_STAGE) 5_2_route --inputs $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_route.odb -- \
+		$(TOP_RUN)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+# FINAL DATABASE, NETLIST AND GDS
+# The tiles' cells come from the tile's own GDS. The SRAM has no layout in
+# the kit and stays a black box.
+TOP_TILE_GDS ?= build/tile/6_final.gds
+
+top-final: top-route
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_route.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
+		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
+
+top-gds: top-final
+	$(TOP_STAGE) 6_gds --inputs $(TOP_RESULTS)/6_final.def $(TOP_TILE_GDS) --outputs $(TOP_BUILD)/6_final.gds -- \
+		bash -c "rm -f $(TOP_RESULTS)/6_1_merged.gds && \
+		$(TOP_RUN_GDS) do-klayout_tech do-klayout do-gds-merged && \
+		cp $(TOP_RESULTS)/6_1_merged.gds $(TOP_BUILD)/6_final.gds"
+
+TOP_RUN_GDS = $(TOP_ORFS) TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+	ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) GDS_ALLOW_EMPTY=fakeram7_64x256
+
+top-route-image: top-final
+	QT_QPA_PLATFORM=offscreen $(TOP_RUN)/image.tcl RUN_LOG_NAME_STEM=route_image \
+		TOP_IMAGE_SOURCE=6_final TOP_IMAGE=$(CURDIR)/runs/fse_top_route.png

@@ -1,0 +1,295 @@
+source $::env(TOP_ROOT)/flow/top/open.tcl
+source $::env(TOP_ROOT)/flow/top/reports.tcl
+top_open $::env(TOP_BUILD)/3_place.odb
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# CLOCK WIRES
+# The platform models clock wires at 51 ohm/um. The tree runs on M4 to M7,
+# where M5 has about 19, so the tree is built and timed with M5.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs and tiles on one macro tree and clocks the
+# SRAMs far ahead of their banks. The SRAMs are taken off clk for the tree
+# and tapped from it afterwards. The tiles stay on the macro tree, which is
+# balanced against the top's registers with the clock-tree path arcs of the
+# tile's Liberty. Tapping them by hand too put long wires on the tree nets
+# and moved the top's registers 200 ps later.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set iterm [$inst findITerm clk]
+    lappend macros [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macros] SRAM clock pins taken off the tree"
+
+# CLOCK TREE
+lassign $::env(TOP_CTS_CLUSTER) cluster_size cluster_diameter
+clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TILE CLOCK LATENCY
+# Each tile's registers see its own tree's latency (the mean of the view's
+# clock-tree path arcs) behind its clock pin.
+proc view_latency {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set end [string first {pin(} $text [expr {$start + 1}]]
+  set values [regexp -all -inline {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [string range $text $start $end]]
+  if {$start < 0 || [llength $values] != 4} {
+    error "cts: no clock-tree path arcs on clk in $lib"
+  }
+  return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
+}
+
+# SRAM CLOCK TAPS
+# Each SRAM gets its own buffer beside its clock pin, fed from the ungated
+# clk tree net, within TOP_SRAM_REACH um, whose arrival puts the pin nearest
+# TOP_SRAM_LEAD ps ahead of the mean of its bank's registers at the slow
+# corner. The early clock gives the SRAM inputs their 50 ps hold without
+# buffers on every pin. The wire to the buffer is estimated first and then
+# measured, for a few rounds.
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [list [$output getNet] $output]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc registers_under {prefix} {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in {fse_tile fakeram7_64x256}} continue
+    if {$prefix eq "" || [string first $prefix [string map {\\ {}} [get_full_name $pin]]] == 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc tap_buffer {inst index} {
+  global block
+  set sink [$inst findITerm clk]
+  lassign [centre $sink] px py
+  set box [$inst getBBox]
+  if {$px < [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]} {
+    set bx [expr {[ord::dbu_to_microns [$box xMin]] - 3.0}]
+  } else {
+    set bx [expr {[ord::dbu_to_microns [$box xMax]] + 1.0}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_TAP_BUFFER)] clktap_$index]
+  $buffer setLocation [ord::microns_to_dbu $bx] [ord::microns_to_dbu $py]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clktap_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $sink connect $net
+  return [list [$buffer findITerm A] $bx $py]
+}
+
+set top_mean [top_mean_arrival clk [registers_under ""]]
+set tile_latency [dict create slow [view_latency $::env(TOP_TILE_LIB_SLOW)] fast [view_latency $::env(TOP_TILE_LIB_FAST)]]
+set candidates {}
+foreach candidate [tree_nets [$block findNet [lindex $macros 0 1]]] {
+  lassign $candidate net driver
+  lassign [centre $driver] dx dy
+  lappend candidates [list [$net getName] [dict get [top_pin_arrival clk [pin_name $driver]] slow] $dx $dy]
+}
+
+# Targets, then buffers
+set lead $::env(TOP_SRAM_LEAD)
+set targets {}
+foreach macro $macros {
+  set name [string map {\\ {}} [[lindex $macro 0] getName]]
+  if {[regexp {^(g_bank\[\d+\]\.u_bank)\.} $name -> bank]} {
+    set reference [top_mean_arrival clk [registers_under "$bank."]]
+    if {![dict exists $reference slow]} {
+      error "cts: no clocked registers under $bank"
+    }
+    lappend targets [list [expr {[dict get $reference slow] - $lead}] "$bank registers"]
+  } else {
+    lappend targets [list [expr {[dict get $top_mean slow] - [dict get $tile_latency slow]}] "top registers"]
+  }
+}
+set taps {}
+set open {}
+set index 0
+foreach macro $macros target $targets {
+  set inst [lindex $macro 0]
+  lassign $target time label
+  lassign [tap_buffer $inst $index] input bx by
+  dict set open $index [dict create inst $inst input $input x $bx y $by target $time extra 0.0 tried {}]
+  lappend taps [list [$inst getName] $label]
+  incr index
+}
+
+# Estimated arrival at a pin: the net's, plus the buffer and 0.15 ps/um of
+# wire, plus what the earlier rounds measured beyond that. All taps move in
+# one round, each to a net of its own, and the rounds end once every pin
+# lies within 10 ps. Each tap then keeps the best net it was measured on.
+for {set round 0} {$round < $::env(TOP_CTS_TAP_ROUNDS) && [llength [dict keys $open]] > 0} {incr round} {
+  set taken {}
+  dict for {index tap} $open {
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate net_name arrival cx cy
+      if {$net_name in [dict get $tap tried] || $net_name in $taken} continue
+      set distance [expr {abs($cx - [dict get $tap x]) + abs($cy - [dict get $tap y])}]
+      if {$distance > $::env(TOP_SRAM_REACH)} continue
+      set estimate [expr {$arrival + 20.0 + 0.15 * $distance + [dict get $tap extra]}]
+      set score [expr {abs($estimate - [dict get $tap target]) + 0.02 * $distance}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net_name $estimate]
+      }
+    }
+    if {$best eq ""} {
+      foreach candidate $candidates {
+        lassign $candidate candidate_name arrival cx cy
+        if {$candidate_name in [dict get $tap tried] || $candidate_name in $taken} continue
+        set distance [expr {abs($cx - [dict get $tap x]) + abs($cy - [dict get $tap y])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $candidate_name [expr {$arrival + 20.0 + 0.15 * $distance}]]
+        }
+      }
+    }
+    lassign $best score net_name estimate
+    lappend taken $net_name
+    set input [dict get $tap input]
+    $input disconnect
+    $input connect [$block findNet $net_name]
+    dict set open $index estimate $estimate
+    dict set open $index net $net_name
+    dict set open $index tried [concat [dict get $tap tried] [list $net_name]]
+  }
+  estimate_parasitics -placement
+  dict for {index tap} $open {
+    set inst [dict get $tap inst]
+    set actual [dict get [top_pin_arrival clk [$inst getName]/clk] slow]
+    set error [expr {abs($actual - [dict get $tap target])}]
+    puts [format "cts: round %d, %s on %s, %.1f ps against %.1f" $round [$inst getName] [dict get $tap net] \
+      $actual [dict get $tap target]]
+    if {![dict exists $tap best_error] || $error < [dict get $tap best_error]} {
+      dict set open $index best_error $error
+      dict set open $index best_net [dict get $tap net]
+    }
+    dict set open $index extra [expr {[dict get $tap extra] + $actual - [dict get $tap estimate]}]
+    if {$error <= 10.0} {
+      dict set open $index done 1
+    }
+  }
+  set open [dict filter $open script {index tap} {expr {![dict exists $tap done]}}]
+}
+dict for {index tap} $open {
+  set input [dict get $tap input]
+  $input disconnect
+  $input connect [$block findNet [dict get $tap best_net]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc clock_balance {label} {
+  global taps tile_latency
+  set rpt [open $::env(TOP_BUILD)/reports/4_cts_clocks.rpt a]
+  puts $rpt "# $label"
+  set top_mean [top_mean_arrival clk [registers_under ""]]
+  puts $rpt [format "%-40s %8s %8s %8s %8s" "clk arrival (ps)" slow fast "vs slow" "vs fast"]
+  puts $rpt [format "%-40s %8.1f %8.1f" "top registers, mean" [dict get $top_mean slow] [dict get $top_mean fast]]
+  foreach tap $taps {
+    lassign $tap name reference_label reference
+    set arrival [top_pin_arrival clk $name/clk]
+    set behind [dict create slow 0.0 fast 0.0]
+    if {[string match *u_tile [string map {\\ {}} $name]]} {
+      set behind $tile_latency
+      set reference [top_mean_arrival clk [registers_under ""]]
+    } else {
+      set reference [top_mean_arrival clk [registers_under "[lindex [split [string map {\\ {}} $name] .] 0].u_bank."]]
+    }
+    set offsets {}
+    foreach corner {slow fast} {
+      lappend offsets [expr {[dict get $arrival $corner] + [dict get $behind $corner] - [dict get $reference $corner]}]
+    }
+    puts $rpt [format "%-40s %8.1f %8.1f %+8.1f %+8.1f   against the %s" [string map {\\ {}} $name] \
+      [dict get $arrival slow] [dict get $arrival fast] {*}$offsets $reference_label]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fse_tile"} continue
+    set arrival [top_pin_arrival clk [$inst getName]/clk]
+    set offsets {}
+    foreach corner {slow fast} {
+      lappend offsets [expr {[dict get $arrival $corner] + [dict get $tile_latency $corner] - [dict get $top_mean $corner]}]
+    }
+    puts $rpt [format "%-40s %8.1f %8.1f %+8.1f %+8.1f   registers against the top registers" \
+      [string map {\\ {}} [$inst getName]] [dict get $arrival slow] [dict get $arrival fast] {*}$offsets]
+  }
+  puts $rpt [format "%-40s %8.1f %8.1f" "tile view latency" [dict get $tile_latency slow] [dict get $tile_latency fast]]
+  close $rpt
+}
+
+file delete $reports/4_cts_clocks.rpt
+clock_balance "after the tree and the macro taps"
+puts [exec cat $reports/4_cts_clocks.rpt]
+detailed_placement
+puts "cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(TOP_BUILD)/4_1_cts.odb
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the mean clock arrival at the registers, which
+# the SDC finds only once the tree is built, so it is read again before any
+# timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+# Setup and hold at both corners. Hold buffers go mainly on the tile
+# outputs into the bank write registers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+clock_balance "after repair"
+top_reports 4_cts
+
+top_write 4_cts
