@@ -27,7 +27,6 @@ module fse_gap_interpolator (
   logic        use_start;
   logic        save_clk;
   logic [23:0] stator_start_a_q;
-  logic [8:0]  weight_q;
 
   assign save_start = delay_first;
   assign use_start  = delay_valid & ~read_valid;
@@ -41,12 +40,8 @@ module fse_gap_interpolator (
     .gated_clk (save_clk)
   );
 
-  // The weight is kept here, beside both multipliers, so that its fan-out does
-  // not start at the sequencer. The angle holds for the whole step, and the
-  // copy is taken with the prime of every substep, before its first product.
   always_ff @(posedge save_clk) begin
     stator_start_a_q <= stator_read_a;
-    weight_q         <= weight;
   end
 
   // STAGE 1: DIFFERENCES
@@ -120,7 +115,7 @@ module fse_gap_interpolator (
   logic [23:0]        rotor_round;
   logic [23:0]        stator_round;
 
-  assign weight_signed = signed'({1'b0, weight_q});
+  assign weight_signed = signed'({1'b0, weight});
   assign rotor_biased  = 35'(rotor_base_q) * 35'sd512 + 35'(rotor_diff_q) * 35'(weight_signed) + 35'sd256;
   assign stator_biased = 35'(stator_base_q) * 35'sd512 + 35'(stator_diff_q) * 35'(weight_signed) + 35'sd256;
   assign rotor_round   = round_nine(rotor_biased);

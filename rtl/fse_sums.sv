@@ -38,8 +38,8 @@ module fse_sums #(
   logic [2:0] round_psi_q;       // psi a, b and c enter the rounding unit
   logic [3:0] round_slot_q;      // result word leaving the rounding unit
   logic       round_start;
-  logic [2:0] rotor_hit_q;
-  logic [2:0] stator_hit_q;
+  logic [1:0] stage1_phase_rotor_q;
+  logic [1:0] stage1_phase_stator_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,10 +67,8 @@ module fse_sums #(
   assign round_start = stage2_valid_q & stage2_last_q;
 
   always_ff @(posedge clk) begin
-    for (int phase = 0; phase < 3; phase++) begin
-      rotor_hit_q[phase]  <= (phase_rotor == 2'(phase + 1));
-      stator_hit_q[phase] <= (phase_stator == 2'(phase + 1));
-    end
+    stage1_phase_rotor_q  <= phase_rotor;
+    stage1_phase_stator_q <= phase_stator;
   end
 
   // CLOCK GATES
@@ -118,9 +116,7 @@ module fse_sums #(
   // STAGE 1: CARRY-SAVE SIDE SUMS AND TORQUE
   // Each side's eight flux terms are reduced to a sum and a carry word in four
   // levels of full adders, which leaves room for the wires from the far rows.
-  // The words are one bit wider than a side sum needs, so that the two sides
-  // can be added from their carry-save pairs in stage 2.
-  localparam int SIDE_WIDTH = 51;
+  localparam int SIDE_WIDTH = 50;
 
   function automatic logic [1:0][SIDE_WIDTH-1:0] compress(input logic [SIDE_WIDTH-1:0] first,
                                                           input logic [SIDE_WIDTH-1:0] second,
@@ -179,53 +175,36 @@ module fse_sums #(
     end
   end
 
-  // STAGE 2: PHASE TERMS
-  // A phase takes the rotor side, the stator side, both or neither. All three
-  // sums are formed once and the phase selects follow the adders, so the
-  // select fan-out does not add to the carry chains.
-  logic [SIDE_WIDTH-1:0]      rotor_sum;
-  logic [SIDE_WIDTH-1:0]      stator_sum;
-  logic [SIDE_WIDTH-1:0]      both_sum;
-  logic [1:0][SIDE_WIDTH-1:0] both_pair;
-  logic [1:0][SIDE_WIDTH-1:0] both_level1;
-  logic [2:0][SIDE_WIDTH-1:0] phase_term_q;
-
-  assign rotor_sum   = side_save_q[0] + side_carry_q[0];
-  assign stator_sum  = side_save_q[1] + side_carry_q[1];
-  assign both_level1 = compress(side_save_q[0], side_carry_q[0], side_save_q[1]);
-  assign both_pair   = compress(both_level1[0], both_level1[1], side_carry_q[1]);
-  assign both_sum    = both_pair[0] + both_pair[1];
+  // STAGE 2: SIDE SUMS AND PHASE SELECTS
+  logic [1:0][SIDE_WIDTH-1:0] side_sum_q;
+  logic [2:0]                 rotor_hit_q;
+  logic [2:0]                 stator_hit_q;
 
   always_ff @(posedge stage2_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      side_sum_q[side] <= side_save_q[side] + side_carry_q[side];
+    end
     for (int phase = 0; phase < 3; phase++) begin
-      case ({stator_hit_q[phase], rotor_hit_q[phase]})
-        2'b01:   phase_term_q[phase] <= rotor_sum;
-        2'b10:   phase_term_q[phase] <= stator_sum;
-        2'b11:   phase_term_q[phase] <= both_sum;
-        default: phase_term_q[phase] <= '0;
-      endcase
+      rotor_hit_q[phase]  <= (stage1_phase_rotor_q == 2'(phase + 1));
+      stator_hit_q[phase] <= (stage1_phase_stator_q == 2'(phase + 1));
     end
   end
 
   // STAGE 3: PHASE ACCUMULATORS
-  // psi[0] to psi[2] hold phases a to c; winding code 0 adds nothing. The
-  // first beat loads its term after the adder, which keeps the first-beat
-  // flag off the carry chain.
+  // psi[0] to psi[2] hold phases a to c; winding code 0 adds nothing.
   logic [2:0][57:0] psi_sum_q;
 
   for (genvar phase = 0; phase < 3; phase++) begin : g_phase
-    logic signed [57:0] term;
-    logic signed [57:0] total;
+    logic signed [57:0] rotor_part;
+    logic signed [57:0] stator_part;
+    logic signed [57:0] previous;
 
-    assign term  = 58'(signed'(phase_term_q[phase]));
-    assign total = psi_sum_q[phase] + term;
+    assign rotor_part  = rotor_hit_q[phase] ? 58'(signed'(side_sum_q[0])) : 58'd0;
+    assign stator_part = stator_hit_q[phase] ? 58'(signed'(side_sum_q[1])) : 58'd0;
+    assign previous    = stage2_first_q ? 58'd0 : psi_sum_q[phase];
 
     always_ff @(posedge accumulate_clk) begin
-      if (stage2_first_q) begin
-        psi_sum_q[phase] <= term;
-      end else begin
-        psi_sum_q[phase] <= total;
-      end
+      psi_sum_q[phase] <= previous + rotor_part + stator_part;
     end
   end
 
