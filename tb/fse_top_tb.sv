@@ -1414,6 +1414,13 @@ module fse_top_tb;
         batch_read_inverted(WINDING_BASE + 16'(4 * s), {30'h0, winding_shadow[s]}, $sformatf("WINDING[%0d] at the end", s));
     batch_check();
     check_shadow_readback("at the end");
+
+    // every written tile word of every ring, so that a word that takes another word's write is seen
+    for (int r = 0; r < rings; r++)
+      for (int a = 0; a < 'h31; a++)
+        if (tile_written[r][a] && r != TILE_RING)
+          batch_read(tile_addr(r, a), tile_shadow[r][a], $sformatf("TILE[%0d][0x%h] at the end", r, a));
+    batch_check();
     compare_final_mesh();
   endtask
 
