@@ -1,4 +1,8 @@
-read_db $::env(TOP_BUILD)/3_place.odb
+set source 3_place
+if {[info exists ::env(TOP_IMAGE_SOURCE)]} {
+  set source $::env(TOP_IMAGE_SOURCE)
+}
+read_db $::env(TOP_BUILD)/$source.odb
 
 # PLACEMENT PICTURE
 # Tiles, SRAMs, the top's cells, blockages and pins; no supply wiring, which

@@ -1,0 +1,31 @@
+source $::env(TOP_ROOT)/flow/top/open.tcl
+source $::env(TOP_ROOT)/flow/top/reports.tcl
+set ::clock_tree_built 1
+top_open $::env(TOP_BUILD)/5_route.odb
+set_propagated_clock [all_clocks]
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# The DEF goes to the flow's results folder, because the layer map that
+# streams the GDS finds its LEFs relative to the DEF. Both are written
+# before extraction, which drops the router's patches. Taps and fillers stay
+# out of the netlist.
+write_db $::env(TOP_BUILD)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(TOP_BUILD)/6_final.v -remove_cells [list $::env(TAP_CELL_NAME) {*}$::env(FILL_CELLS)]
+
+# EXTRACTION
+# M8 and M9 have no resistance in the platform; the extraction rules give
+# 8.4 and 8.9 mohm/um. ASAP7 has one set of rules, so both corners read
+# one SPEF.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(TOP_BUILD)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TOP_BUILD)/6_final.spef
+}
+
+# REPORTS
+top_reports 6_final

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Usage: scripts/flat_timing.sh [TOP_SIGNOFF] [TILE_SIGNOFF] [PERIOD_PS]
+# Times fse_top flat, with every tile's own netlist and parasitics, in
+# OpenSTA at the slow and fast corners. Each folder is a signoff run's
+# output. PERIOD_PS overrides the clk period, to see the check fail.
+set -euo pipefail
+
+top_run=${1:-build/signoff/fse_top}
+tile_run=${2:-build/signoff/fse_tile}
+period=${3:-}
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+for file in "$top_run/layout/final.v" "$tile_run/layout/final.v" \
+  "$top_run/parasitics/slow.spef" "$top_run/parasitics/fast.spef" \
+  "$tile_run/parasitics/slow.spef" "$tile_run/parasitics/fast.spef"; do
+  if [[ ! -s $file ]]; then
+    echo "flat_timing: $file is missing" >&2
+    exit 1
+  fi
+done
+
+# CORNER LIBRARIES
+# The top and the tiles use LVT and SLVT cells only.
+slow_libs=$(ls "$platform"/lib/NLDM/*_SS_nldm_*.lib* | grep -E '_S?LVT_' | grep -v FAKE)
+fast_libs=$(ls "$platform"/lib/NLDM/*_FF_nldm_*.lib* | grep -E '_S?LVT_' | grep -v FAKE)
+sram_lib=$platform/lib/NLDM/fakeram7_64x256.lib
+
+for corner in slow fast; do
+  libs=$slow_libs
+  check=max
+  if [[ $corner == fast ]]; then
+    libs=$fast_libs
+    check=min
+  fi
+  script=$work/$corner.tcl
+  {
+    echo "set SIGNOFF_MODE func"
+    for lib in $libs; do
+      echo "read_liberty {$lib}"
+    done
+    echo "read_liberty {$sram_lib}"
+    echo "read_verilog {$tile_run/layout/final.v}"
+    echo "read_verilog {$top_run/layout/final.v}"
+    echo "link_design fse_top"
+    echo "read_spef {$top_run/parasitics/$corner.spef}"
+    echo "foreach inst [get_cells -filter {ref_name == fse_tile} *] {"
+    echo "  read_spef -path [get_full_name \$inst] {$tile_run/parasitics/$corner.spef}"
+    echo "}"
+    echo "set ::clock_tree_built 1"
+    echo "read_sdc constraints/fse_top.sdc"
+    if [[ -n $period ]]; then
+      echo "create_clock -name clk -period $period [get_ports clk]"
+    fi
+    echo "set_propagated_clock [all_clocks]"
+    echo "report_checks -path_delay $check -digits 1 -fields {slew cap input_pins}"
+    echo "puts \"flat_timing: $corner $check [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $check]]]\""
+    echo "exit"
+  } > "$script"
+  sta -no_init -exit "$script" | tee "$work/$corner.log"
+done
+
+# FIGURES
+setup=$(awk '/^flat_timing: slow max/ {print $4}' "$work/slow.log")
+hold=$(awk '/^flat_timing: fast min/ {print $4}' "$work/fast.log")
+if [[ -z $setup || -z $hold ]]; then
+  echo "flat_timing: no slack reported" >&2
+  exit 1
+fi
+echo "flat_timing: setup_wns_slow_ps=$setup hold_wns_fast_ps=$hold"
+if awk -v s="$setup" -v h="$hold" 'BEGIN {exit !(s < 0 || h < 0)}'; then
+  echo "flat_timing: FAIL, negative slack" >&2
+  exit 1
+fi
+echo "flat_timing: PASS"
