@@ -103,7 +103,7 @@ runs are named by their ``+test`` argument.
      - high
      - A 7-bit ``tin_start`` port, valid with ``tin_first``, loads the tile's sector count. The top drives 0 on
        the rotor side and k on the stator side.
-     - ``angle``, ``wrap`` and ``workload`` with iron and winding masks that vary by sector
+     - ``stress`` (random masks per ring that do not repeat every 64 sectors, at several angles)
    * - S2
      - The same a + w(b - a) for both gap directions. At angle 0 stator cell 10 takes rotor sector 9 instead of
        10. A model written from the same text hides it.

@@ -11,23 +11,43 @@ sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 
 ![Top level after placement](runs/fse_top_place.png)
 
-**Status: not signed off.** Both levels are placed at full size. Routing,
-the final views and the whole sign-off runs are in progress; every open item
-stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels are placed at full size and meet
+the placement timing target. The tile has a clock tree and is in detailed
+routing, and the top has a first clock tree on timing views written from
+the tile's clock-tree database. No level has a routed database, a GDS or a
+whole `signoff` run yet, so `signoff/pending` is still empty and the open
+items are listed below. The RTL is not frozen.
 
 ## Targets and results
 
+Figures at the slow corner (SS, 0.63 V, 100 C) unless stated. Runs are
+recorded in `runs/`.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS after placement, tile | 1.0 GHz, WNS >= -50 ps | +31.8 ps | tile-04, b033920 |
-| compute clock, setup at SS after placement, top | 1.0 GHz, WNS >= -50 ps | -27.2 ps | top-03 |
-| substep time | at most 150 cycles | 147 cycles | bench `workload` |
-| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` |
-| read-to-write latency L | at most 20 cycles, odd, equal in all banks | 17 | latency bench |
-| SLVT share, tile / top | at most 25% | 5.0% / 1.1% after placement | tile-04, top-03 |
+| compute clock, tile, setup after placement | 1.0 GHz, WNS >= -50 ps | +31.8 ps | tile-04, b033920 |
+| compute clock, tile, setup after the clock tree / global route | 1.0 GHz | -26.7 ps / -21.5 ps | tile-06, tile-07, 9466fdd |
+| tile hold after the clock tree, SS / FF | >= 0 | +18.5 ps / +3.7 ps | tile-06 |
+| compute clock, top's own logic, setup after placement | 1.0 GHz, WNS >= -50 ps | -0.8 ps | top-06, 6a62707 |
+| substep time | at most 150 cycles | 147 cycles | bench `workload`, 115060c |
+| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload`, 115060c |
+| read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | latency bench, cd08d11 |
+| SLVT share, tile / top's own logic | at most 25% | 5.0% / 1.0% after placement | tile-04, top-06 |
 | tile utilization and shape | 58%, 2:1 | 58.04%, 130.14 x 65.07 um | tile-04 |
-| placed cells in all | about 432,000 | about 480,000 (12 x 34,448 + 42,371) | tile-04, top-03 |
-| static IR drop, tile / top | 0.5% / 1.5% | not yet measured | |
+| placed cells in all | about 432,000 | about 494,000 (12 x 37,528 + 43,228) | tile-07, top-06 |
+| bench mutants, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 2b2ccfe |
+| bench coverage, lines / branches | 90% | 99.6% / 99.0% | 2b2ccfe |
+| static IR drop, tile / top | 0.5% / 1.5% | not yet measured by `signoff` | |
+
+Open items: routing, GDS and the views of both levels; the whole sign-off
+runs in both modes at every corner; flat timing across the hierarchy; the
+scan shift simulation and the slice check on the routed tile; the static IR
+drop of both levels (an own estimate for the top, run top-04, gave 3.5% at
+the tiles with a pessimistic 100 mW per tile); DRC and LVS.
+
+The design has 12 rings, not the 16 of the first plan: the first synthesis
+gave 35,219 cells per tile, so 16 rings would have placed about 630,000
+cells against 432,000. `doc/plan.rst` gives the counts and the choice.
 
 ## Building and testing
 
