@@ -96,11 +96,12 @@ top-cts: top-place
 # The M5 to M7 straps already take about a fifth of those layers, so the
 # router keeps a capacity reduction of 20% on top of them.
 TOP_GRT_ADJUSTMENT := 0.20
+TOP_GRT_ITERATIONS := 10
 
 top-global-route: top-cts
 	$(TOP_STAGE) 5_1_grt --inputs $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/reports.tcl \
 		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_1_grt.odb -- \
-		$(TOP_RUN)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
+		$(TOP_RUN)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
 		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 top-route: top-global-route

@@ -14,3 +14,4 @@ tile-07,tile,grt,-21.5,-150.2,5.0,0,,5104.4,37528,9466fdd
 top-06,top,place,-0.8,-1.4,-21.0,,,6406.6,43228,6a62707
 top-07,top,place,-101.5,-598.6,-21.3,,,6506.7,43924,2b2ccfe
 top-08,top,cts,-137.2,-1653.1,4.7,,,7163.1,49497,2b2ccfe
+top-09,top,grt,,,,stopped,,,,2b2ccfe

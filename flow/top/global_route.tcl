@@ -12,12 +12,15 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # GLOBAL ROUTE
 # Overflow left after the router's own iterations stops the stage, after the
-# database is written for the congestion map.
+# database is written for the congestion map. The extra iterations are
+# capped, because the router reports nothing until they end and took one
+# to two minutes each on the top (top-09).
 proc route_or_stop {label} {
   set rpt $::env(TOP_BUILD)/reports/5_1_congestion_$label.rpt
   file delete $rpt
   if {$label eq "first"} {
-    global_route -congestion_report_file $rpt -allow_congestion -verbose
+    global_route -congestion_report_file $rpt -allow_congestion -verbose \
+      -congestion_iterations $::env(TOP_GRT_ITERATIONS)
   } else {
     global_route -end_incremental -congestion_report_file $rpt -allow_congestion
   }
