@@ -35,7 +35,8 @@ recorded in `runs/`.
 | SLVT share, tile / top's own logic | at most 25% | 5.0% / 1.0% after placement | tile-04, top-06 |
 | tile utilization and shape | 58%, 2:1 | 58.04%, 130.14 x 65.07 um | tile-04 |
 | placed cells in all | about 432,000 | about 494,000 (12 x 37,528 + 43,228) | tile-07, top-06 |
-| bench mutants, all / control | 26 of 30 / 14 of 20 | 30 / 19 | 2b2ccfe |
+| bench mutants, top: all / control | 26 of 30 / 14 of 20 | 30 / 19 | CI run on 115060c |
+| bench mutants, tile: all / control | 26 of 30 / 14 of 20 | 26 / 15 | CI run on 115060c |
 | bench coverage, lines / branches | 90% | 99.6% / 99.0% | 2b2ccfe |
 | static IR drop, tile / top | 0.5% / 1.5% | not yet measured by `signoff` | |
 
@@ -43,7 +44,10 @@ Open items: routing, GDS and the views of both levels; the whole sign-off
 runs in both modes at every corner; flat timing across the hierarchy; the
 scan shift simulation and the slice check on the routed tile; the static IR
 drop of both levels (an own estimate for the top, run top-04, gave 3.5% at
-the tiles with a pessimistic 100 mW per tile); DRC and LVS.
+the tiles with a pessimistic 100 mW per tile); DRC and LVS. The top's first
+clock tree (top-08, on RTL since reverted) showed two more paths for the RTL:
+``cur_valid`` into a clock-gate enable of the sequencer (-96.9 ps) and the
+scan inputs into ring 0's tile (-137 ps under the functional budget).
 
 The design has 12 rings, not the 16 of the first plan: the first synthesis
 gave 35,219 cells per tile, so 16 rings would have placed about 630,000
