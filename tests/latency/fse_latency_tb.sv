@@ -3,7 +3,7 @@
 module fse_latency_tb;
 
   localparam int BANKS = 4;
-  localparam int LIMIT = 20;
+  parameter int LIMIT = 20;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
