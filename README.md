@@ -12,9 +12,10 @@ sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 ![Top level after placement](runs/fse_top_place.png)
 
 **Status: not signed off.** Both levels are placed at full size and meet
-the placement timing target. The tile has a clock tree and is in detailed
-routing, and the top has a first clock tree on timing views written from
-the tile's clock-tree database. No level has a routed database, a GDS or a
+the placement timing target. The tile has a clock tree and a global route
+without overflow; its first detailed route had come down to 224 violations
+when it was stopped, and must be run again. The top has had a first clock
+tree on timing views written from the tile's clock-tree database. No level has a routed database, a GDS or a
 whole `signoff` run yet, so `signoff/pending` is still empty and the open
 items are listed below. The RTL is not frozen.
 
