@@ -95,11 +95,18 @@ set_output_delay {*}$at_hclk -min 0 [get_ports {scan_out[11]}]
 # carry data only with scan_en high, which is shift, where the clock period
 # is 5 ns: they are bounded as in shift. scan_in[3:0] enter ring 0's tile in
 # the north row, 400 um from their pins, and missed the functional budget by
-# 137 ps in top-08. The sign-off modes have no such bound: func holds
-# scan_en low, and shift times these ports at 5 ns.
+# 137 ps in top-08.
 if {$mode eq "flow"} {
   set_max_delay 5000 -from [get_ports {scan_in[*]}]
   set_max_delay 5000 -to [get_ports {scan_out[*]}]
+}
+
+# In func no scan input is ever captured, yet the scan flops' SI setup arc
+# and the tile model's scan_in arcs ignore scan_en. Every scan_in reaches
+# only SI pins of flops whose SE is scan_en, held low here, which
+# scripts/check_scan_paths.py proves on both netlists. Hold stays checked.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # scan enable and test mode reach both domains

@@ -40,22 +40,17 @@ macro_mw.fse_tile = 2.8
 
 # RESETS
 [[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["hreadyout"]
-reason = "hreadyout rises combinationally while hresetn is low, as the interface asks; an output level, bounded in the SDC"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs; each reaches only two-flop synchronizers, in its own domain and in the other"
 
+# SCAN INPUTS
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "shift holds scan_en high, so the synchronizers shift their chain and take no reset"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs, untimed for setup in func: scan_en is held low there, so no scan flop captures them, which scripts/check_scan_paths.py proves on the netlists"
 
 # REGISTER CROSSING
 [[crossing]]
@@ -65,7 +60,7 @@ reason = "request toggle and host reset level from hclk, each through a two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_port.ack_q", "u_ahb_port.clk_up_q", "u_ahb_port.host_reset_seen"]
+from = ["u_ahb_port.ack_q", "u_ahb_port.clk_up_q", "u_ahb_port.u_sync_host_reset.q"]
 reason = "acknowledge toggle, clk end up and reset echo from clk, each through a two-flop synchronizer into hclk"
 
 [[crossing]]
