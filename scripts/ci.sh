@@ -40,6 +40,7 @@ bench_group() {
     run_check latency scripts/latency.sh
     run_check latency-selftest scripts/latency.sh --self-test
     run_check slvt-selftest bash -c '! python3 scripts/slvt_share.py tests/cases/slvt/over_limit.v'
+    run_check scan-paths-selftest python3 scripts/check_scan_paths.py --self-test
 }
 
 flow_group() {
