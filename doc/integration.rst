@@ -9,7 +9,13 @@ Views
 
 ``make tile-views`` builds the tile from a clean checkout through its GDS
 and its three timing views, and ``make top-gds`` then builds the top on
-them. The hand-off views lie under ``build/``:
+them. The top's hand-off database then takes one ECO round on its routed
+layout: ``make top-eco TOP_ECO_FROM=<first build> TOP_BUILD=<second
+build>`` adds tie cells, one early launch, one clock-gate delay and hold
+buffers on the routed tile's views and carries the detailed route on from
+the existing wires, and ``make -o top-route top-gds TOP_BUILD=<second
+build>`` writes its final database and GDS. ``build/top`` names the second
+build. The hand-off views lie under ``build/``:
 
 ================================  ============================================
 view                              files
@@ -50,8 +56,9 @@ requirements (450 ps input and 400 ps output delay on the streams, 1.2 ns
 each way on AHB-Lite) count from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's clock tree must therefore
 deliver its own launching and capturing registers at that mean arrival,
-which the block's Liberty and its sign-off report give per corner. The
-block holds its port registers within 30 ps of that mean.
+which the block's Liberty and its sign-off report give per corner. Sign-off
+holds the block's port registers within 50 ps of that mean at 1 GHz; the
+current build misses this (``signoff/pending``).
 
 Resets
 ------

@@ -38,7 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -116,6 +116,34 @@ top-route: top-global-route
 		--outputs $(TOP_BUILD)/5_route.odb -- \
 		$(TOP_RUN)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) \
 		NUM_CORES=$(TOP_ROUTE_THREADS)
+
+# ECO ON A FINISHED TOP
+# Reads the final database and SPEF of the top in TOP_ECO_FROM and writes a
+# routed database into TOP_BUILD, whose final stage and GDS then run with
+# 'make -o top-route top-gds'. Hold is repaired with a 10 ps margin, twice
+# the flow's: flat timing read hold 4 to 6 ps worse inside a block than its
+# model does. The early launch and the gate delay come from top-11's
+# extracted timing, where the ECO's first try measured about 20 ps for each
+# BUFx4 at a gate's clock pin. The router works in rounds of
+# TOP_ECO_DRT_PASSES passes, each written out.
+TOP_ECO_FROM         ?= $(TOP_BUILD)
+TOP_ECO_HOLD_MARGIN  := 10
+TOP_ECO_SKEW_BUFFER  := BUFx4_ASAP7_75t_L
+TOP_ECO_EARLY_LAUNCH := u_sums.stage2_first_q*
+TOP_ECO_GATE_DELAYS  := u_sums.g_result\[1\].u_gate.u_icg 1
+TOP_ECO_DRT_PASSES   := 8
+TOP_ECO_DRT_ROUNDS   := 4
+
+top-eco:
+	$(TOP_STAGE) 5_3_eco --inputs $(TOP_ECO_FROM)/6_final.odb $(TOP_ECO_FROM)/6_final.spef flow/top/eco.tcl flow/top/reports.tcl \
+		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_3_eco_placed.odb -- \
+		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco TOP_ECO_FROM=$(abspath $(TOP_ECO_FROM)) \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
+		TOP_ECO_EARLY_LAUNCH='$(TOP_ECO_EARLY_LAUNCH)' TOP_ECO_GATE_DELAYS='$(TOP_ECO_GATE_DELAYS)'
+	$(TOP_STAGE) 5_4_eco_route --inputs $(TOP_BUILD)/5_3_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_route.odb -- \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+		TOP_ECO_DRT_PASSES=$(TOP_ECO_DRT_PASSES) TOP_ECO_DRT_ROUNDS=$(TOP_ECO_DRT_ROUNDS) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # FINAL DATABASE, NETLIST AND GDS
 # The tiles' cells come from the tile's own GDS. The SRAM has no layout in
