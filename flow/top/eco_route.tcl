@@ -1,20 +1,29 @@
 source $::env(TOP_ROOT)/flow/top/open.tcl
 set ::clock_tree_built 1
-top_open $::env(TOP_BUILD)/5_3_eco_placed.odb
+set resume [expr {[info exists ::env(TOP_ECO_RESUME)] && $::env(TOP_ECO_RESUME)}]
+top_open $::env(TOP_BUILD)/[expr {$resume ? "5_4_eco_round.odb" : "5_3_eco_placed.odb"}]
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 
+# RESUME
+# A round database carries no markers that the step session reads, so a
+# resumed route first checks the whole die again. With no rounds left it
+# only finishes the round's database.
+if {$resume && $::env(TOP_ECO_DRT_ROUNDS) > 0} {
+  set die [$block getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $reports/5_4_eco_resume_drc.rpt
+}
+
 # DETAILED ROUTE AFTER THE ECO
 # The router runs as a step session on the existing wires. A first pass in
-# DRC mode takes up the markers stored with the routed top and moves the
-# pass count off the initial pass, on which an incremental pass crashes
-# (initDR_mergeBoundaryPin). One incremental pass then routes the nets
-# without wires and checks every region, and further passes in DRC mode work
-# only where markers lie, the window's offset moving each pass and the
-# costs rising every seven. The stock schedule would first run three
-# whole-die passes over the existing wires, each about as long as the first
-# route's first iteration (42 min, top-11). Rounds of TOP_ECO_DRT_PASSES
-# passes are each written out.
+# DRC mode moves the pass count off the initial pass, on which an
+# incremental pass crashes (initDR_mergeBoundaryPin); it finds no marker,
+# since the session reads none from the database. One incremental pass then
+# routes the nets without wires and checks every region (58 min on twelve
+# threads, top-12), and further passes in DRC mode work only where markers
+# lie, the window's offset moving each pass and the costs rising every
+# seven. The stock schedule would run three such whole-die passes first.
+# Rounds of TOP_ECO_DRT_PASSES passes are each written out.
 set shape_cost 8
 set marker_cost 32
 set pass 0
@@ -28,7 +37,7 @@ proc repair_pass {} {
 }
 for {set round 0} {$round < $::env(TOP_ECO_DRT_ROUNDS)} {incr round} {
   detailed_route -single_step_dr -output_drc $reports/5_4_eco_drc_$round.rpt -verbose 1
-  if {$round == 0} {
+  if {$round == 0 && !$resume} {
     repair_pass
     drt::step_dr 7 -6 8 [expr {2 * $shape_cost}] $marker_cost [expr {4 * $shape_cost}] 0.95 3 0
     puts "eco_route: incremental pass, [detailed_route_num_drvs] markers"
