@@ -38,7 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-eco top-eco-resume top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -124,18 +124,14 @@ top-route: top-global-route
 # the flow's: flat timing read hold 4 to 6 ps worse inside a block than its
 # model does. The early launch and the gate delay come from top-11's
 # extracted timing, where the ECO's first try measured about 20 ps for each
-# BUFx4 at a gate's clock pin. The router works in rounds of
-# TOP_ECO_DRT_PASSES passes, each written out. On the top its incremental
-# pass took 58 min and one repair pass about 50 (top-12), so the round ends
-# after the incremental pass: the markers that are left need a new
-# floorplan, not more passes.
+# BUFx4 at a gate's clock pin. The router runs its first iteration only,
+# which routes the changed nets.
 TOP_ECO_FROM         ?= $(TOP_BUILD)
 TOP_ECO_HOLD_MARGIN  := 10
 TOP_ECO_SKEW_BUFFER  := BUFx4_ASAP7_75t_L
 TOP_ECO_EARLY_LAUNCH := u_sums.stage2_first_q*
 TOP_ECO_GATE_DELAYS  := u_sums.g_result\[1\].u_gate.u_icg 1
-TOP_ECO_DRT_PASSES   := 0
-TOP_ECO_DRT_ROUNDS   := 1
+TOP_ECO_DRT_END_ITER := 0
 
 top-eco:
 	$(TOP_STAGE) 5_3_eco --inputs $(TOP_ECO_FROM)/6_final.odb $(TOP_ECO_FROM)/6_final.spef flow/top/eco.tcl flow/top/reports.tcl \
@@ -146,14 +142,7 @@ top-eco:
 	$(TOP_STAGE) 5_4_eco_route --inputs $(TOP_BUILD)/5_3_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_route.odb -- \
 		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
-		TOP_ECO_DRT_PASSES=$(TOP_ECO_DRT_PASSES) TOP_ECO_DRT_ROUNDS=$(TOP_ECO_DRT_ROUNDS) NUM_CORES=$(TOP_ROUTE_THREADS)
-
-# A route cut short after a written round goes on from that round.
-top-eco-resume:
-	$(TOP_STAGE) 5_4_eco_route --inputs $(TOP_BUILD)/5_4_eco_round.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
-		--outputs $(TOP_BUILD)/5_route.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_resume TOP_ECO_RESUME=1 \
-		TOP_ECO_DRT_PASSES=$(TOP_ECO_DRT_PASSES) TOP_ECO_DRT_ROUNDS=$(TOP_ECO_DRT_ROUNDS) NUM_CORES=$(TOP_ROUTE_THREADS)
+		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # FINAL DATABASE, NETLIST AND GDS
 # The tiles' cells come from the tile's own GDS. The SRAM has no layout in
