@@ -21,3 +21,6 @@ top-11,top,cts,-55.9,-633.4,4.8,,,7218.1,50130,dd8c62d
 top-11,top,grt,-92.0,-1567.5,-1.9,0,,7337.3,51450,dd8c62d
 top-11,top,route,,,,0,5948,,,dd8c62d
 top-11,top,signoff,-212.0,-2616,-21.2,0,5948,7337.3,51450,dd8c62d
+top-12,top,eco,-57.2,,10.0,,,,,a8ba687
+top-12,top,route,,,,0,8888,,,6a66777
+top-12,top,final,-54.0,-474.8,-14.7,0,8888,7419.4,52619,6a66777
