@@ -120,3 +120,65 @@ for the bank logic, the sequencer, the sums, the hold buffers and all the
 north-south wiring to twelve tiles. More router passes will not clear
 this. The next floorplan needs a wider spine, or the SRAMs along its edge
 with the logic in one piece between them.
+Sign-off
+--------
+
+``signoff run signoff/fse_top.toml --record -j 14`` on the ECO'd top
+(commit 6a66777's flow, the crossings and the func-mode scan exception of
+a1c90a7), every check in both modes. Verdict lines as they came::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 64 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  grid         7 of 7 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  bench        16 of 16 items passed, 204 s
+    PASS  macros       11 of 11 items passed, 218 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  crossings    8 of 8 items passed, 260 s
+    PASS  parasitics   3 of 3 items passed, 283 s
+    OPEN  electrical   7 of 13 items passed, 284 s
+    OPEN  slack        33 of 36 items passed, 291 s
+    PASS  corners      11 of 11 items passed, 293 s
+    PASS  gatesim      24 of 24 items passed, 495 s
+    PASS  constrained  19 of 19 items passed, 718 s
+    OPEN  clocks       12 of 16 items passed, 722 s
+    PASS  exceptions   3 of 3 items passed, 745 s
+    PASS  sdc          21 of 21 items passed, 747 s
+    PASS  power        4 of 4 items passed, 749 s
+    PASS  mutants      2 of 2 items passed, 958 s
+    PASS  ir           2 of 2 items passed, 1150 s
+    OPEN  lvs          6 of 7 items passed, 1644 s
+    PASS  rtl          6 of 6 items passed, 1669 s
+
+(N/A: rebuilt, frozen and antenna.) OPEN marks a check whose misses all
+stand in ``signoff/pending``. The misses:
+
+- setup, func, SS: -54.0 ps, ``g_ring[5].u_tile/tout_data[128]`` into
+  ``u_sums.torque_sum_q[54]``, 23 endpoints, 474.8 ps in all. TT and FF
+  meet setup; the scan inputs no longer show in func.
+- hold, FF, func and shift: -14.7 ps, ``g_bank[1].u_bank.mesh_wdata_q[12]``
+  into ``g_bank[1].u_bank.read_first_q/SI``, 12 endpoints, 111.5 ps.
+- slew: 127 pins at SS, worst ``hrdata[3]`` at 586 ps. The tie nets'
+  5.6 ns of top-11 are gone.
+- clocks: the port registers spread 70.3 ps at SS (limit 50), clock slew
+  103 ps at TT on the sequencer's word-gate branch (limit 60).
+- lvs: 755 shorts, from the route's markers.
+
+Power at TT on the workload test is 84.7 mW, with the tiles (2.8 mW each)
+and the SRAMs at their stated figures. Static IR drop, fed at the 90 bump
+points, is 1.13% on VDD and 0.80% on VSS. The mutants' one survivor is the
+control mutant that top-11's CI run also left (``u_sums.round_start``
+stuck at 1 in the shift gate's enable).
+
+The routing and DRC checks, then levels and record, were still running when
+the session's time ran out: DRC had checked 77 of its 344 windows in
+17 min. The run wrote no report.json and recorded no figures, so
+``runs/signoff.csv`` still holds the tile's alone.
+
+The top's scan shift (``scripts/scan_shift.sh --level top`` on top-12's
+netlist, in Verilator) passed on all twelve chains: 5,922 to 5,928 flops
+on chains 0 to 7 through the tiles, 2,059 to 2,062 on chains 8 to 10 and
+106 on chain 11.

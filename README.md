@@ -9,17 +9,20 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-11](runs/fse_top_route.png)
+![Routed top, run top-12](runs/fse_top_route.png)
 
 ![Routed tile, run tile-09](runs/fse_tile_route.png)
 
 **Status: not signed off.** The tile is routed clean and its whole
 `signoff` run passes every check but setup, which misses by 25.2 ps at the
-reset port (run tile-09). The top is routed after two detailed-route
-iterations with 5,948 markers left, and misses setup by 82.6 ps in the
-flux-linkage sums and hold by 20.0 ps at the fast corner after extraction
-(run top-11). Its `signoff` run covers the logic, layout and timing checks
-named in `runs/top-11.rst`; the rest of its checks have not run yet.
+reset port (run tile-09). The top took one ECO round on its routed
+database (run top-12: tie cells, an early launch in the sums, hold repair
+on the routed tile's views) and then one detailed-route iteration, which
+left 8,888 markers, all in the spine between the tile columns. Its
+`signoff` run (top-12) passes 22 checks and fails setup by 54.0 ps in the
+torque sum, hold by 14.7 ps at FF on scan paths, output slew on the
+AHB-Lite read data, the port registers' clock spread, and LVS and routing
+on the route's markers.
 
 The RTL is frozen at commit dd8c62d (`doc/plan.rst`, section "RTL freeze").
 Every miss of the sign-off runs and of the project's own checks stands in
@@ -38,11 +41,17 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | tile static IR drop | 0.5% | 0.088% (VSS), fed at the tile's M5 pins | tile-09 sign-off |
 | tile power, TT, workload test | | 2.716 mW | tile-09 sign-off |
 | tile cells, utilization, shape | 58%, 2:1 | 37,491 cells, 61.8% after routing, 130.14 x 65.07 um | tile-09 |
-| top setup at 1.0 GHz, after routing, flow's extraction | WNS >= 0 | -82.6 ps (sums accumulator) | top-11, dd8c62d |
-| top hold after routing, SS / FF | >= 0 | -19.9 ps / -20.0 ps | top-11 |
-| top detailed route | no marker | 5,948 markers after two iterations | top-11 |
-| top's own cells, synthesis / after global route | 32,000 planned (limits); 16,000 in the requirements | 33,364 / 51,450 (6,476 flops) | top-11 |
-| placed cells in all | about 432,000 | about 501,000 (12 x 37,491 + 51,450) | tile-09, top-11 |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | -54.0 ps (torque sum, 23 endpoints) | top-12 sign-off, 6a66777 |
+| top hold, sign-off, SS / FF | >= 0 | +14.9 ps / -14.7 ps (12 scan-path endpoints) | top-12 sign-off |
+| top output and pin slew | 320 ps | 586 ps at hrdata[3], 127 pins over at SS | top-12 sign-off |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 70.3 ps / 103 ps | top-12 sign-off |
+| top detailed route | no marker | 8,888 markers after one ECO iteration | top-12 |
+| top LVS | clean | 755 shorts traced, from the route's markers | top-12 sign-off |
+| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.13% / 0.80%, fed at 90 bump points | top-12 sign-off |
+| top power, TT, workload test | | 84.7 mW, tiles and SRAMs from their stated figures | top-12 sign-off |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7 | `scripts/scan_shift.sh --level top` on top-12 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 33,364 / 52,619 (6,476 flops) | top-11, top-12 |
+| placed cells in all | about 432,000 | about 502,500 (12 x 37,491 + 52,619) | tile-09, top-12 |
 | substep time | at most 150 cycles | 147 cycles | bench `workload`, c401ae9 |
 | step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload`, c401ae9 |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh`, CI run on 1173d1f |
@@ -55,25 +64,25 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-09 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites | `scripts/check_slices.py` on tile-09 |
 
-Not run yet on the routed top, for the session's time: its gatesim,
-power, static IR drop, levels and record checks, and the whole `signoff`
-run in one piece (run top-11 ran the logic, layout and timing checks; its
-DRC was stopped unfinished). Its bench, coverage and
-mutants run in CI. The top was routed with two detailed-route iterations
-only: the routing check fails on the router's markers and LVS traced 324
-shorts in its GDS. The scan shift of the top's twelve
-chains is not simulated (`signoff/pending`, scan-shift-top). Flat timing
-across the hierarchy (`scripts/flat_timing.sh`, R12) ran on the routed top
-with every tile's netlist: setup -173.7 ps at SS and hold -39.9 ps at FF,
-both on scan-input paths (`signoff/pending`).
+The top's whole `signoff` run (top-12, with `--record`) ran every check;
+its DRC and routing checks were still running when this state was
+written, and runs/top-12.rst gives what they showed. Flat timing across
+the hierarchy (`scripts/flat_timing.sh`, R12) last gave setup -173.7 ps
+and hold -39.9 ps on top-11, both on scan-input paths; its run on top-12
+is in runs/top-12.rst. In func the top's scan inputs are not timed for
+setup: `scripts/check_scan_paths.py` proves on both netlists that they
+reach only scan-in pins of flops enabled by `scan_en`.
 
 Listed weaknesses: one control mutant of the top survives (the clock-gate
 enable of the sums' shift registers stuck open changes no output, only
 power, which no functional test sees); the tile's four surviving mutants
 are listed in its sign-off report. The top was placed and routed on tile
 views written from the tile's clock-tree database, not from the routed
-tile (`make tile-views-cts`); its sign-off run reads the routed tile's
-views.
+tile (`make tile-views-cts`); its ECO round and its sign-off run read the
+routed tile's views. The ECO's hold repair, on top-11's extraction, was
+left 14.7 ps short by the wires routed after it. The spine is too crowded
+to route clean: the next top needs a new floorplan, and its torque sum a
+faster adder from synthesis.
 
 The design has 12 rings, not the 16 of the first plan: the first synthesis
 gave 35,219 cells per tile, so 16 rings would have placed about 630,000
@@ -88,7 +97,7 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
 - `make ci` is the test command. It runs the lock check, the model's
   self-checks, the bench with coverage and mutants on both levels, the
   four-state check, the latency check and its self-test, the SLVT
-  self-test, the tile flow through placement, the early sign-off checks,
+  self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test and the top's synthesis.
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
@@ -97,8 +106,12 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   `make top-gds` runs the top to its GDS. Each stage is redone only when
   the content of its inputs changes. `build/` may be a link to a cache
   folder.
+- `make top-eco TOP_ECO_FROM=<routed build> TOP_BUILD=<new build>` runs
+  the ECO round on a finished top, and `make -o top-route top-gds
+  TOP_BUILD=<new build>` its final stage and GDS (`doc/integration.rst`).
 - `signoff run signoff/fse_tile.toml` and `signoff run
-  signoff/fse_top.toml` are the sign-off runs; `scripts/scan_shift.sh`,
+  signoff/fse_top.toml` are the sign-off runs; `scripts/scan_shift.sh`
+  (`--level top` for the top's twelve chains), `scripts/check_scan_paths.py`,
   `scripts/check_slices.py`, `scripts/check_floorplan.py` and
   `scripts/flat_timing.sh` are the project's own checks on the layouts.
 
