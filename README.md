@@ -19,7 +19,7 @@ reset port (run tile-09). The top took one ECO round on its routed
 database (run top-12: tie cells, an early launch in the sums, hold repair
 on the routed tile's views) and then one detailed-route iteration, which
 left 8,888 markers, all in the spine between the tile columns. Its
-`signoff` run (top-12) passes 22 checks and fails setup by 54.0 ps in the
+`signoff` run (top-12) passes 21 checks and fails setup by 54.0 ps in the
 torque sum, hold by 14.7 ps at FF on scan paths, output slew on the
 AHB-Lite read data, the port registers' clock spread, and LVS and routing
 on the route's markers.
