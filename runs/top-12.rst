@@ -173,10 +173,27 @@ points, is 1.13% on VDD and 0.80% on VSS. The mutants' one survivor is the
 control mutant that top-11's CI run also left (``u_sums.round_start``
 stuck at 1 in the shift gate's enable).
 
-The routing and DRC checks, then levels and record, were still running when
-the session's time ran out: DRC had checked 77 of its 344 windows in
-17 min. The run wrote no report.json and recorded no figures, so
-``runs/signoff.csv`` still holds the tile's alone.
+The routing check (2,430 s) then failed 35 of its 39 items on the
+router's markers, all in the spine: end-of-line keep-out on M2 to M4
+(1,095, 623 and 643), cut spacing on V3 to V6 (281, 187, 31, 20), cut
+shorts on V2 to V4 (29, 5, 4) and the rest. Sign-off's DRC, then levels
+and record, were still running when this record was written: DRC had
+checked 268 of its 344 windows.
+
+Flat timing across the hierarchy (``scripts/flat_timing.sh`` on this
+run's netlists and parasitics) gave::
+
+    flat_timing: slow max -75.4
+    flat_timing: fast min -14.7
+
+Hold is sign-off's. Setup is a path that the tile's model passes:
+``u_regs.cfg_wdata[4]``, launched at 737.5 ps, runs over the
+configuration broadcast to ring 4's tile, reaches its pin with 299 ps of
+slew, and passes nine of the tile's input hold buffers (310 ps) into
+``u_config.table_wdata[4]``, clocked at 583.7 ps. The model's arcs were
+written with a BUFx4 driving the pin, and the slow edge costs the first
+hold buffer 83 ps. The flat top-11 run's scan-input paths no longer show,
+being unconstrained for setup in func.
 
 The top's scan shift (``scripts/scan_shift.sh --level top`` on top-12's
 netlist, in Verilator) passed on all twelve chains: 5,922 to 5,928 flops

@@ -67,9 +67,10 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 The top's whole `signoff` run (top-12, with `--record`) ran every check;
 its DRC and routing checks were still running when this state was
 written, and runs/top-12.rst gives what they showed. Flat timing across
-the hierarchy (`scripts/flat_timing.sh`, R12) last gave setup -173.7 ps
-and hold -39.9 ps on top-11, both on scan-input paths; its run on top-12
-is in runs/top-12.rst. In func the top's scan inputs are not timed for
+the hierarchy (`scripts/flat_timing.sh`, R12) on top-12 gives setup
+-75.4 ps at SS, on a configuration-broadcast path into ring 4's tile that
+the tile's model passes, and hold -14.7 ps at FF, as sign-off does
+(`signoff/pending`). In func the top's scan inputs are not timed for
 setup: `scripts/check_scan_paths.py` proves on both netlists that they
 reach only scan-in pins of flops enabled by `scan_en`.
 
