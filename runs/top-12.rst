@@ -173,12 +173,24 @@ points, is 1.13% on VDD and 0.80% on VSS. The mutants' one survivor is the
 control mutant that top-11's CI run also left (``u_sums.round_start``
 stuck at 1 in the shift gate's enable).
 
-The routing check (2,430 s) then failed 35 of its 39 items on the
-router's markers, all in the spine: end-of-line keep-out on M2 to M4
-(1,095, 623 and 643), cut spacing on V3 to V6 (281, 187, 31, 20), cut
-shorts on V2 to V4 (29, 5, 4) and the rest. Sign-off's DRC, then levels
-and record, were still running when this record was written: DRC had
-checked 268 of its 344 windows.
+The run's last verdict lines::
+
+    OPEN  routing      4 of 39 items passed, 2430 s
+    OPEN  drc          3 of 19 items passed, 4315 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fse_top (not signed off): 22 passed; open: routing, drc,
+    lvs, slack, clocks, electrical, levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Routing fails 35 of its 39 items on the router's markers, all in the
+spine: end-of-line keep-out on M2 to M4 (1,095, 623 and 643), cut spacing
+on V3 to V6 (281, 187, 31, 20), cut shorts on V2 to V4 (29, 5, 4) and the
+rest. DRC ran the kit's deck on 344 of the die's 1,720 windows and fails
+16 rules, M4.S.2 (224), M4.AUX.3 (156) and M4.S.1 (140) the most, around
+(210, 200) um between the SRAM blocks. Levels fails because the tile's own
+run says FAIL. The top's figures are now in ``runs/signoff.csv``.
 
 Flat timing across the hierarchy (``scripts/flat_timing.sh`` on this
 run's netlists and parasitics) gave::

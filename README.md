@@ -19,10 +19,10 @@ reset port (run tile-09). The top took one ECO round on its routed
 database (run top-12: tie cells, an early launch in the sums, hold repair
 on the routed tile's views) and then one detailed-route iteration, which
 left 8,888 markers, all in the spine between the tile columns. Its
-`signoff` run (top-12) passes 21 checks and fails setup by 54.0 ps in the
+`signoff` run (top-12) passes 22 checks and fails setup by 54.0 ps in the
 torque sum, hold by 14.7 ps at FF on scan paths, output slew on the
-AHB-Lite read data, the port registers' clock spread, and LVS and routing
-on the route's markers.
+AHB-Lite read data, the port registers' clock spread, and DRC, LVS and
+routing on the route's markers. Levels fails with the tile.
 
 The RTL is frozen at commit dd8c62d (`doc/plan.rst`, section "RTL freeze").
 Every miss of the sign-off runs and of the project's own checks stands in
@@ -64,9 +64,10 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-09 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites | `scripts/check_slices.py` on tile-09 |
 
-The top's whole `signoff` run (top-12, with `--record`) ran every check;
-its DRC and routing checks were still running when this state was
-written, and runs/top-12.rst gives what they showed. Flat timing across
+The top's whole `signoff` run (top-12, with `--record`) ran every check in
+both modes and ended SIGNOFF OPEN: every miss stands in `signoff/pending`.
+Its DRC, on 344 of the die's 1,720 windows, fails 16 rules in the spine.
+Flat timing across
 the hierarchy (`scripts/flat_timing.sh`, R12) on top-12 gives setup
 -75.4 ps at SS, on a configuration-broadcast path into ring 4's tile that
 the tile's model passes, and hold -14.7 ps at FF, as sign-off does
