@@ -24,3 +24,4 @@ top-11,top,signoff,-212.0,-2616,-21.2,0,5948,7337.3,51450,dd8c62d
 top-12,top,eco,-57.2,,10.0,,,,,a8ba687
 top-12,top,route,,,,0,8888,,,6a66777
 top-12,top,final,-54.0,-474.8,-14.7,0,8888,7419.4,52619,6a66777
+top-12,top,signoff,-54.0,-474.8,-14.7,0,8888,7419.4,52619,6a66777

@@ -47,6 +47,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 70.3 ps / 103 ps | top-12 sign-off |
 | top detailed route | no marker | 8,888 markers after one ECO iteration | top-12 |
 | top LVS | clean | 755 shorts traced, from the route's markers | top-12 sign-off |
+| top DRC, kit's deck | clean | 16 rules fail on 344 of 1,720 windows, all in the spine | top-12 sign-off |
 | top static IR drop, VDD / VSS | 1.5% of the 2% | 1.13% / 0.80%, fed at 90 bump points | top-12 sign-off |
 | top power, TT, workload test | | 84.7 mW, tiles and SRAMs from their stated figures | top-12 sign-off |
 | scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7 | `scripts/scan_shift.sh --level top` on top-12 |
