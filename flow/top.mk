@@ -56,10 +56,16 @@ top-floorplan: top-synth
 		--outputs $(TOP_BUILD)/2_floorplan.odb -- \
 		$(TOP_RUN)/pdn.tcl RUN_LOG_NAME_STEM=2_2_pdn
 
+# PLACEMENT
+# The AHB-Lite output ports get strong buffers, and electrical repair keeps
+# a margin of TOP_SLEW_MARGIN percent on slew and capacitance.
+TOP_PORT_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_SLEW_MARGIN := 20
+
 top-place: top-floorplan
 	$(TOP_STAGE) 3_place --inputs $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/common/scan.tcl \
 		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.v -- \
-		$(TOP_RUN)/place.tcl RUN_LOG_NAME_STEM=3_place
+		$(TOP_RUN)/place.tcl RUN_LOG_NAME_STEM=3_place TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN)
 	$(PYTHON) scripts/slvt_share.py $(TOP_BUILD)/3_place.v
 
 # Feed points for the IR-drop check, generated into the signoff configuration.
@@ -74,8 +80,11 @@ top-ci: top-synth
 # CLOCK TREE
 # LVT buffers, the flops' flavour, in clusters of at most 20 sinks within
 # 40 um. Each SRAM is tapped from the tree afterwards through its own
-# buffer, TOP_SRAM_LEAD ps ahead of its bank's registers. Hold is repaired
-# with a margin of 5 ps at both corners.
+# buffer, TOP_SRAM_LEAD ps ahead of its bank's registers. Clock gates whose
+# registers lie more than TOP_GATE_EARLY ps ahead of the mean get buffers at
+# their clock pins. Hold is repaired with a margin of 10 ps at both corners:
+# top-12 lost 5 ps margins to the routed wires, and flat timing reads hold
+# 4 to 6 ps worse inside a block than its model does.
 TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 TOP_CTS_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CTS_CLUSTER     := 20 40
@@ -83,26 +92,35 @@ TOP_SRAM_LEAD       := 50
 TOP_CTS_TAP_BUFFER  := BUFx4_ASAP7_75t_L
 TOP_CTS_TAP_ROUNDS  := 4
 TOP_SRAM_REACH      := 80
-TOP_HOLD_MARGIN     := 5
+TOP_GATE_EARLY      := 25
+TOP_GATE_STEP       := 20
+TOP_GATE_MAX_BUFFERS := 4
+TOP_GATE_BUFFER     := BUFx4_ASAP7_75t_L
+TOP_HOLD_MARGIN     := 10
 
 top-cts: top-place
 	$(TOP_STAGE) 4_cts --inputs $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/4_cts.odb -- \
 		$(TOP_RUN)/cts.tcl RUN_LOG_NAME_STEM=4_cts TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 		TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' TOP_CTS_CLUSTER='$(TOP_CTS_CLUSTER)' \
-		TOP_SRAM_LEAD=$(TOP_SRAM_LEAD) TOP_CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) TOP_CTS_TAP_ROUNDS=$(TOP_CTS_TAP_ROUNDS) TOP_SRAM_REACH=$(TOP_SRAM_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+		TOP_SRAM_LEAD=$(TOP_SRAM_LEAD) TOP_CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) TOP_CTS_TAP_ROUNDS=$(TOP_CTS_TAP_ROUNDS) TOP_SRAM_REACH=$(TOP_SRAM_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_STEP=$(TOP_GATE_STEP) TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
 
 # ROUTING
 # The M5 to M7 straps already take about a fifth of those layers, so the
-# router keeps a capacity reduction of 20% on top of them.
-TOP_GRT_ADJUSTMENT := 0.20
+# router keeps a capacity reduction of 20% on top of them. With 20% on M2
+# to M4 too, global routing found no overflow where the detailed router
+# then left 25,766 markers after its first iteration, most on M2 to M4 in
+# the spine (top-11): the lower layers, which also give the pins their
+# access, are reduced more.
+TOP_GRT_ADJUSTMENT := M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.20 M7 0.20
 TOP_GRT_ITERATIONS := 10
 
 top-global-route: top-cts
 	$(TOP_STAGE) 5_1_grt --inputs $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/reports.tcl \
 		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_1_grt.odb -- \
-		$(TOP_RUN)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+		$(TOP_RUN)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt TOP_GRT_ADJUSTMENT='$(TOP_GRT_ADJUSTMENT)' TOP_GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
+		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN)
 
 # Detailed routing runs on twelve threads: on six, its first iteration
 # over the top would have taken about 50 min, and on twelve it took about

@@ -258,6 +258,100 @@ proc clock_balance {label} {
   close $rpt
 }
 
+# GATED BRANCHES
+# The tree builder balances the branches behind clock gates against the
+# free ones only coarsely: after top-11's tree the registers behind
+# u_sequencer.u_gate_word lay 74.7 ps ahead of the mean of all top
+# registers at SS, which broke the port registers' 50 ps spread, and those
+# behind u_sums.u_gate_accumulate 45.1 ps ahead, which cost setup into the
+# accumulator. A gate whose registers' mean lies more than TOP_GATE_EARLY ps
+# ahead of the mean of all top registers gets one TOP_GATE_BUFFER ahead of
+# its clock pin for each TOP_GATE_STEP ps of that lead (about one buffer's
+# delay at SS, as top-12's ECO measured), at most TOP_GATE_MAX_BUFFERS.
+# Late branches are left as they are and listed.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc gate_groups {} {
+  set groups {}
+  foreach pin [registers_under ""] {
+    set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate ne ""} {
+      dict lappend groups [$gate getName] $pin
+    }
+  }
+  return $groups
+}
+
+proc gate_offsets {groups} {
+  set mean [dict get [top_mean_arrival clk [registers_under ""]] slow]
+  set offsets {}
+  dict for {name pins} $groups {
+    set arrival [top_mean_arrival clk $pins]
+    if {[dict exists $arrival slow]} {
+      dict set offsets $name [list [expr {[dict get $arrival slow] - $mean}] [llength $pins]]
+    }
+  }
+  return $offsets
+}
+
+set groups [gate_groups]
+set offsets [gate_offsets $groups]
+set delayed {}
+dict for {name offset} $offsets {
+  lassign $offset lead count
+  set lead [expr {-$lead}]
+  if {$lead <= $::env(TOP_GATE_EARLY)} continue
+  set buffers [expr {min($::env(TOP_GATE_MAX_BUFFERS), int(round($lead / $::env(TOP_GATE_STEP))))}]
+  if {$buffers < 1} continue
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set clock_pin [string map {\\ {}} $name]/CLK
+  for {set index 0} {$index < $buffers} {incr index} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    insert_buffer -buffer_cell $::env(TOP_GATE_BUFFER) -net [get_nets [string map {\\ {}} [$clock_net getName]]] \
+      -load_pins [get_pins $clock_pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name gatedelay_[$inst getId]_$index -net_name gatedelay_[$inst getId]_${index}_net
+  }
+  lappend delayed $name
+  puts [format "cts: %s, %d registers %.1f ps ahead of the mean, %d buffers at its clock pin" $name $count $lead $buffers]
+}
+detailed_placement
+estimate_parasitics -placement
+set after [gate_offsets $groups]
+set rpt [open $reports/4_cts_gates.rpt w]
+puts $rpt [format "%-52s %9s %9s %9s   (SS, ps from the mean of all top registers)" "clock gate" registers before after]
+dict for {name offset} $offsets {
+  puts $rpt [format "%-52s %9d %+9.1f %+9.1f%s" [string map {\\ {}} $name] [lindex $offset 1] [lindex $offset 0] \
+    [lindex [dict get $after $name] 0] [expr {$name in $delayed ? "   delayed" : ""}]]
+}
+close $rpt
+puts "cts: [llength $delayed] of [dict size $offsets] clock gates delayed, see 4_cts_gates.rpt"
+
 file delete $reports/4_cts_clocks.rpt
 clock_balance "after the tree and the macro taps"
 puts [exec cat $reports/4_cts_clocks.rpt]

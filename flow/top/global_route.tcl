@@ -8,7 +8,10 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # ROUTING RESOURCES
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(TOP_GRT_ADJUSTMENT)
+# TOP_GRT_ADJUSTMENT gives a layer and its capacity reduction in pairs.
+foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # Overflow left after the router's own iterations stops the stage, after the
@@ -38,7 +41,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 route_or_stop design

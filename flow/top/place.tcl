@@ -77,13 +77,35 @@ puts "place: after global placement"
 report_worst_slack -max
 report_tns
 
+# TIE CELLS
+# Synthesis leaves one tie cell for many constant pins; each pin gets its
+# own, beside it. Top-11's shared tie nets broke the slew limit.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 1 $cell/$port
+}
+
 # PORT BUFFERS
+# The AHB-Lite outputs leave from the west edge, across a rotor tile, whose
+# outline has no rows: each is driven from the spine over about 140 um of
+# M6. Top-12's BUFx2 port buffers gave up to 586 ps of slew at the pins.
 buffer_ports -inputs -outputs
+set strong 0
+foreach inst [$block getInsts] {
+  if {![string match output* [$inst getName]]} continue
+  set port [[[$inst findITerm Y] getNet] getName]
+  if {[string match h* $port]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
+    incr strong
+  }
+}
+puts "place: $strong AHB-Lite output buffers set to $::env(TOP_PORT_BUFFER)"
 
 # ELECTRICAL REPAIR
 # Gain-based buffering builds trees for the wide nets (scan_en reaches every
-# flop) instead of chains of repeaters.
-repair_design -buffer_gain 4.0
+# flop) instead of chains of repeaters. The margins keep room for the
+# routed wires, which top-12 found longer than the estimates.
+repair_design -buffer_gain 4.0 -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 detailed_placement
 
 # TIMING REPAIR
