@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, in three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
-cases marked S. Each row gives the failing case, the fix now in
+cases marked S, and a review of the wider spine of top-13, with the flow
+changes that came with it, added the cases marked F. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -135,3 +136,36 @@ runs are named by their ``+test`` argument.
      - No change. Port budgets count from the mean clock arrival at the port registers, which the chip's tree
        meets, and those registers are held within 30 ps of that mean. The integration notes state it.
      - Sign-off port budgets and port skew at both levels
+   * - F1
+     - The AHB-Lite port buffers were made strong for about 140 um of M6 across a rotor tile, but top-12 routed
+       72 of the 97 AHB-Lite nets over 60 um on M2 to M4 along the channels between tile rows (hrdata[3] 133 um
+       on M2). There a BUFx12f still leaves 400 to 450 ps of slew at SS against 320 ps, and the inputs, driven
+       by the specified BUFx4, cannot be helped by any cell.
+     - high
+     - M2 to M5 are closed west of the spine at global routing, so the AHB-Lite wires cross the tiles on M6.
+     - Sign-off electrical check of top-13
+   * - F2
+     - The IR-drop feed points were generated for the 390 um die. On the 440 um die no point lies east of
+       x = 360 um, so the outer stator column is fed from one side and the drop figure does not describe the
+       block.
+     - medium
+     - The feed points are generated again from the new floorplan and committed with it.
+     - Sign-off ir check of top-13
+   * - F3
+     - The clock slew miss behind the sequencer's word gate (103 ps at TT against 60 ps, top-12) lies at a
+       BUFx12 leaf of the gate's own tree. Delay buffers ahead of the gate do not change it.
+     - low
+     - None in the flow yet. Top-12's leaf sat in the crowded spine, and the route of top-13 is read first.
+     - Sign-off clocks check of top-13
+   * - F4
+     - The ECO stage still moves ``u_sums.stage2_first_q`` early and delays ``u_sums.g_result[1]``'s gate by a
+       fixed buffer, both tuned on top-11's tree. On a tree that the clock-tree stage has already balanced,
+       that gate would be delayed twice.
+     - low
+     - An ECO on top-13 is run with both settings empty, unless its own timing calls for them.
+     - The ECO's command line in the run record
+   * - F5
+     - The integration notes still give the 390 um die, and no document gives the reason for the spine's width.
+     - low
+     - The integration notes give the new die and the reason for the 170 um spine.
+     - This document and the integration notes

@@ -36,15 +36,21 @@ timing and power figures are estimates.
 Floorplan and pins
 ------------------
 
-The block is 390.42 um wide and 425.79 um tall. The tiles stand in two
-columns of six around a central spine, and the stator column is the same
-tile mirrored about its y axis. A 30 um square centred on the north edge
+The block is 440.42 um wide and 425.79 um tall. The tiles stand in two
+columns of six around a central spine 170 um wide, and the stator column is
+the same tile mirrored about its y axis. The eight SRAMs stand in two
+blocks of four on the spine's axis, about 66 um wide, which leaves
+channels of about 50 um on either side for the top's logic and its wiring
+to the tiles. A spine of 120 um left channels of 25 um, and the router
+could not finish there (top-11, top-12). A 30 um square centred on the north edge
 over the spine is kept free of cells and of routing on M1 to M5 for the
 chip's process and thermal monitor. The chip may route M6 and above over it.
 
 The current and result streams, ``clk``, ``rst_n`` and the scan pins are on
 the south edge beside the spine. The AHB-Lite pins, ``hclk`` and
-``hresetn`` are on the south half of the west edge, on M6 and M7. The block
+``hresetn`` are on the south half of the west edge, on M6 and M7. Their
+wires cross the rotor tiles on M6, since the block closes M2 to M5 west of
+the spine. The block
 routes signals on M1 to M7, and M8 and M9 carry its power grid.
 
 Clocks and port timing

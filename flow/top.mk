@@ -125,8 +125,8 @@ top-global-route: top-cts
 # Detailed routing runs on twelve threads: on six, its first iteration
 # over the top would have taken about 50 min, and on twelve it took about
 # as long on a loaded machine (top-11). TOP_DRT_END_ITER caps the
-# iterations; top-11 stopped after the first one for the session's time.
-TOP_DRT_END_ITER := 1
+# iterations, counted from zero.
+TOP_DRT_END_ITER := 30
 TOP_ROUTE_THREADS := 12
 
 top-route: top-global-route

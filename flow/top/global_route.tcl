@@ -13,6 +13,24 @@ foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# WEST OF THE SPINE
+# The AHB-Lite wires cross the rotor column from the west edge. In top-12
+# most of them ran along the channels between the tile rows on M2 to M4
+# (hrdata[3] 133 um on M2), whose resistance gave up to 586 ps of slew at
+# the pins, and no repeater can stand there. M2 to M5 are closed west of
+# the spine, so that they cross the tiles on M6.
+set block [ord::get_db_block]
+set west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fse_tile" && [$inst getOrient] eq "R0"} {
+    set west [expr {max($west, [[$inst getBBox] xMax])}]
+  }
+}
+set west [expr {$west - [ord::microns_to_dbu 0.5]}]
+foreach layer {M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $west [[$block getDieArea] yMax]
+}
+
 # GLOBAL ROUTE
 # Overflow left after the router's own iterations stops the stage, after the
 # database is written for the congestion map. The extra iterations are

@@ -8,6 +8,14 @@ set block [ord::get_db_block]
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY) -timing_driven
 
+# TIE CELLS
+# Synthesis leaves one tie cell for many constant pins; each pin gets its
+# own, beside it. Top-11's shared tie nets broke the slew limit.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 1 $cell/$port
+}
+
 # SCAN CHAINS
 # Chains 8 to 10 take the clk flops, split by height into equal lengths, and
 # chain 11 the hclk flops. A synchronizer's second stage follows its first
@@ -76,14 +84,6 @@ estimate_parasitics -placement
 puts "place: after global placement"
 report_worst_slack -max
 report_tns
-
-# TIE CELLS
-# Synthesis leaves one tie cell for many constant pins; each pin gets its
-# own, beside it. Top-11's shared tie nets broke the slew limit.
-foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-  lassign $tie cell port
-  repair_tie_fanout -separation 1 $cell/$port
-}
 
 # PORT BUFFERS
 # The AHB-Lite outputs leave from the west edge, across a rotor tile, whose
