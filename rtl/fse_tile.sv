@@ -22,6 +22,15 @@ module fse_tile (
   // The flow stitches the chains.
   assign scan_out = 4'd0;
 
+  // RESET REGISTER
+  // The reset reaches every clock-gate enable, and a gate is clocked well ahead of its registers, so the
+  // reset is registered behind its pin like the other inputs.
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // VALID PIPELINE
   // Stages 1 to 3 run on every beat, since the east flux of beat 1 is the west flux of beat 2.
   // Stages 4 to 9 run on the 128 updates only.
@@ -31,7 +40,7 @@ module fse_tile (
   logic [9:1] update_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       beat_valid_q   <= 2'd0;
       update_valid_q <= 9'd0;
     end else begin
@@ -54,7 +63,7 @@ module fse_tile (
   for (genvar stage = 0; stage <= 9; stage++) begin : g_stage_gate
     fse_clock_gate u_gate (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (reset_n_q),
       .enable    (stage_enable[stage]),
       .scan_en   (scan_en),
       .test_mode (test_mode),
@@ -81,7 +90,7 @@ module fse_tile (
 
   fse_tile_config u_config (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .cfg_we      (cfg_we),
@@ -121,7 +130,7 @@ module fse_tile (
 
   fse_window u_window (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .input_clk    (stage_clk[0]),
     .stage1_clk   (stage_clk[1]),
     .scan_en      (scan_en),
@@ -192,7 +201,7 @@ module fse_tile (
 
   fse_lookup u_lookup (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n_q),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .stage_clk   (stage_clk[9:2]),

@@ -29,6 +29,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # FLOORPLAN
 export TILE_UTILIZATION = 58
 export TILE_ASPECT      = 2
+# The top is floorplanned around the tile's outline, so the outline of the
+# first routed tile (tile-09) is kept once set. Empty, the outline follows
+# from the scan netlist's area.
+export TILE_OUTLINE     = 130.140 65.070
 export TILE_PIN_LAYER   = M4
 
 # POWER GRID

@@ -50,6 +50,14 @@ set rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$aspect * $die_height}]
+if {[llength $::env(TILE_OUTLINE)] == 2} {
+  lassign $::env(TILE_OUTLINE) die_width die_height
+  set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  if {abs($core_height + 2 * $margin - $die_height) > 0.001} {
+    error "floorplan: outline height $die_height is not a whole number of rows"
+  }
+}
 set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
