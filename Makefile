@@ -31,5 +31,10 @@ mutants:
 ci:
 	bash scripts/ci.sh
 
+# WHOLE SIGN-OFF
+# Hours long, so outside CI. SIGNOFF_CORES sets the sign-off runs' cores.
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf build/*

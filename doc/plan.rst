@@ -382,9 +382,9 @@ chain 11 the ``hclk`` flops. No chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit dd8c62d. Its last two changes each answer a
-report of the top's layout runs and keep every register's cycle-by-cycle
-behaviour:
+The RTL was first frozen at commit dd8c62d and reopened once, for the
+tile's reset register (below); it is frozen again at commit 3090cdc. Its
+last changes each answer a report of a layout or sign-off run:
 
 * The sequencer's word and step clock gates open on ``cur_ready``, which
   comes from registers only, and their registers take ``cur_valid`` as a
@@ -394,6 +394,17 @@ behaviour:
   (``delay_end``), and an assertion holds it equal to the condition that it
   replaces. The select had missed setup by 54.7 ps through four gates into
   a 25-bit subtraction (run top-10).
+
+* The tile registers its reset input behind the pin (``reset_n_q``, no
+  reset of its own) before it reaches the clock-gate enables, the
+  configuration, the window and the lookup. In the tile's sign-off run on
+  tile-09 the only miss was setup, -25.2 ps from ``rst_n`` to a stage gate's
+  enable: a clock gate is clocked well ahead of its registers, and the reset
+  came straight from the port with the port's input budget. The tile's
+  reset now takes effect one cycle after the port's, which the top's
+  synchronized reset, held for many cycles, does not see; the tile and top
+  benches with coverage pass on the changed RTL, and the layout and
+  sign-off of both levels are run again on it (tile-10, top-13).
 
 The third miss of top-08, the scan inputs into ring 0's tile (-137.2 ps
 under the functional budget), is answered in the flow SDC instead, which

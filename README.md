@@ -24,7 +24,8 @@ torque sum, hold by 14.7 ps at FF on scan paths, output slew on the
 AHB-Lite read data, the port registers' clock spread, and DRC, LVS and
 routing on the route's markers. Levels fails with the tile.
 
-The RTL is frozen at commit dd8c62d (`doc/plan.rst`, section "RTL freeze").
+The RTL is frozen at commit 3090cdc (`doc/plan.rst`, section "RTL freeze"),
+after it was reopened once to register the tile's reset input.
 Every miss of the sign-off runs and of the project's own checks stands in
 `signoff/pending` with its figure.
 
@@ -112,6 +113,10 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
 - `make top-eco TOP_ECO_FROM=<routed build> TOP_BUILD=<new build>` runs
   the ECO round on a finished top, and `make -o top-route top-gds
   TOP_BUILD=<new build>` its final stage and GDS (`doc/integration.rst`).
+- `make signoff` rebuilds both levels to GDS, runs `signoff` on each
+  level and then every check of the project's own listed below, and fails
+  when any of them misses (`scripts/signoff.sh`). It takes hours, so it
+  runs outside CI.
 - `signoff run signoff/fse_tile.toml` and `signoff run
   signoff/fse_top.toml` are the sign-off runs; `scripts/scan_shift.sh`
   (`--level top` for the top's twelve chains), `scripts/check_scan_paths.py`,
