@@ -340,6 +340,21 @@ def saturating_preload(motor):
     writes.append((mesh_address(corner_ring, 101, 0), low & 0xFFFFFFFF))
     writes.append((mesh_address(corner_ring + 1, 100, 0), high))
     writes.append((mesh_address(corner_ring - 1, 100, 0), low & 0xFFFFFFFF))
+    return writes + near_rail_preload(motor)
+
+
+# Blocks in the two outer rings leave fields of the outer ring within 32 LSB of
+# both rails after the last substep, where they must not clamp. The block values
+# come from runs of the model, and case_checks holds the fields to that band.
+def near_rail_preload(motor):
+    outer = motor.rings - 1
+    writes = []
+    for sector in range(84, 96):
+        writes.append((mesh_address(outer - 1, sector, 0), -5340000 & 0xFFFFFFFF))
+    for sector in range(100, 112):
+        writes.append((mesh_address(outer - 1, sector, 0), 5340000))
+    for sector in range(116, 123):
+        writes.append((mesh_address(outer, sector, 0), 7100000 if sector < 119 else 6950000))
     return writes
 
 
@@ -532,7 +547,10 @@ def case_stress():
 # Zero face constants and currents leave every A as preloaded, so the sums are
 # set exactly: psi_a = 2^32 - 1, which rounds up past the largest result,
 # psi_b below the negative range, and psi_c a rounding tie. A steep ring 0
-# cell drives the lookup past the top of the nu range.
+# cell drives the lookup past the top of the nu range. One rotor gap cell has
+# both torque factors negative (Ao - A = -4,015,572 and A[s+1] - A[s-1] =
+# -9,594,147, below -2^23), and its two stator samples are equal, so Ao is
+# exact.
 
 def case_sums():
     writes = [(fse.ADDR_CTRL, fse.CTRL_INIT)]
@@ -550,9 +568,16 @@ def case_sums():
     writes.append((fse.ADDR_SLOT_RINGS, 0x3))
     writes.append((fse.ADDR_PSI_SHIFT, 1))
     writes.append((fse.ADDR_SUBSTEPS, 1))
+    writes.append((fse.ADDR_TORQUE_SHIFT, 20))
     for ring, sector, value in ((0, 10, 512), (1, 20, 511), (0, 30, -1024), (1, 40, 12345), (0, 60, (1 << 20) + 5 * 1024)):
         writes.append((mesh_address(ring, sector, 0), value & 0xFFFFFFFF))
-    return Case("sums", writes, [fse.current_word(0x1234, 0, 0, 0)])
+    angle = 0x1234
+    torque_sector = 90
+    for offset, value in ((-1, 4797074), (0, 2000000), (1, -4797073)):
+        writes.append((mesh_address(RINGS // 2 - 1, torque_sector + offset, 0), value & 0xFFFFFFFF))
+    for offset in (0, 1):
+        writes.append((mesh_address(RINGS // 2, torque_sector + (angle >> 9) + offset, 0), -2015572 & 0xFFFFFFFF))
+    return Case("sums", writes, [fse.current_word(angle, 0, 0, 0)])
 
 
 CASE_BUILDERS = [
@@ -608,6 +633,8 @@ def case_checks(case, engine, results):
     require(failures, None not in engine.mesh_words(), "mesh has undefined cells")
     if case.name != "saturate":
         require(failures, not events.get("a_high") and not events.get("a_low"), "A reached a rail")
+    # The sums case keeps A as preloaded, and its torque cell needs an angular difference below -2^23.
+    if case.name not in ("saturate", "sums"):
         require(failures, engine.stats.max_abs_a < full_scale // 2, "A above half scale")
     if case.name in ("workload", "angle", "wrap", "torque_iron", "resets", "backpressure", "config_hold", "stress"):
         require(failures, sum(1 for row in sums if row[3]) >= len(sums) - 1, "torque mostly zero")
@@ -620,6 +647,17 @@ def case_checks(case, engine, results):
     if case.name == "saturate":
         for name in ("a_high", "a_low", "br_high", "br_low", "bt_high", "bt_low", "b_clamp", "b_corner"):
             require(failures, events.get(name), "no %s event" % name)
+        full = (1 << 31) - 1
+        require(failures, any(value in (full, -full - 1) for row in sums for value in row[:3]),
+                "no flux-linkage result saturates")
+        # The bench compares the even sectors of the outer ring.
+        outer = case.rings - 1
+        for name, plane in (("Br", engine.br), ("Bt", engine.bt)):
+            values = plane[outer][0::2]
+            require(failures, any(2016 <= value < 2047 for value in values),
+                    "no %s of ring %d just inside the positive rail" % (name, outer))
+            require(failures, any(-2048 < value <= -2017 for value in values),
+                    "no %s of ring %d just inside the negative rail" % (name, outer))
     if case.name == "torque_iron":
         for row in sums:
             require(failures, row[3] > 0, "torque of the skewed gap field not positive")
@@ -640,6 +678,7 @@ def case_checks(case, engine, results):
     if case.name == "sums":
         require(failures, sums[0][:3] == [(1 << 31) - 1, -(1 << 31), 6172], "results miss their edges")
         require(failures, engine.nu[0][59] == 0xFFFF, "lookup not clamped at the top of the nu range")
+        require(failures, 0 < sums[0][3] < (1 << 31) - 1, "torque result zero or saturated")
     if case.name in ("config_hold", "stress"):
         held = Case(case.name, case.setup[:-1], case.currents)
         _, baseline = run_case(held)
