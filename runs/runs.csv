@@ -25,3 +25,12 @@ top-12,top,eco,-57.2,,10.0,,,,,a8ba687
 top-12,top,route,,,,0,8888,,,6a66777
 top-12,top,final,-54.0,-474.8,-14.7,0,8888,7419.4,52619,6a66777
 top-12,top,signoff,-54.0,-474.8,-14.7,0,8888,7419.4,52619,6a66777
+tile-10,tile,place,98.6,0.0,-42.3,,,4791.4,34394,3090cdc
+tile-10,tile,cts,-73.7,-641.5,0.0,,,5093.1,37454,3090cdc
+tile-10,tile,grt,0.3,0.0,5.1,0,,5095.8,37484,3090cdc
+tile-10,tile,final,-20.3,-375.8,2.1,0,0,5095.8,37484,3090cdc
+tile-11,tile,grt,0.4,0.0,5.0,0,,,37497,withdrawn
+top-13,top,place,0.1,0.0,-14.7,,,7014.8,47837,3090cdc
+top-13,top,cts,-67.6,-252.1,9.8,,,7725.9,54318,3090cdc
+top-13,top,grt,-21.6,-63.7,9.9,0,,7804.2,55233,3090cdc
+tile-10,tile,signoff,-25.0,,2.1,,0,5095.8,37484,0aa9000

@@ -1,18 +1,18 @@
 name,figure,value
 fse_tile,bench_step_cycles,888
 fse_tile,bench_substep_cycles,147
-fse_tile,cell_area_um2,5100.94
+fse_tile,cell_area_um2,5095.84
 fse_tile,core_area_um2,8258.55
 fse_tile,die_area_um2,8468.21
 fse_tile,excepted_endpoints,0
 fse_tile,exceptions,2
-fse_tile,hold_slack_ns,0.001791
+fse_tile,hold_slack_ns,0.002121
 fse_tile,period_ns,1
-fse_tile,power_mw,2.71603
-fse_tile,setup_slack_ns,-0.025211
-fse_tile,synth_cells,35205
-fse_tile,timed_endpoints,16308
-fse_tile,wire_length_um,174023
+fse_tile,power_mw,2.71213
+fse_tile,setup_slack_ns,-0.025031
+fse_tile,synth_cells,35188
+fse_tile,timed_endpoints,16312
+fse_tile,wire_length_um,175750
 fse_top,bench_step_cycles,888
 fse_top,bench_substep_cycles,147
 fse_top,cell_area_um2,7419.41
