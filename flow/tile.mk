@@ -36,7 +36,7 @@ TILE_SLICES ?= {*u_flux.east_flux_q\[*} {*u_flux.angular_flux_q\[*} {*u_flux.out
 TILE_COMMON_TCL := flow/common/liberty.tcl flow/common/checks.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci tile-image
-.PHONY: tile-cts tile-global-route tile-route tile-drc-repair tile-final tile-gds tile-views tile-views-cts tile-route-image
+.PHONY: tile-cts tile-global-route tile-route tile-drc-repair tile-eco tile-final tile-gds tile-views tile-views-cts tile-route-image
 
 tile-synth:
 	$(TILE_STAGE) 1_synth --inputs $(TILE_VERILOG) flow/tile/config.mk \
@@ -113,9 +113,23 @@ tile-drc-repair: tile-route
 		--outputs $(TILE_BUILD)/5_3_route.odb -- \
 		$(TILE_RUN)/drc_repair.tcl RUN_LOG_NAME_STEM=5_3_drc_repair TILE_DRT_END_ITER=$(TILE_DRT_END_ITER)
 
+# ECO ON THE ROUTED TILE
+# LVT cells on the setup-failing paths, hold buffers first, become SLVT
+# where every hold path through them keeps TILE_ECO_HOLD_MARGIN ps of slack,
+# until each path has TILE_ECO_SETUP_TARGET ps of setup slack. The routing
+# stays as it is.
+TILE_ECO_SETUP_TARGET := 12
+TILE_ECO_HOLD_MARGIN  := 15
+
+tile-eco: tile-drc-repair
+	$(TILE_STAGE) 5_4_eco --inputs $(TILE_BUILD)/5_3_route.odb flow/tile/eco.tcl $(TILE_COMMON_TCL) \
+		--outputs $(TILE_BUILD)/5_4_eco.odb -- \
+		$(TILE_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		TILE_ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN)
+
 # FINAL DATABASE, NETLIST AND GDS
-tile-final: tile-drc-repair
-	$(TILE_STAGE) 6_final --inputs $(TILE_BUILD)/5_3_route.odb flow/tile/final.tcl flow/tile/reports.tcl \
+tile-final: tile-eco
+	$(TILE_STAGE) 6_final --inputs $(TILE_BUILD)/5_4_eco.odb flow/tile/final.tcl flow/tile/reports.tcl \
 		flow/tile/physical.tcl $(TILE_COMMON_TCL) \
 		--outputs $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_RESULTS)/6_final.def -- \
 		$(TILE_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final

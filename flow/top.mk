@@ -96,6 +96,16 @@ TOP_GATE_EARLY      := 25
 TOP_GATE_STEP       := 20
 TOP_GATE_MAX_BUFFERS := 4
 TOP_GATE_BUFFER     := BUFx4_ASAP7_75t_L
+# The AHB-Lite answer register (u_regs.resp_rdata) captures the read data
+# that the request register (u_regs.read_tile_q) selects through the
+# tiles' twelve-way AND-OR. After the tree the request branch is clocked
+# late and the answer branch early: 760 against 620 ps at SS in top-13's
+# global route (-21.6 ps), 758 against 593 ps in top-14's (-53.4 ps on 25
+# endpoints), although the answer gate's mean lay only 21 ps ahead of the
+# mean of all registers. The worst path out of the answer register kept
+# 761 ps in top-14's global route, so it can be clocked later: three
+# buffers give about 60 ps.
+TOP_GATE_DELAYS     := u_regs.u_gate_answer.u_icg 3
 TOP_HOLD_MARGIN     := 10
 
 top-cts: top-place
@@ -104,7 +114,7 @@ top-cts: top-place
 		$(TOP_RUN)/cts.tcl RUN_LOG_NAME_STEM=4_cts TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 		TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' TOP_CTS_CLUSTER='$(TOP_CTS_CLUSTER)' \
 		TOP_SRAM_LEAD=$(TOP_SRAM_LEAD) TOP_CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) TOP_CTS_TAP_ROUNDS=$(TOP_CTS_TAP_ROUNDS) TOP_SRAM_REACH=$(TOP_SRAM_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_STEP=$(TOP_GATE_STEP) TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
+		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_DELAYS='$(TOP_GATE_DELAYS)' TOP_GATE_STEP=$(TOP_GATE_STEP) TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
 
 # ROUTING
 # The M5 to M7 straps already take about a fifth of those layers, so the

@@ -2,7 +2,7 @@ source $::env(TILE_ROOT)/flow/tile/open.tcl
 source $::env(TILE_ROOT)/flow/tile/reports.tcl
 source $::env(TILE_ROOT)/flow/tile/physical.tcl
 set ::clock_tree_built 1
-tile_open $::env(TILE_BUILD)/5_3_route.odb
+tile_open $::env(TILE_BUILD)/5_4_eco.odb
 set_propagated_clock [all_clocks]
 global_connect
 flow_check_supplies

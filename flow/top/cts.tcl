@@ -321,11 +321,24 @@ proc gate_offsets {groups} {
 set groups [gate_groups]
 set offsets [gate_offsets $groups]
 set delayed {}
+# Gates named in TOP_GATE_DELAYS get the number of buffers given there,
+# whatever their lead: a capture branch can sit early against one late
+# launch branch while its mean lies near the mean of all registers.
+set named_delays [dict create {*}$::env(TOP_GATE_DELAYS)]
+dict for {name buffers} $named_delays {
+  if {![dict exists $offsets $name]} {
+    error "cts: TOP_GATE_DELAYS names $name, which gates no register"
+  }
+}
 dict for {name offset} $offsets {
   lassign $offset lead count
   set lead [expr {-$lead}]
-  if {$lead <= $::env(TOP_GATE_EARLY)} continue
-  set buffers [expr {min($::env(TOP_GATE_MAX_BUFFERS), int(round($lead / $::env(TOP_GATE_STEP))))}]
+  if {[dict exists $named_delays $name]} {
+    set buffers [dict get $named_delays $name]
+  } else {
+    if {$lead <= $::env(TOP_GATE_EARLY)} continue
+    set buffers [expr {min($::env(TOP_GATE_MAX_BUFFERS), int(round($lead / $::env(TOP_GATE_STEP))))}]
+  }
   if {$buffers < 1} continue
   set inst [$block findInst $name]
   set box [$inst getBBox]
