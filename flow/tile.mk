@@ -122,7 +122,7 @@ TILE_ECO_SETUP_TARGET := 12
 TILE_ECO_HOLD_MARGIN  := 15
 
 tile-eco: tile-drc-repair
-	$(TILE_STAGE) 5_4_eco --inputs $(TILE_BUILD)/5_3_route.odb flow/tile/eco.tcl $(TILE_COMMON_TCL) \
+	$(TILE_STAGE) 5_4_eco --inputs $(TILE_BUILD)/5_3_route.odb flow/tile/eco.tcl flow/common/vt_swap.tcl $(TILE_COMMON_TCL) \
 		--outputs $(TILE_BUILD)/5_4_eco.odb -- \
 		$(TILE_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		TILE_ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN)

@@ -38,7 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-swap top-eco top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -177,8 +177,21 @@ top-eco:
 # the kit and stays a black box.
 TOP_TILE_GDS ?= build/tile/6_final.gds
 
-top-final: top-route
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_route.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+# SLVT SWAPS ON THE ROUTED TOP
+# LVT cells on paths below TOP_SWAP_SETUP_TARGET ps of setup slack become
+# their SLVT twins where every hold path through them keeps
+# TOP_SWAP_HOLD_MARGIN ps, the flow's hold margin. The wires stay.
+TOP_SWAP_SETUP_TARGET := 10
+TOP_SWAP_HOLD_MARGIN  := 10
+
+top-swap: top-route
+	$(TOP_STAGE) 5_3_swap --inputs $(TOP_BUILD)/5_route.odb flow/top/vt_swap.tcl flow/common/vt_swap.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_3_swap.odb -- \
+		$(TOP_RUN)/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_swap \
+		TOP_SWAP_SETUP_TARGET=$(TOP_SWAP_SETUP_TARGET) TOP_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN)
+
+top-final: top-swap
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_3_swap.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
 
