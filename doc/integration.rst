@@ -9,13 +9,15 @@ Views
 
 ``make tile-views`` builds the tile from a clean checkout through its GDS
 and its three timing views, and ``make top-gds`` then builds the top on
-them. The top's hand-off database then takes one ECO round on its routed
-layout: ``make top-eco TOP_ECO_FROM=<first build> TOP_BUILD=<second
-build>`` adds tie cells, one early launch, one clock-gate delay and hold
-buffers on the routed tile's views and carries the detailed route on from
-the existing wires, and ``make -o top-route top-gds TOP_BUILD=<second
-build>`` writes its final database and GDS. ``build/top`` names the second
-build. The hand-off views lie under ``build/``:
+them. Both levels end with SLVT swaps on the routed database (the tile's
+``5_4_eco`` and the top's ``5_3_swap`` stages): LVT cells on paths short of
+a setup target become their SLVT twins, which have the same outline and
+pins, where every hold path through them keeps the flow's hold margin, so
+the routed wires stay. An ECO round that edits and reroutes the routed
+top, ``make top-eco TOP_ECO_FROM=<first build> TOP_BUILD=<second build>``
+and then ``make -o top-route top-gds TOP_BUILD=<second build>``, stays in
+the flow from top-12 but was not used for the current hand-off database.
+The hand-off views lie under ``build/``:
 
 ================================  ============================================
 view                              files

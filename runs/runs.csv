@@ -34,3 +34,5 @@ top-13,top,place,0.1,0.0,-14.7,,,7014.8,47837,3090cdc
 top-13,top,cts,-67.6,-252.1,9.8,,,7725.9,54318,3090cdc
 top-13,top,grt,-21.6,-63.7,9.9,0,,7804.2,55233,3090cdc
 tile-10,tile,signoff,-25.0,,2.1,,0,5095.8,37484,0aa9000
+tile-12,tile,final,12.1,0.0,2.1,0,0,5095.8,37484,c0d010c
+tile-12,tile,signoff,7.4,,2.1,,0,5095.8,37484,c0d010c

@@ -8,8 +8,8 @@ fse_tile,excepted_endpoints,0
 fse_tile,exceptions,2
 fse_tile,hold_slack_ns,0.002121
 fse_tile,period_ns,1
-fse_tile,power_mw,2.71213
-fse_tile,setup_slack_ns,-0.025031
+fse_tile,power_mw,2.71533
+fse_tile,setup_slack_ns,0.007416
 fse_tile,synth_cells,35188
 fse_tile,timed_endpoints,16312
 fse_tile,wire_length_um,175750
