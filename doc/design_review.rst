@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-reviewers with no part in it, in three passes: ordinary operation, limits and
+The plan was reviewed against the requirements before design work, in
+three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
-changes that came with it, added the cases marked F. Each row gives the failing case, the fix now in
+changes that came with it, added the cases marked F; F6 comes from the
+route of top-15. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -143,29 +144,40 @@ runs are named by their ``+test`` argument.
        by the specified BUFx4, cannot be helped by any cell.
      - high
      - M2 to M5 are closed west of the spine at global routing, so the AHB-Lite wires cross the tiles on M6.
-     - Sign-off electrical check of top-13
+     - Sign-off electrical check of top-15: 25 pins over 320 ps, worst 390.6 ps at hrdata[14] (top-12: 127 pins,
+       586 ps); open in the pending list
    * - F2
      - The IR-drop feed points were generated for the 390 um die. On the 440 um die no point lies east of
        x = 360 um, so the outer stator column is fed from one side and the drop figure does not describe the
        block.
      - medium
      - The feed points are generated again from the new floorplan and committed with it.
-     - Sign-off ir check of top-13
+     - Sign-off ir check of top-15: passes, fed at the 55 VDD and 110 VSS points of the new die
    * - F3
      - The clock slew miss behind the sequencer's word gate (103 ps at TT against 60 ps, top-12) lies at a
        BUFx12 leaf of the gate's own tree. Delay buffers ahead of the gate do not change it.
      - low
      - None in the flow yet. Top-12's leaf sat in the crowded spine, and the route of top-13 is read first.
-     - Sign-off clocks check of top-13
+     - Sign-off clocks check of top-15: the worst clock slew at TT is now 152.8 ps at u_regs.cfg_we[5] (28 pins
+       over 60 ps); open in the pending list
    * - F4
      - The ECO stage still moves ``u_sums.stage2_first_q`` early and delays ``u_sums.g_result[1]``'s gate by a
        fixed buffer, both tuned on top-11's tree. On a tree that the clock-tree stage has already balanced,
        that gate would be delayed twice.
      - low
      - An ECO on top-13 is run with both settings empty, unless its own timing calls for them.
-     - The ECO's command line in the run record
+     - Top-15 used no ECO round: its swap stage changes threshold flavours only and edits no clock
    * - F5
      - The integration notes still give the 390 um die, and no document gives the reason for the spine's width.
      - low
      - The integration notes give the new die and the reason for the 170 um spine.
      - This document and the integration notes
+   * - F6
+     - Each even SRAM abuts the odd one below it. Its first read-data pin (rd_out[0]) lies 48 nm above its lower
+       edge, and the odd SRAM's M4 obstruction ends at that edge, where the spacing table asks 72 nm between
+       wide and minimum-width M4. The router left these four markers after 23 iterations in top-13 and top-15.
+     - high
+     - Open: the next floorplan leaves a gap of one row (0.27 um) between the stacked SRAMs. The RTL and the
+       tile are not affected.
+     - Sign-off routing check of top-15: 4 M4 metal-spacing markers, all four at these pins; open in the
+       pending list

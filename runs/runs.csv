@@ -36,3 +36,11 @@ top-13,top,grt,-21.6,-63.7,9.9,0,,7804.2,55233,3090cdc
 tile-10,tile,signoff,-25.0,,2.1,,0,5095.8,37484,0aa9000
 tile-12,tile,final,12.1,0.0,2.1,0,0,5095.8,37484,c0d010c
 tile-12,tile,signoff,7.4,,2.1,,0,5095.8,37484,c0d010c
+top-14,top,place,0.1,0.0,-15.1,,,7073.9,48027,withdrawn
+top-14,top,cts,-73.5,-369.5,9.9,,,7748.5,54005,withdrawn
+top-14,top,grt,-53.4,-542.7,9.8,0,,7817.8,54774,withdrawn
+top-15,top,place,0.1,0.0,-15.1,,,7073.9,48027,c0d010c
+top-15,top,cts,-73.5,-306.8,9.9,,,7758.1,54124,c0d010c
+top-15,top,grt,-11.8,-11.8,9.6,0,,7827.4,54913,c0d010c
+top-15,top,route,,,,0,4,,,c0d010c
+top-15,top,final,-4.7,-4.7,-13.2,0,4,7827.4,54913,c0d010c

@@ -15,16 +15,16 @@ fse_tile,timed_endpoints,16312
 fse_tile,wire_length_um,175750
 fse_top,bench_step_cycles,888
 fse_top,bench_substep_cycles,147
-fse_top,cell_area_um2,7419.41
-fse_top,core_area_um2,158058
-fse_top,die_area_um2,166237
+fse_top,cell_area_um2,7827.4
+fse_top,core_area_um2,178836
+fse_top,die_area_um2,187528
 fse_top,excepted_endpoints,408
 fse_top,exceptions,23
-fse_top,hold_slack_ns,-0.014702
+fse_top,hold_slack_ns,-0.006548
 fse_top,max_delays_ns,3.5
 fse_top,period_ns,1
-fse_top,power_mw,84.6666
-fse_top,setup_slack_ns,-0.053959
-fse_top,synth_cells,33364
+fse_top,power_mw,84.8148
+fse_top,setup_slack_ns,-0.004704
+fse_top,synth_cells,36565
 fse_top,timed_endpoints,34076
-fse_top,wire_length_um,950233
+fse_top,wire_length_um,986883

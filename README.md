@@ -9,20 +9,23 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-12](runs/fse_top_route.png)
+![Routed top, run top-15](runs/fse_top_route.png)
 
-![Routed tile, run tile-09](runs/fse_tile_route.png)
+![Routed tile, run tile-12](runs/fse_tile_route.png)
 
-**Status: not signed off.** The tile is routed clean and its whole
-`signoff` run passes every check but setup, which misses by 25.2 ps at the
-reset port (run tile-09). The top took one ECO round on its routed
-database (run top-12: tie cells, an early launch in the sums, hold repair
-on the routed tile's views) and then one detailed-route iteration, which
-left 8,888 markers, all in the spine between the tile columns. Its
-`signoff` run (top-12) passes 22 checks and fails setup by 54.0 ps in the
-torque sum, hold by 14.7 ps at FF on scan paths, output slew on the
-AHB-Lite read data, the port registers' clock spread, and DRC, LVS and
-routing on the route's markers. Levels fails with the tile.
+**Status: the tile is signed off; the top is not.** The tile's whole
+`signoff` run ends SIGNOFF PASS with 26 checks (run tile-12): setup
++7.4 ps and hold +2.1 ps at sign-off, after 207 SLVT swaps on the routed
+tile that keep its wires. The top (run top-15) is routed on the signed-off
+tile's views with four router markers left, all at the first read-data
+pin of an even SRAM, which abuts the odd SRAM below it (the floorplan's
+fault, not the router's). Its `signoff` run passes LVS, IR drop, power,
+gate-level simulation, the bench, mutants and the rest, and stays open on
+setup (-4.7 ps, one endpoint), hold at FF (-6.5 ps, 25 endpoints), output
+slew on the AHB-Lite read data (25 pins, worst 390.6 ps against 320 ps),
+the port registers' clock spread (75.6 ps against 50 ps) and clock slew
+at TT, and routing (the four markers). Its DRC, on 387 of the die's
+1,935 windows, passes.
 
 The RTL is frozen at commit 3090cdc (`doc/plan.rst`, section "RTL freeze"),
 after it was reopened once to register the tile's reset input.
@@ -36,57 +39,74 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup at 1.0 GHz, sign-off | WNS >= 0 | -25.2 ps (reset port into clock-gate enables) | tile-09 sign-off, 9258519 |
-| tile hold, sign-off | >= 0 | +1.8 ps | tile-09 sign-off |
-| tile DRC, LVS, antenna, routing | clean | clean (antenna: the kit has no rules) | tile-09 sign-off |
-| tile static IR drop | 0.5% | 0.088% (VSS), fed at the tile's M5 pins | tile-09 sign-off |
-| tile power, TT, workload test | | 2.716 mW | tile-09 sign-off |
-| tile cells, utilization, shape | 58%, 2:1 | 37,491 cells, 61.8% after routing, 130.14 x 65.07 um | tile-09 |
-| top setup at 1.0 GHz, sign-off | WNS >= 0 | -54.0 ps (torque sum, 23 endpoints) | top-12 sign-off, 6a66777 |
-| top hold, sign-off, SS / FF | >= 0 | +14.9 ps / -14.7 ps (12 scan-path endpoints) | top-12 sign-off |
-| top output and pin slew | 320 ps | 586 ps at hrdata[3], 127 pins over at SS | top-12 sign-off |
-| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 70.3 ps / 103 ps | top-12 sign-off |
-| top detailed route | no marker | 8,888 markers after one ECO iteration | top-12 |
-| top LVS | clean | 755 shorts traced, from the route's markers | top-12 sign-off |
-| top DRC, kit's deck | clean | 16 rules fail on 344 of 1,720 windows, all in the spine | top-12 sign-off |
-| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.13% / 0.80%, fed at 90 bump points | top-12 sign-off |
-| top power, TT, workload test | | 84.7 mW, tiles and SRAMs from their stated figures | top-12 sign-off |
-| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7 | `scripts/scan_shift.sh --level top` on top-12 |
-| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 33,364 / 52,619 (6,476 flops) | top-11, top-12 |
-| placed cells in all | about 432,000 | about 502,500 (12 x 37,491 + 52,619) | tile-09, top-12 |
+| tile setup at 1.0 GHz, sign-off | WNS >= 0 | +7.4 ps (after 207 SLVT swaps on the routed tile) | tile-12 sign-off, c0d010c |
+| tile hold, sign-off | >= 0 | +2.1 ps at FF | tile-12 sign-off |
+| tile DRC, LVS, antenna, routing | clean | clean (antenna: the kit has no rules) | tile-12 sign-off |
+| tile static IR drop | 0.5% | 0.09% (VDD), fed at the tile's M5 pins | tile-12 sign-off |
+| tile power, TT, workload test | | 2.715 mW | tile-12 sign-off |
+| tile cells, utilization, shape | 58%, 2:1 | 37,484 cells, 61.7% after routing, 130.14 x 65.07 um | tile-12 |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | -4.7 ps (AHB-Lite read select, 1 endpoint) | top-15 sign-off, c0d010c |
+| top hold, sign-off, FF | >= 0 | -6.5 ps (25 endpoints, 40.2 ps in all) | top-15 sign-off |
+| top output and pin slew | 320 ps | 390.6 ps at hrdata[14], 25 pins over at SS | top-15 sign-off |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 75.6 ps / 152.8 ps | top-15 sign-off |
+| top detailed route | no marker | 4 markers, at the stacked SRAMs' rd_out[0] pins | top-15 |
+| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-15 sign-off |
+| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-15 sign-off |
+| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.38% / 0.80%, fed at 55 VDD and 110 VSS points | top-15 sign-off |
+| top power, TT, workload test | | 84.8 mW, tiles and SRAMs from their stated figures | top-15 sign-off |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,059 to 2,062 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` on top-15 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,565 / 54,913 (6,476 flops) | top-15 |
+| placed cells in all | about 432,000 | 504,721 (12 x 37,484 + 54,913) | tile-12, top-15 |
 | substep time | at most 150 cycles | 147 cycles | bench `workload`, c401ae9 |
 | step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload`, c401ae9 |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh`, CI run on 1173d1f |
-| SLVT share, tile / top's own logic | at most 25% | 4.9% / 3.7% | tile-09, top-11 global route |
-| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | CI run on 1173d1f |
-| bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 26 of 30 / 15 of 20 | CI run on 1173d1f, tile-09 sign-off |
+| SLVT share, tile / top's own logic | at most 25% | 5.4% / 2.9% | tile-12, top-15 (`scripts/slvt_share.py` on the routed netlists) |
+| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-15 sign-off, bench data of 0aa9000 |
+| bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 27 of 30 / 17 of 20 | tile-12 sign-off, bench data of 0aa9000 |
 | bench coverage, lines / branches, top | 90% | 99.6% / 99.0% | CI run on 1173d1f |
-| bench coverage, lines / branches, tile | 90% | 100% / 100% | CI run on 1173d1f, tile-09 sign-off |
+| bench coverage, lines / branches, tile | 90% | 100% / 100% | CI run on 1173d1f; coverage check passed in tile-12 sign-off |
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | CI run on 1173d1f |
-| scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-09 |
-| slice registers within 1 um of their sites | 369 registers | all on their sites | `scripts/check_slices.py` on tile-09 |
+| scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
+| slice registers within 1 um of their sites | 369 registers | all on their sites | `scripts/check_slices.py` on tile-12 |
 
-The top's whole `signoff` run (top-12, with `--record`) ran every check in
-both modes and ended SIGNOFF OPEN: every miss stands in `signoff/pending`.
-Its DRC, on 344 of the die's 1,720 windows, fails 16 rules in the spine.
-Flat timing across
-the hierarchy (`scripts/flat_timing.sh`, R12) on top-12 gives setup
--75.4 ps at SS, on a configuration-broadcast path into ring 4's tile that
-the tile's model passes, and hold -14.7 ps at FF, as sign-off does
-(`signoff/pending`). In func the top's scan inputs are not timed for
-setup: `scripts/check_scan_paths.py` proves on both netlists that they
+The top's whole `signoff` run (top-15, with `--record`) ran every check in
+both modes and ended SIGNOFF OPEN: every miss stands in `signoff/pending`
+with its figure. Flat timing across the hierarchy (`scripts/flat_timing.sh`,
+R12) on top-15 gives setup -30.3 ps at SS, from a tile register through the
+top's wire buffers to `scan_out[4]`, and hold -11.5 ps at FF, on a
+functional path from ring 7's tile into bank 2 that the tile's model
+passes (`signoff/pending`). In func the top's scan inputs are not timed
+for setup: `scripts/check_scan_paths.py` proves on both netlists that they
 reach only scan-in pins of flops enabled by `scan_en`.
 
-Listed weaknesses: one control mutant of the top survives (the clock-gate
-enable of the sums' shift registers stuck open changes no output, only
-power, which no functional test sees); the tile's four surviving mutants
-are listed in its sign-off report. The top was placed and routed on tile
-views written from the tile's clock-tree database, not from the routed
-tile (`make tile-views-cts`); its ECO round and its sign-off run read the
-routed tile's views. The ECO's hold repair, on top-11's extraction, was
-left 14.7 ps short by the wires routed after it. The spine is too crowded
-to route clean: the next top needs a new floorplan, and its torque sum a
-faster adder from synthesis.
+Listed weaknesses:
+
+- Mutants that survive: at the top, one control mutant (`u_sums.round_start`
+  stuck at 1 in the enable of the sums' shift-register clock gate changes
+  no output, only power, which no functional test sees); in the tile three
+  of 30 (6, 7 and 19) and three of 20 control mutants (92, 96 and 104),
+  listed in the tile's sign-off report. All but one hold a clock gate's
+  scan or test enable, or a stage gate's enable, stuck or inverted; survivor 7 sets
+  the reset value of one bit of `beat_valid_q`. The benches never gap a
+  sweep and run scan only in the scan check, so they do not tell these
+  apart.
+- The tile's hold repair at its clock-tree stage puts six or seven buffers
+  on each sweep input, more than the routed tile needs (about 50 ps of
+  hold slack left at FF); tile-12 met setup by making them SLVT, not by
+  taking them out.
+- The top's hold, which met by 9.6 ps at global routing, is lost to the
+  routed clock wires: sign-off reads -6.5 ps at FF, the flow -13.2 ps on
+  input paths, and flat timing -11.5 ps. No same-outline fix is at hand:
+  sign-off reads no LEF for the kit's RVT cells.
+- The four route markers come from the floorplan: each even SRAM abuts
+  the odd one below it (design review F6). The next floorplan must leave
+  one row between them.
+- The tree stage delays early clock-gate branches but leaves late ones as
+  they are: the sums' result gates stay about 50 ps late, which opens the
+  port registers' clock spread, and the AHB-Lite request branch is late
+  against the answer branch.
+- DRC at the top ran on a fifth of its windows (387 of 1,935), which the
+  sign-off command draws.
 
 The design has 12 rings, not the 16 of the first plan: the first synthesis
 gave 35,219 cells per tile, so 16 rings would have placed about 630,000
@@ -109,10 +129,12 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
 - `make tile-views` runs the tile from RTL to its GDS and timing views;
   `make top-gds` runs the top to its GDS. Each stage is redone only when
   the content of its inputs changes. `build/` may be a link to a cache
-  folder.
+  folder. Both levels end with SLVT swaps on the routed database
+  (`flow/common/vt_swap.tcl`), which keep the routed wires.
 - `make top-eco TOP_ECO_FROM=<routed build> TOP_BUILD=<new build>` runs
-  the ECO round on a finished top, and `make -o top-route top-gds
-  TOP_BUILD=<new build>` its final stage and GDS (`doc/integration.rst`).
+  the older ECO round, which edits and reroutes a finished top, and `make
+  -o top-route top-gds TOP_BUILD=<new build>` its final stage and GDS
+  (`doc/integration.rst`); the current top does not use it.
 - `make signoff` rebuilds both levels to GDS, runs `signoff` on each
   level and then every check of the project's own listed below, and fails
   when any of them misses (`scripts/signoff.sh`). It takes hours, so it
