@@ -404,7 +404,9 @@ last changes each answer a report of a layout or sign-off run:
   reset now takes effect one cycle after the port's, which the top's
   synchronized reset, held for many cycles, does not see; the tile and top
   benches with coverage pass on the changed RTL, and the layout and
-  sign-off of both levels are run again on it (tile-10, top-13).
+  sign-off of both levels were run again on it: the tile's reset paths
+  left its misses (tile-10), and the tile signed off after SLVT swaps on
+  its routed database (tile-12); the top's run on it is top-15.
 
 The third miss of top-08, the scan inputs into ring 0's tile (-137.2 ps
 under the functional budget), is answered in the flow SDC instead, which

@@ -44,3 +44,4 @@ top-15,top,cts,-73.5,-306.8,9.9,,,7758.1,54124,c0d010c
 top-15,top,grt,-11.8,-11.8,9.6,0,,7827.4,54913,c0d010c
 top-15,top,route,,,,0,4,,,c0d010c
 top-15,top,final,-4.7,-4.7,-13.2,0,4,7827.4,54913,c0d010c
+top-15,top,signoff,-4.7,-4.7,-6.5,0,4,7827.4,54913,895f934

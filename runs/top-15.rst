@@ -153,3 +153,12 @@ share is 2.9% (1,579 of 54,913 cells). Flat timing across the hierarchy
 ``u_window.in_nu_inner_q[10]`` through the top's wire buffers to
 ``scan_out[4]``, and hold -11.5 ps at FF from ring 7's
 ``u_update.a_out[7]`` into ``g_bank[2].u_bank.write_q[71]``.
+
+The repeated whole run, with the pending list rewritten (``signoff run
+signoff/fse_top.toml --record -j 14``, 33 min)::
+
+    SIGNOFF OPEN fse_top (not signed off): 25 passed; open: routing, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the first run's, and every open item stands in
+``signoff/pending`` with its figure.
