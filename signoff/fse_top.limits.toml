@@ -65,3 +65,7 @@ max = 150
 [[goal]]
 figure = "bench_step_cycles"
 max = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 187600
