@@ -202,7 +202,7 @@ module fse_regs #(
       STATE_TILE_READ: begin
         if (!req_valid) begin
           state_d = STATE_IDLE;
-        end else if (wait_q == 2'd2) begin
+        end else if (wait_q == 2'd3) begin
           answer  = 1'b1;
           state_d = STATE_ANSWER;
         end
@@ -237,6 +237,7 @@ module fse_regs #(
   // then see only register outputs, because they sit across the die.
   logic             request_clk;
   logic [RINGS-1:0] read_tile_q;
+  logic             read_tile_any_q;
   logic             read_mesh_q;
   logic             read_winding_q;
   logic             read_base_q;
@@ -259,6 +260,7 @@ module fse_regs #(
   always_ff @(posedge request_clk) begin
     if (!rst_n) begin
       read_tile_q    <= '0;
+      read_tile_any_q <= 1'b0;
       read_mesh_q    <= 1'b0;
       read_winding_q <= 1'b0;
       read_base_q    <= 1'b0;
@@ -271,6 +273,7 @@ module fse_regs #(
       for (int ring = 0; ring < RINGS; ring++) begin
         read_tile_q[ring] <= ~req_write & is_tile & (tile_ring == 4'(ring));
       end
+      read_tile_any_q <= ~req_write & is_tile;
       read_mesh_q    <= ~req_write & is_mesh;
       read_winding_q <= ~req_write & is_winding;
       read_base_q    <= ~req_write & is_base;
@@ -525,12 +528,24 @@ module fse_regs #(
   end
 
   // Tile and bank words are selected by and-or with the one-hot selects.
+  // Each tile column's word is registered beside its tiles, and the answer
+  // waits a cycle for it, because the select across the die missed the
+  // period in one cycle.
+  logic [1:0][31:0] column_rdata_d;
+  logic [1:0][31:0] column_rdata_q;
+
   always_comb begin
-    tile_rdata = 32'd0;
+    column_rdata_d = '0;
     for (int ring = 0; ring < RINGS; ring++) begin
-      tile_rdata = tile_rdata | (cfg_rdata[ring] & {32{read_tile_q[ring]}});
+      column_rdata_d[ring / HALF] = column_rdata_d[ring / HALF] | (cfg_rdata[ring] & {32{read_tile_q[ring]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    column_rdata_q <= column_rdata_d;
+  end
+
+  assign tile_rdata = (column_rdata_q[0] | column_rdata_q[1]) & {32{read_tile_any_q}};
 
   always_comb begin
     mesh_value = 64'd0;

@@ -388,11 +388,15 @@ module fse_top #(
     assign current  = slot_rings[ring] ? bank_current[BANK] : 16'd0;
     assign tin_data = {current, inner_nu, bank_own_nu[BANK][SLOT], outer_a, bank_own_a[BANK][SLOT], inner_a};
 
-    // Scan chains run ring by ring from the shaft and from the gap outward.
-    if (ring == 0 || ring == STATOR_GAP) begin : g_chain_head
+    // Scan chains run ring by ring from the shaft outward and from the frame
+    // inward, so that both leave their column at its south tile, next to the
+    // scan_out pins.
+    if (ring == 0 || ring == RINGS - 1) begin : g_chain_head
       assign tile_scan_in[ring] = (ring == 0) ? scan_in[3:0] : scan_in[7:4];
-    end else begin : g_chain_link
+    end else if (ring < STATOR_GAP) begin : g_chain_rotor
       assign tile_scan_in[ring] = tile_scan_out[ring - 1];
+    end else begin : g_chain_stator
+      assign tile_scan_in[ring] = tile_scan_out[ring + 1];
     end
 
     fse_tile u_tile (
@@ -420,7 +424,7 @@ module fse_top #(
 
   // The flow stitches the top's own flops into chains 8 to 11.
   assign scan_out[3:0]  = tile_scan_out[ROTOR_GAP];
-  assign scan_out[7:4]  = tile_scan_out[RINGS - 1];
+  assign scan_out[7:4]  = tile_scan_out[STATOR_GAP];
   assign scan_out[11:8] = 4'd0;
 
   // SUMS

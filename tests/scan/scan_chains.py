@@ -428,7 +428,7 @@ def top_chains(path, tile_module, tile_lengths):
         if end != f"scan_out[{chain}]":
             errors.append(f"chain {chain} ends on {end}")
         if chain < 8:
-            side = range(0, half) if chain < 4 else range(half, rings)
+            side = range(0, half) if chain < 4 else range(rings - 1, half - 1, -1)
             wanted = [(tiles[ring], chain % 4) for ring in side]
             if passed != wanted:
                 errors.append(f"chain {chain} passes tiles {describe(passed)}, expected {describe(wanted)}")
