@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, in
 three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
-changes that came with it, added the cases marked F; F6 comes from the
-route of top-15. Each row gives the failing case, the fix now in
+changes that came with it, added the cases marked F; F6 to F13 come from
+the route and sign-off of top-15. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -177,7 +177,55 @@ runs are named by their ``+test`` argument.
        edge, and the odd SRAM's M4 obstruction ends at that edge, where the spacing table asks 72 nm between
        wide and minimum-width M4. The router left these four markers after 23 iterations in top-13 and top-15.
      - high
-     - Open: the next floorplan leaves a gap of one row (0.27 um) between the stacked SRAMs. The RTL and the
-       tile are not affected.
-     - Sign-off routing check of top-15: 4 M4 metal-spacing markers, all four at these pins; open in the
-       pending list
+     - The floorplan stands the stacked SRAMs 96 nm apart (two M4 tracks), and the floorplan check holds them at
+       least 72 nm apart. The RTL and the tile are not affected.
+     - Floorplan check: fails on top-15's abutted database and on its ``sram_abut`` self-test copy; routing
+       check of top-16
+   * - F7
+     - The port registers of ``clk`` must lie within 50 ps of the mean clock arrival. The tree stage delayed
+       early gates only, so the four result gates' registers stayed 52 ps late after the tree and 76 ps late at
+       sign-off in top-15.
+     - high
+     - Gates of eight registers or more that lie over 15 ps late are fed through a buffer of their own from an
+       earlier net of the ungated tree, chosen and measured as the SRAM taps are.
+     - Clock-tree gate report and the sign-off clocks check of top-16
+   * - F8
+     - The tree's own long-wire repair left a buffer driving two registers 117 um apart (``u_regs.cfg_we[5]``),
+       152.8 ps of clock slew at TT against 60 ps in top-15.
+     - medium
+     - Clock wires are split at 100 um right after the tree is built, before any branch is measured. Splitting
+       at 50 um moved whole branches by 60 ps (first try of top-16).
+     - Sign-off clocks check of top-16
+   * - F9
+     - A tile read selected one of twelve tiles' words across the die into the answer register in one cycle:
+       -4.7 ps at sign-off in top-15 with every cell already SLVT.
+     - high
+     - Each tile column's read word is registered beside its tiles, and a tile read waits one cycle more.
+     - Bench ``registers`` run (tile reads), sign-off slack check of top-16
+   * - F10
+     - The tile's fast timing view was up to 18.9 ps optimistic for hold on tile outputs. The model kept only the
+       latest clock-to-output arrival, and the tile's 10 fF port load counted twice. Flat timing found -11.5 ps
+       into bank 2 where the view passed with +6.4 ps.
+     - high
+     - The fast view is written without the port load and with each clock-to-output arc moved to the earliest
+       arrival. It is 1.4 to 31.1 ps more pessimistic than the flat netlist on every tile-output endpoint.
+     - Flat timing of top-16; the view stage stops if it moves fewer tables than it measured
+   * - F11
+     - Routing took about 16 ps of hold from every path in top-15 (+9.6 ps at global routing, -6.5 ps at
+       sign-off), and the flow had no step after routing that adds buffers.
+     - high
+     - A hold margin of 20 ps before routing, and a hold ECO on the routed top with its incremental route.
+     - Sign-off slack check of top-16
+   * - F12
+     - The AHB-Lite read data leave from the west edge over about 140 um of M6 across a rotor tile with no place
+       for a repeater: 390.6 ps of slew at SS in top-15, against 320 ps.
+     - medium
+     - Rows over the west end of the channels nearest the output pins, found from the pins, take the output
+       buffers beside their pins.
+     - Sign-off electrical check of top-16
+   * - F13
+     - The stator scan chains left their column at ring 11's north tile, 400 um from the ``scan_out`` pins, and
+       missed the output budget by 30.3 ps in flat timing.
+     - medium
+     - The stator chains run from ring 11 down to ring 6, so that both columns' chains end at their south tile.
+     - Scan shift simulation of all twelve chains and flat timing of top-16

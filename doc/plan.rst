@@ -9,7 +9,8 @@ field from potential, then potential from field through each cell's
 reluctivity. Six substeps fit in each 1 us emulation step at the 1.0 GHz
 compute clock.
 
-The block is hardened as sixteen placements of one logic-only ring tile
+The block is built with 12 rings (RINGS = 12, chosen below under "Size and
+ring count") and hardened as twelve placements of one logic-only ring tile
 (``fse_tile``) under a top (``fse_top``) that holds eight SRAMs, the sequencer,
 the air-gap interpolator, the flux-linkage and torque sums and a 32-bit
 AHB-Lite register port. Ports, registers and stream formats are in
@@ -24,17 +25,17 @@ RINGS/2 to RINGS-1 the stator. The air gap lies between ring RINGS/2-1 (the
 rotor gap ring) and ring RINGS/2 (the stator gap ring). Sectors are numbered 0
 to 127 in each frame, and sector arithmetic is modulo 128.
 
-========================  ====================================================
-quantity                  format
-========================  ====================================================
-potential A               signed, 24 bits, 20 fraction bits
-reluctivity nu            unsigned Q1.15, relative to free space (1.0 = 0x8000)
-field Br, Bt              signed, 12 bits, 9 fraction bits
-phase currents ia, ib, ic signed, 16 bits, 15 fraction bits
-rotor angle               unsigned 16 bits per turn: k = angle[15:9] whole
-                          sectors, w = angle[8:0] weight in 1/512 of a sector
-flux linkages, torque     signed, 32 bits, scaled by PSI_SHIFT and TORQUE_SHIFT
-========================  ====================================================
+==========================  ====================================================
+quantity                    format
+==========================  ====================================================
+potential A                 signed, 24 bits, 20 fraction bits
+reluctivity nu              unsigned Q1.15, relative to free space (1.0 = 0x8000)
+field Br, Bt                signed, 12 bits, 9 fraction bits
+phase currents ia, ib, ic   signed, 16 bits, 15 fraction bits
+rotor angle                 unsigned 16 bits per turn: k = angle[15:9] whole
+                            sectors, w = angle[8:0] weight in 1/512 of a sector
+flux linkages, torque       signed, 32 bits, scaled by PSI_SHIFT and TORQUE_SHIFT
+==========================  ====================================================
 
 A cell is one 64-bit word: A in bits 23:0, nu in 39:24, Br in 51:40 and Bt in
 63:52.
@@ -193,11 +194,12 @@ Memory
 
 The mesh is held in eight ``fakeram7_64x256`` SRAMs (64 words of 256 bits,
 single port, one cycle read), each behind the wrapper ``fse_sram``. One word
-holds four cells of one sector, one from each ring of a four-ring group: ring
-4g+i in bits 64i+63 to 64i. Bank 0 holds rings 0 to 3 (rotor inner), bank 1
-rings 4 to 7 (rotor outer), bank 2 rings 8 to 11 (stator inner) and bank 3
-rings 12 to 15 (stator outer). With RINGS below 16 the outer groups leave their
-upper slots unused. Each bank has an even-sector and an odd-sector SRAM, and
+holds four cells of one sector, one from each ring of a four-ring group: slot
+i in bits 64i+63 to 64i. Banks 0 and 1 hold the rotor's inner and outer
+groups, counted from ring 0, and banks 2 and 3 the stator's, counted from ring
+RINGS/2. With 12 rings, bank 0 holds rings 0 to 3, bank 1 rings 4 and 5,
+bank 2 rings 6 to 9 and bank 3 rings 10 and 11, and the outer banks leave
+slots 2 and 3 unused. Each bank has an even-sector and an odd-sector SRAM, and
 the address is the sector divided by two.
 
 Substep sweep
@@ -242,22 +244,21 @@ holds four rings and the SRAM has no write mask. With L odd, the write in any
 cycle goes to the other parity SRAM than the read, so no SRAM is read and
 written in one cycle. L is 17, against a limit of 20.
 
-=====================================================  ======
-step                                                   cycles
-=====================================================  ======
-SRAM read, address to ``rd_out``                       1
-bank read register, parity select                      1
-two delay stages, so the gap interpolator has 3 cycles 2
-tile input register (own word of sector s)             1
-wait for the east neighbour and radial data of s       1
-tile datapath: differences, two multiply stages,
-face sum and constants, curl and step, round           6
-flux-linkage term (two multiply stages on Anew)        2
-tile output register                                   1
-bank write register                                    1
-pad stage to make L odd                                1
-total L                                                17
-=====================================================  ======
+=========================================================  ======
+step                                                       cycles
+=========================================================  ======
+SRAM read, address to ``rd_out``                           1
+bank read register, parity select                          1
+two delay stages, so the gap interpolator has 3 cycles     2
+tile input register (own word of sector s)                 1
+wait for the east neighbour and radial data of s           1
+tile datapath: difference, 2 multiplies, sum, curl, round  6
+flux-linkage term (two multiply stages on Anew)            2
+tile output register                                       1
+bank write register                                        1
+pad stage to make L odd                                    1
+total L                                                    17
+=========================================================  ======
 
 The radial data of sector s reach the tile one beat after its own word of s.
 For the rotor gap ring the outer neighbour of cell s needs stator sector
@@ -351,9 +352,11 @@ minimum reset width is 8 cycles of ``clk`` for ``rst_n`` and 4 cycles of
 ``hclk`` for ``hresetn``, so that each reset is seen by the synchronizer in the
 other domain too.
 
-``rst_n`` alone resets the engine. The sequencer stops, ``cur_ready`` and
-``res_valid`` fall and stay low while it is asserted, and every ``clk``-domain
-register takes its reset value. The mesh contents are then undefined and
+``rst_n`` alone resets the engine. It reaches the engine through a two-flop
+synchronizer, so ``cur_ready`` and ``res_valid`` fall two ``clk`` cycles after
+``rst_n`` falls and stay low while it is asserted. A word offered in those two
+cycles can still be taken, and is then lost. Every ``clk``-domain register
+takes its reset value. The mesh contents are then undefined and
 software runs INIT. The ``clk`` end of the register crossing is reset, and the
 ``hclk`` end sees it through a synchronizer. Until the ``hclk`` end sees the
 ``clk`` end out of reset, every ``clk``-domain access is answered with ERROR.
@@ -382,9 +385,11 @@ chain 11 the ``hclk`` flops. No chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit dd8c62d and reopened once, for the
-tile's reset register (below); it is frozen again at commit 3090cdc. Its
-last changes each answer a report of a layout or sign-off run:
+The RTL was first frozen at commit dd8c62d and reopened twice, for the
+tile's reset register and for the top's tile read and stator scan order
+(below); it is frozen again at commit e0a068f. The tile's RTL is unchanged
+since 3090cdc. Its last changes each answer a report of a layout or
+sign-off run:
 
 * The sequencer's word and step clock gates open on ``cur_ready``, which
   comes from registers only, and their registers take ``cur_valid`` as a
@@ -407,6 +412,16 @@ last changes each answer a report of a layout or sign-off run:
   sign-off of both levels were run again on it: the tile's reset paths
   left its misses (tile-10), and the tile signed off after SLVT swaps on
   its routed database (tile-12); the top's run on it is top-15.
+
+* Each tile column's read word is registered beside its tiles
+  (``column_rdata_q``), and a TILE read waits one cycle more for it. The
+  twelve-way select ran across the die into the answer register in one
+  cycle and missed setup by 4.7 ps at sign-off with every cell already SLVT
+  (run top-15).
+* The stator scan chains run from ring 11 down to ring 6, so that both
+  columns' chains leave at their south tile, next to the ``scan_out`` pins.
+  Ring 11's chains had run 400 um back to the pins and missed the output
+  budget by 30.3 ps in flat timing (run top-15).
 
 The third miss of top-08, the scan inputs into ring 0's tile (-137.2 ps
 under the functional budget), is answered in the flow SDC instead, which

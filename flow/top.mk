@@ -38,7 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-swap top-eco top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-swap top-hold top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -82,9 +82,14 @@ top-ci: top-synth
 # 40 um. Each SRAM is tapped from the tree afterwards through its own
 # buffer, TOP_SRAM_LEAD ps ahead of its bank's registers. Clock gates whose
 # registers lie more than TOP_GATE_EARLY ps ahead of the mean get buffers at
-# their clock pins. Hold is repaired with a margin of 10 ps at both corners:
-# top-12 lost 5 ps margins to the routed wires, and flat timing reads hold
-# 4 to 6 ps worse inside a block than its model does.
+# their clock pins, and gates of TOP_GATE_LATE_MIN registers or more that lie
+# TOP_GATE_LATE ps after it are fed from an earlier net of the tree. The
+# port registers must lie within 50 ps of the mean at every corner, and
+# top-15 lost about 24 ps of that to the routed clock wires (the result
+# gates, +52 ps here, +76 ps at sign-off). Delays move the mean later,
+# away from the tiles' registers, so early gates keep top-15's 25 ps.
+# Clock wires are split at TOP_CLOCK_WIRE um: at 50 um the splits moved
+# whole branches by 60 ps.
 TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 TOP_CTS_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CTS_CLUSTER     := 20 40
@@ -96,17 +101,24 @@ TOP_GATE_EARLY      := 25
 TOP_GATE_STEP       := 20
 TOP_GATE_MAX_BUFFERS := 4
 TOP_GATE_BUFFER     := BUFx4_ASAP7_75t_L
-# The AHB-Lite answer register (u_regs.resp_rdata) captures the read data
-# that the request register (u_regs.read_tile_q) selects through the
-# tiles' twelve-way AND-OR. After the tree the request branch is clocked
-# late and the answer branch early: 760 against 620 ps at SS in top-13's
-# global route (-21.6 ps), 758 against 593 ps in top-14's (-53.4 ps on 25
-# endpoints), although the answer gate's mean lay only 21 ps ahead of the
-# mean of all registers. The worst path out of the answer register kept
-# 761 ps in top-14's global route, so it can be clocked later: three
-# buffers give about 60 ps.
-TOP_GATE_DELAYS     := u_regs.u_gate_answer.u_icg 3
-TOP_HOLD_MARGIN     := 10
+TOP_GATE_LATE       := 15
+TOP_GATE_LATE_MIN   := 8
+TOP_GATE_REACH      := 80
+TOP_CLOCK_WIRE      := 100
+# Named gates get a fixed number of delay buffers whatever their lead. The
+# AHB-Lite answer gate had three in top-15, for the read path from the
+# request register through the tiles' select, which now has a register
+# stage of its own and needs none.
+TOP_GATE_DELAYS     :=
+
+# HOLD MARGIN
+# Top-15 met hold by 9.6 ps at global routing with a 10 ps margin and
+# missed it by 6.5 ps at sign-off: the routed wires took 16 ps. Flat timing
+# reads hold inside a block 4 to 6 ps worse than its model does. The margin
+# before routing covers most of that, and a hold ECO on the routed top takes
+# what remains. At 25 ps, hold repair after the tree ran out of buffers
+# (RSZ-0060).
+TOP_HOLD_MARGIN     := 20
 
 top-cts: top-place
 	$(TOP_STAGE) 4_cts --inputs $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
@@ -114,7 +126,7 @@ top-cts: top-place
 		$(TOP_RUN)/cts.tcl RUN_LOG_NAME_STEM=4_cts TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 		TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' TOP_CTS_CLUSTER='$(TOP_CTS_CLUSTER)' \
 		TOP_SRAM_LEAD=$(TOP_SRAM_LEAD) TOP_CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) TOP_CTS_TAP_ROUNDS=$(TOP_CTS_TAP_ROUNDS) TOP_SRAM_REACH=$(TOP_SRAM_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_DELAYS='$(TOP_GATE_DELAYS)' TOP_GATE_STEP=$(TOP_GATE_STEP) TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
+		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_LATE=$(TOP_GATE_LATE) TOP_GATE_LATE_MIN=$(TOP_GATE_LATE_MIN) TOP_GATE_REACH=$(TOP_GATE_REACH) TOP_CLOCK_WIRE=$(TOP_CLOCK_WIRE) TOP_GATE_DELAYS='$(TOP_GATE_DELAYS)' TOP_GATE_STEP=$(TOP_GATE_STEP) TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
 
 # ROUTING
 # The M5 to M7 straps already take about a fifth of those layers, so the
@@ -145,33 +157,6 @@ top-route: top-global-route
 		$(TOP_RUN)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) \
 		NUM_CORES=$(TOP_ROUTE_THREADS)
 
-# ECO ON A FINISHED TOP
-# Reads the final database and SPEF of the top in TOP_ECO_FROM and writes a
-# routed database into TOP_BUILD, whose final stage and GDS then run with
-# 'make -o top-route top-gds'. Hold is repaired with a 10 ps margin, twice
-# the flow's: flat timing read hold 4 to 6 ps worse inside a block than its
-# model does. The early launch and the gate delay come from top-11's
-# extracted timing, where the ECO's first try measured about 20 ps for each
-# BUFx4 at a gate's clock pin. The router runs its first iteration only,
-# which routes the changed nets.
-TOP_ECO_FROM         ?= $(TOP_BUILD)
-TOP_ECO_HOLD_MARGIN  := 10
-TOP_ECO_SKEW_BUFFER  := BUFx4_ASAP7_75t_L
-TOP_ECO_EARLY_LAUNCH := u_sums.stage2_first_q*
-TOP_ECO_GATE_DELAYS  := u_sums.g_result\[1\].u_gate.u_icg 1
-TOP_ECO_DRT_END_ITER := 0
-
-top-eco:
-	$(TOP_STAGE) 5_3_eco --inputs $(TOP_ECO_FROM)/6_final.odb $(TOP_ECO_FROM)/6_final.spef flow/top/eco.tcl flow/top/reports.tcl \
-		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_3_eco_placed.odb -- \
-		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_3_eco TOP_ECO_FROM=$(abspath $(TOP_ECO_FROM)) \
-		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
-		TOP_ECO_EARLY_LAUNCH='$(TOP_ECO_EARLY_LAUNCH)' TOP_ECO_GATE_DELAYS='$(TOP_ECO_GATE_DELAYS)'
-	$(TOP_STAGE) 5_4_eco_route --inputs $(TOP_BUILD)/5_3_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
-		--outputs $(TOP_BUILD)/5_route.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
-		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
-
 # FINAL DATABASE, NETLIST AND GDS
 # The tiles' cells come from the tile's own GDS. The SRAM has no layout in
 # the kit and stays a black box.
@@ -190,8 +175,33 @@ top-swap: top-route
 		$(TOP_RUN)/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_swap \
 		TOP_SWAP_SETUP_TARGET=$(TOP_SWAP_SETUP_TARGET) TOP_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN)
 
-top-final: top-swap
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_3_swap.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+# HOLD ECO ON THE ROUTED TOP
+# Hold is repaired on the swap stage's extraction with a margin of
+# TOP_ECO_HOLD_MARGIN ps, and only the new and changed nets are routed
+# again, for at most TOP_ECO_DRT_END_ITER iterations counted from zero.
+# Clock edits stay available for a top whose sign-off asks for them: a
+# register in TOP_ECO_EARLY_LAUNCH is clocked from ahead of its leaf
+# buffer, and a gate in TOP_ECO_GATE_DELAYS (gate, buffers) gets that many
+# TOP_ECO_SKEW_BUFFER at its clock pin.
+TOP_ECO_HOLD_MARGIN  := 10
+TOP_ECO_SKEW_BUFFER  := BUFx4_ASAP7_75t_L
+TOP_ECO_EARLY_LAUNCH :=
+TOP_ECO_GATE_DELAYS  :=
+TOP_ECO_DRT_END_ITER := 5
+
+top-hold: top-swap
+	$(TOP_STAGE) 5_4_hold --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl flow/top/reports.tcl \
+		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_4_hold_placed.odb -- \
+		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_hold \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
+		TOP_ECO_EARLY_LAUNCH='$(TOP_ECO_EARLY_LAUNCH)' TOP_ECO_GATE_DELAYS='$(TOP_ECO_GATE_DELAYS)'
+	$(TOP_STAGE) 5_5_hold_route --inputs $(TOP_BUILD)/5_4_hold_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_5_hold.odb -- \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_hold_route \
+		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
+
+top-final: top-hold
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_5_hold.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
 

@@ -626,6 +626,14 @@ def mutate_top(odb, block, mutation):
         unfix(sram)
         sram.setOrient("MX" if sram.getOrient() == "R0" else "R0")
         fix(sram)
+    elif mutation == "sram_abut":
+        srams = [i for i in block.getInsts() if i.getMaster().getName().startswith("fakeram")]
+        lower = min(srams, key=lambda i: i.getBBox().yMin())
+        upper = min((i for i in srams if i.getBBox().yMin() >= lower.getBBox().yMax()
+                     and i.getBBox().xMin() == lower.getBBox().xMin()), key=lambda i: i.getBBox().yMin())
+        unfix(upper)
+        upper.setLocation(upper.getLocation()[0], upper.getLocation()[1] - (upper.getBBox().yMin() - lower.getBBox().yMax()))
+        fix(upper)
     elif mutation == "keepout_cell":
         die = block.getDieArea()
         inst = next(i for i in block.getInsts() if i.getMaster().getName().startswith("SDF"))
@@ -731,6 +739,9 @@ def top_columns(report, facts):
     return {"tiles": tiles, "rows": rows, "bottoms": bottoms, "height": height, "spine": [west + width, east - width]}
 
 
+SRAM_STACK_GAP = 0.072  # M4 spacing to a wide shape, um
+
+
 def top_srams(report, facts, columns):
     spine_west, spine_east = columns["spine"]
     axis = (spine_west + spine_east) / 2
@@ -762,6 +773,18 @@ def top_srams(report, facts, columns):
             wrong.append(f"bank {bank} {xs[-1]:.2f} um off the axis")
     report.check(not wrong, "banks 0 and 1 face west (R0) and banks 2 and 3 east (MY), back to back on the spine "
                  f"axis, beside rows {north[0]}-{north[1]} (banks 0, 3) and 1-2 (banks 1, 2)" + (f"; wrong: {'; '.join(wrong[:4])}" if wrong else ""))
+
+    # An SRAM pin 48 nm from the edge needs M4's wide-metal spacing to the
+    # obstruction of the SRAM stacked next to it.
+    srams = [m["box"] for m in facts["macros"] if m["master"].startswith("fakeram")]
+    gaps = []
+    for lower in srams:
+        for upper in srams:
+            beside = lower[0] < upper[2] and upper[0] < lower[2]
+            if beside and upper[1] >= lower[3] - 1e-4 and upper[1] - lower[3] < SRAM_STACK_GAP:
+                gaps.append(f"({upper[0]:.2f}, {upper[1]:.3f}) {1000 * (upper[1] - lower[3]):.0f} nm above the next")
+    report.check(srams and not gaps, f"stacked SRAMs stand at least {1000 * SRAM_STACK_GAP:.0f} nm apart"
+                 + (f"; too close: {'; '.join(gaps[:4])}" if gaps else ""))
 
 
 def top_keepout(report, facts):
@@ -930,6 +953,7 @@ TOP_MUTATIONS = {
     "tile_orient": "east column (MY)",
     "tile_swap": "east column (MY)",
     "sram_orient": "back to back",
+    "sram_abut": "stacked SRAMs",
     "keepout_cell": "keep-out on the north edge",
     "keepout_wire": "no wire on M1 to M5",
     "channel_cell": "tile columns or their channels",

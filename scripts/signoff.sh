@@ -41,6 +41,7 @@ check scan-top scripts/scan_shift.sh --level top
 check slices python3 scripts/check_slices.py --odb build/tile/6_final.odb
 check floorplan-tile python3 scripts/check_floorplan.py --level tile --odb build/tile/6_final.odb
 check floorplan-top python3 scripts/check_floorplan.py --level top --odb build/top/6_final.odb
+check floorplan-top-selftest python3 scripts/check_floorplan.py --level top --self-test --odb build/top/6_final.odb
 check four-state scripts/four_state.sh
 check latency scripts/latency.sh
 check slvt-tile python3 scripts/slvt_share.py build/tile/6_final.v

@@ -42,7 +42,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_TILE_LIB_FAST)
 
 # FLOORPLAN
-# Two columns of tiles, half the rings each, with 5 um channels, a 170 um
+# Two columns of six tiles, half the rings each, with 5 um channels, a 170 um
 # spine between them and a 5 um margin all round. A 120 um spine left
 # channels of about 25 um beside the SRAM blocks, and every one of the
 # router's markers lay in the spine (top-11, top-12). The keep-out is a 30 um
@@ -52,6 +52,8 @@ export TOP_MARGIN       = 5.0
 export TOP_SPINE        = 170.0
 export TOP_KEEPOUT      = 30.0
 export TOP_SRAM_HALO    = 2.0
+export TOP_SRAM_GAP     = 0.096
+export TOP_AHB_STRIP    = 30.0
 export TOP_PIN_PITCH    = 0.48
 export TOP_AHB_PITCH    = 1.28
 

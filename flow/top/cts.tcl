@@ -33,6 +33,15 @@ clock_tree_synthesis -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# LONG CLOCK WIRES
+# A clock net of few sinks can still span much of the spine: in top-15 a
+# wire buffer of the tree drove two registers 117 um apart, and
+# u_regs.cfg_we[5] saw 152.8 ps of clock slew at TT. Clock wires are split
+# at TOP_CLOCK_WIRE um before the branches are measured, because the new
+# buffers moved some gates' registers by 60 ps when they came last.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE)
+detailed_placement
 estimate_parasitics -placement
 
 # TILE CLOCK LATENCY
@@ -100,9 +109,9 @@ proc registers_under {prefix} {
   return $pins
 }
 
-proc tap_buffer {inst index} {
+proc tap_buffer {sink index} {
   global block
-  set sink [$inst findITerm clk]
+  set inst [$sink getInst]
   lassign [centre $sink] px py
   set box [$inst getBBox]
   if {$px < [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]} {
@@ -120,14 +129,20 @@ proc tap_buffer {inst index} {
   return [list [$buffer findITerm A] $bx $py]
 }
 
+proc tree_candidates {root} {
+  set candidates {}
+  foreach candidate [tree_nets $root] {
+    lassign $candidate net driver
+    lassign [centre $driver] dx dy
+    lappend candidates [list [$net getName] [dict get [top_pin_arrival clk [pin_name $driver]] slow] $dx $dy]
+  }
+  return $candidates
+}
+
 set top_mean [top_mean_arrival clk [registers_under ""]]
 set tile_latency [dict create slow [view_latency $::env(TOP_TILE_LIB_SLOW)] fast [view_latency $::env(TOP_TILE_LIB_FAST)]]
-set candidates {}
-foreach candidate [tree_nets [$block findNet [lindex $macros 0 1]]] {
-  lassign $candidate net driver
-  lassign [centre $driver] dx dy
-  lappend candidates [list [$net getName] [dict get [top_pin_arrival clk [pin_name $driver]] slow] $dx $dy]
-}
+set clock_root [$block findNet [lindex $macros 0 1]]
+set candidates [tree_candidates $clock_root]
 
 # Targets, then buffers
 set lead $::env(TOP_SRAM_LEAD)
@@ -150,8 +165,8 @@ set index 0
 foreach macro $macros target $targets {
   set inst [lindex $macro 0]
   lassign $target time label
-  lassign [tap_buffer $inst $index] input bx by
-  dict set open $index [dict create inst $inst input $input x $bx y $by target $time extra 0.0 tried {}]
+  lassign [tap_buffer [$inst findITerm clk] $index] input bx by
+  dict set open $index [dict create pin [$inst getName]/clk input $input x $bx y $by target $time extra 0.0 tried {}]
   lappend taps [list [$inst getName] $label]
   incr index
 }
@@ -160,63 +175,67 @@ foreach macro $macros target $targets {
 # wire, plus what the earlier rounds measured beyond that. All taps move in
 # one round, each to a net of its own, and the rounds end once every pin
 # lies within 10 ps. Each tap then keeps the best net it was measured on.
-for {set round 0} {$round < $::env(TOP_CTS_TAP_ROUNDS) && [llength [dict keys $open]] > 0} {incr round} {
-  set taken {}
-  dict for {index tap} $open {
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate net_name arrival cx cy
-      if {$net_name in [dict get $tap tried] || $net_name in $taken} continue
-      set distance [expr {abs($cx - [dict get $tap x]) + abs($cy - [dict get $tap y])}]
-      if {$distance > $::env(TOP_SRAM_REACH)} continue
-      set estimate [expr {$arrival + 20.0 + 0.15 * $distance + [dict get $tap extra]}]
-      set score [expr {abs($estimate - [dict get $tap target]) + 0.02 * $distance}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $net_name $estimate]
-      }
-    }
-    if {$best eq ""} {
+proc tap_rounds {open candidates reach} {
+  global block
+  for {set round 0} {$round < $::env(TOP_CTS_TAP_ROUNDS) && [llength [dict keys $open]] > 0} {incr round} {
+    set taken {}
+    dict for {index tap} $open {
+      set best {}
       foreach candidate $candidates {
-        lassign $candidate candidate_name arrival cx cy
-        if {$candidate_name in [dict get $tap tried] || $candidate_name in $taken} continue
+        lassign $candidate net_name arrival cx cy
+        if {$net_name in [dict get $tap tried] || $net_name in $taken} continue
         set distance [expr {abs($cx - [dict get $tap x]) + abs($cy - [dict get $tap y])}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $candidate_name [expr {$arrival + 20.0 + 0.15 * $distance}]]
+        if {$distance > $reach} continue
+        set estimate [expr {$arrival + 20.0 + 0.15 * $distance + [dict get $tap extra]}]
+        set score [expr {abs($estimate - [dict get $tap target]) + 0.02 * $distance}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score $net_name $estimate]
         }
       }
+      if {$best eq ""} {
+        foreach candidate $candidates {
+          lassign $candidate candidate_name arrival cx cy
+          if {$candidate_name in [dict get $tap tried] || $candidate_name in $taken} continue
+          set distance [expr {abs($cx - [dict get $tap x]) + abs($cy - [dict get $tap y])}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $candidate_name [expr {$arrival + 20.0 + 0.15 * $distance}]]
+          }
+        }
+      }
+      lassign $best score net_name estimate
+      lappend taken $net_name
+      set input [dict get $tap input]
+      $input disconnect
+      $input connect [$block findNet $net_name]
+      dict set open $index estimate $estimate
+      dict set open $index net $net_name
+      dict set open $index tried [concat [dict get $tap tried] [list $net_name]]
     }
-    lassign $best score net_name estimate
-    lappend taken $net_name
+    estimate_parasitics -placement
+    dict for {index tap} $open {
+      set actual [dict get [top_pin_arrival clk [dict get $tap pin]] slow]
+      set error [expr {abs($actual - [dict get $tap target])}]
+      puts [format "cts: round %d, %s on %s, %.1f ps against %.1f" $round [dict get $tap pin] [dict get $tap net] \
+        $actual [dict get $tap target]]
+      if {![dict exists $tap best_error] || $error < [dict get $tap best_error]} {
+        dict set open $index best_error $error
+        dict set open $index best_net [dict get $tap net]
+      }
+      dict set open $index extra [expr {[dict get $tap extra] + $actual - [dict get $tap estimate]}]
+      if {$error <= 10.0} {
+        dict set open $index done 1
+      }
+    }
+    set open [dict filter $open script {index tap} {expr {![dict exists $tap done]}}]
+  }
+  dict for {index tap} $open {
     set input [dict get $tap input]
     $input disconnect
-    $input connect [$block findNet $net_name]
-    dict set open $index estimate $estimate
-    dict set open $index net $net_name
-    dict set open $index tried [concat [dict get $tap tried] [list $net_name]]
+    $input connect [$block findNet [dict get $tap best_net]]
   }
-  estimate_parasitics -placement
-  dict for {index tap} $open {
-    set inst [dict get $tap inst]
-    set actual [dict get [top_pin_arrival clk [$inst getName]/clk] slow]
-    set error [expr {abs($actual - [dict get $tap target])}]
-    puts [format "cts: round %d, %s on %s, %.1f ps against %.1f" $round [$inst getName] [dict get $tap net] \
-      $actual [dict get $tap target]]
-    if {![dict exists $tap best_error] || $error < [dict get $tap best_error]} {
-      dict set open $index best_error $error
-      dict set open $index best_net [dict get $tap net]
-    }
-    dict set open $index extra [expr {[dict get $tap extra] + $actual - [dict get $tap estimate]}]
-    if {$error <= 10.0} {
-      dict set open $index done 1
-    }
-  }
-  set open [dict filter $open script {index tap} {expr {![dict exists $tap done]}}]
 }
-dict for {index tap} $open {
-  set input [dict get $tap input]
-  $input disconnect
-  $input connect [$block findNet [dict get $tap best_net]]
-}
+
+tap_rounds $open $candidates $::env(TOP_SRAM_REACH)
 detailed_placement
 estimate_parasitics -placement
 
@@ -268,7 +287,6 @@ proc clock_balance {label} {
 # ahead of the mean of all top registers gets one TOP_GATE_BUFFER ahead of
 # its clock pin for each TOP_GATE_STEP ps of that lead (about one buffer's
 # delay at SS, as top-12's ECO measured), at most TOP_GATE_MAX_BUFFERS.
-# Late branches are left as they are and listed.
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -355,15 +373,45 @@ dict for {name offset} $offsets {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# LATE BRANCHES
+# A gate of at least TOP_GATE_LATE_MIN registers whose mean lies more than
+# TOP_GATE_LATE ps after the mean of all top registers is fed through a
+# buffer of its own from an earlier net of the ungated tree, within
+# TOP_GATE_REACH um, chosen and measured as the SRAM taps are. Top-15's
+# result gates came 52 ps late here and 76 ps late at sign-off, against
+# the port registers' 50 ps.
+set lagging [gate_offsets $groups]
+set candidates [tree_candidates $clock_root]
+set open {}
+set fed {}
+dict for {name offset} $lagging {
+  lassign $offset lag count
+  if {$lag <= $::env(TOP_GATE_LATE) || $count < $::env(TOP_GATE_LATE_MIN) || $name in $delayed} continue
+  set inst [$block findInst $name]
+  set clock_pin [string map {\\ {}} $name]/CLK
+  set arrival [dict get [top_pin_arrival clk $clock_pin] slow]
+  lassign [tap_buffer [$inst findITerm CLK] [expr {[llength $macros] + [llength $fed]}]] input bx by
+  dict set open [llength $fed] [dict create pin $clock_pin input $input x $bx y $by \
+    target [expr {$arrival - $lag}] extra 0.0 tried {}]
+  lappend fed $name
+  puts [format "cts: %s, %d registers %.1f ps after the mean, fed from an earlier net" $name $count $lag]
+}
+if {[llength $fed] > 0} {
+  tap_rounds $open $candidates $::env(TOP_GATE_REACH)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set after [gate_offsets $groups]
 set rpt [open $reports/4_cts_gates.rpt w]
 puts $rpt [format "%-52s %9s %9s %9s   (SS, ps from the mean of all top registers)" "clock gate" registers before after]
 dict for {name offset} $offsets {
   puts $rpt [format "%-52s %9d %+9.1f %+9.1f%s" [string map {\\ {}} $name] [lindex $offset 1] [lindex $offset 0] \
-    [lindex [dict get $after $name] 0] [expr {$name in $delayed ? "   delayed" : ""}]]
+    [lindex [dict get $after $name] 0] [expr {$name in $delayed ? "   delayed" : ($name in $fed ? "   fed early" : "")}]]
 }
 close $rpt
-puts "cts: [llength $delayed] of [dict size $offsets] clock gates delayed, see 4_cts_gates.rpt"
+puts "cts: [llength $delayed] of [dict size $offsets] clock gates delayed and [llength $fed] fed early, see 4_cts_gates.rpt"
 
 file delete $reports/4_cts_clocks.rpt
 clock_balance "after the tree and the macro taps"
@@ -387,7 +435,7 @@ set_propagated_clock [all_clocks]
 # outputs into the bank write registers.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

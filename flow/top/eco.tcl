@@ -2,14 +2,13 @@ source $::env(TOP_ROOT)/flow/top/open.tcl
 source $::env(TOP_ROOT)/flow/top/reports.tcl
 set ::clock_tree_built 1
 
-# ECO ON THE ROUTED TOP
-# Reads a finished top (TOP_ECO_FROM: its 6_final.odb and the SPEF that its
-# final stage extracted), mends what that top's sign-off found, and hands a
-# routed database (5_route.odb of this build) to the final stage. Only new
-# and resized cells move, and only nets whose pins changed or moved lose
-# their wires. The router then carries on from the existing wires, which
-# also takes up the markers that top-11's capped route left.
-top_open $::env(TOP_ECO_FROM)/6_final.odb
+# HOLD ECO ON THE ROUTED TOP
+# Reads the routed top after the SLVT swaps with the extraction that the swap
+# stage wrote (the swaps change no wire), repairs hold, and hands the placed
+# database to the ECO route. Only new and resized cells move, and only nets
+# whose pins changed or moved lose their wires, so that the router carries
+# on from the existing wires.
+top_open $::env(TOP_BUILD)/5_3_swap.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -24,7 +23,7 @@ set margin_hold $::env(TOP_ECO_HOLD_MARGIN)
 # on top-11 (-4.2 against -39.4 ps), so they are not used here.
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(TOP_ECO_FROM)/6_final.spef
+    read_spef -corner $corner $::env(TOP_BUILD)/5_3_swap.spef
   }
 }
 read_parasitics
@@ -169,5 +168,5 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $moved cells new, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt -allow_congestion
-write_db $::env(TOP_BUILD)/5_3_eco_placed.odb
+global_route -end_incremental -congestion_report_file $reports/5_4_hold_congestion.rpt -allow_congestion
+write_db $::env(TOP_BUILD)/5_4_hold_placed.odb

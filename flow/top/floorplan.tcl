@@ -32,7 +32,7 @@ scan_connect_enable scan_en
 puts "floorplan: $swapped flops swapped to SDFH"
 
 # OUTLINE
-# The die holds two columns of eight tiles with the spine between them. Its
+# The die holds two columns of six tiles with the spine between them. Its
 # height follows from the tile outline, so a new tile abstract resizes it.
 set tile [$db findMaster fse_tile]
 set tile_width [microns [$tile getWidth]]
@@ -125,11 +125,18 @@ foreach inst [$block getInsts] {
 # stacks its even SRAM over its odd one beside the rows it feeds: banks 0 and
 # 3 just south of the keep-out beside the two north rows, banks 1 and 2
 # beside rows 1 and 2.
+# The even SRAM's first read-data pin lies 48 nm above its lower edge, and
+# M4 needs 72 nm to the wide obstruction of an abutted SRAM below, so the
+# two stand TOP_SRAM_GAP apart, a whole number of M4 tracks.
 set stack_grid [expr {$row_height * 8}]   ;# 2.16 um, common to rows and M4 tracks
+set sram_gap $::env(TOP_SRAM_GAP)
+if {abs($sram_gap / 0.048 - round($sram_gap / 0.048)) > 1e-6} {
+  error "floorplan: TOP_SRAM_GAP $sram_gap um is no whole number of M4 tracks"
+}
 set north_top [expr {$die_height - $keepout - $sram_halo}]
 set south_center [expr {([row_bottom 1] + [row_bottom 2] + $tile_height) / 2}]
-set stack_bottom(north) [snap_down [expr {$north_top - 2 * $sram_height}] $stack_grid]
-set stack_bottom(south) [snap_near [expr {$south_center - $sram_height}] $stack_grid]
+set stack_bottom(north) [snap_down [expr {$north_top - 2 * $sram_height - $sram_gap}] $stack_grid]
+set stack_bottom(south) [snap_near [expr {$south_center - $sram_height - $sram_gap / 2}] $stack_grid]
 set sram_west [snap_down [expr {$axis - $sram_width}] $site_width]
 
 set srams {}
@@ -140,7 +147,7 @@ foreach inst [$block getInsts] {
     error "floorplan: no bank number or parity in SRAM instance $name"
   }
   set level [expr {$bank == 0 || $bank == 3 ? "north" : "south"}]
-  set y [expr {$stack_bottom($level) + ($parity eq "even" ? $sram_height : 0)}]
+  set y [expr {$stack_bottom($level) + ($parity eq "even" ? $sram_height + $sram_gap : 0)}]
   if {$bank < 2} {
     place_macro -macro_name $name -location [list $sram_west $y] -orientation R0
   } else {
@@ -191,7 +198,8 @@ foreach column [list $core_west $spine_east] {
   for {set row 0} {$row < $tile_rows - 1} {incr row} {
     set y0 [expr {[row_bottom $row] + $tile_height}]
     set y1 [row_bottom [expr {$row + 1}]]
-    odb::dbBlockage_create $block [dbu $column] [dbu $y0] [dbu [expr {$column + $tile_width}]] [dbu $y1]
+    set channel_blockage($column,$row) \
+      [odb::dbBlockage_create $block [dbu $column] [dbu $y0] [dbu [expr {$column + $tile_width}]] [dbu $y1]]
   }
 }
 
@@ -221,10 +229,6 @@ foreach inst $srams {
   set strip [odb::dbBlockage_create $block [dbu $x0] [$box yMin] [dbu [expr {$x0 + $hold_strip}]] [$box yMax]]
   $strip setSoft
 }
-
-# WELL TAPS
-tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # PINS
 # Streams, clk, rst_n and scan on the south edge across the spine on M5, in
@@ -276,5 +280,55 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "floorplan: %d pins on the south edge from x %.3f um, %d on the west edge" \
   [llength $south] [expr {$axis - ([llength $south] - 1) * $pitch / 2}] [llength $ahb]]
+
+# AHB-LITE OUTPUT REPEATERS
+# The AHB-Lite outputs leave from the west edge, about 140 um of M6 from the
+# spine across a rotor tile. Each channel of the west column nearest such a
+# pin gets rows over its first TOP_AHB_STRIP um, where the placement stage
+# puts the output buffers beside their pins. A hard blockage keeps global
+# placement out until then.
+set strip $::env(TOP_AHB_STRIP)
+set strip_rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match h* [$bterm getName]]} continue
+  set box [[$bterm getBPins] getBBox]
+  set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest ""
+  for {set row 0} {$row < $tile_rows - 1} {incr row} {
+    set distance [expr {abs([row_bottom $row] + $tile_height - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $row]
+    }
+  }
+  if {[lindex $nearest 1] ni $strip_rows} {
+    lappend strip_rows [lindex $nearest 1]
+  }
+}
+foreach row [lsort -integer $strip_rows] {
+  set y0 [expr {[row_bottom $row] + $tile_height}]
+  set y1 [row_bottom [expr {$row + 1}]]
+  odb::dbBlockage_destroy $channel_blockage($core_west,$row)
+  odb::dbBlockage_create $block [dbu [expr {$core_west + $strip}]] [dbu $y0] [dbu [expr {$core_west + $tile_width}]] [dbu $y1]
+  odb::dbBlockage_create $block [dbu $core_west] [dbu $y0] [dbu [expr {$core_west + $strip}]] [dbu $y1]
+  set created 0
+  foreach spine_row [$block getRows] {
+    set bounds [$spine_row getBBox]
+    if {[$bounds yMin] < [dbu $y0] || [$bounds yMax] > [dbu $y1]} continue
+    if {[$bounds xMin] < [dbu $spine_west]} continue
+    set sites [expr {int(floor($strip / $site_width))}]
+    odb::dbRow_create $block strip_${row}_$created [$spine_row getSite] [dbu $core_west] [$bounds yMin] \
+      [$spine_row getOrient] HORIZONTAL $sites [dbu $site_width]
+    incr created
+  }
+  if {$created == 0} {
+    error "floorplan: no rows fit in the channel above row $row"
+  }
+  puts [format "floorplan: %d rows of %.1f um for the AHB-Lite output buffers in the channel above west row %d" \
+    $created $strip $row]
+}
+
+# WELL TAPS
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 write_db $::env(TOP_BUILD)/2_1_floorplan.odb

@@ -17,8 +17,8 @@ foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENT) {
 # The AHB-Lite wires cross the rotor column from the west edge. In top-12
 # most of them ran along the channels between the tile rows on M2 to M4
 # (hrdata[3] 133 um on M2), whose resistance gave up to 586 ps of slew at
-# the pins, and no repeater can stand there. M2 to M5 are closed west of
-# the spine, so that they cross the tiles on M6.
+# the pins. M2 to M5 are closed west of the spine, so that they cross the
+# tiles on M6, except over the rows of the output buffers beside the pins.
 set block [ord::get_db_block]
 set west 0
 foreach inst [$block getInsts] {
@@ -27,27 +27,42 @@ foreach inst [$block getInsts] {
   }
 }
 set west [expr {$west - [ord::microns_to_dbu 0.5]}]
+set open_boxes {}
+foreach row [$block getRows] {
+  if {[string match strip_* [$row getName]]} {
+    lappend open_boxes [$row getBBox]
+  }
+}
+set obstructions {}
+set y 0
+foreach box [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $open_boxes] {
+  if {[$box yMin] > $y} {
+    lappend obstructions [list 0 $y $west [$box yMin]]
+  }
+  lappend obstructions [list 0 [$box yMin] [$box xMin] [$box yMax]] [list [$box xMax] [$box yMin] $west [$box yMax]]
+  set y [$box yMax]
+}
+lappend obstructions [list 0 $y $west [[$block getDieArea] yMax]]
 foreach layer {M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $west [[$block getDieArea] yMax]
+  foreach box $obstructions {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+  }
 }
 
 # GLOBAL ROUTE
 # Overflow left after the router's own iterations stops the stage, after the
 # database is written for the congestion map. The extra iterations are
 # capped, because the router reports nothing until they end and took one
-# to two minutes each on the top (top-09).
+# to two minutes each on the top (top-09). Every round routes the whole
+# top, about two minutes: an incremental round that ended congested wrote
+# no report and left no routes for the parasitic estimate (EST-0005 in the
+# first try of top-16).
 proc route_or_stop {label} {
   set rpt $::env(TOP_BUILD)/reports/5_1_congestion_$label.rpt
   file delete $rpt
-  if {$label eq "first"} {
-    global_route -congestion_report_file $rpt -allow_congestion -verbose \
-      -congestion_iterations $::env(TOP_GRT_ITERATIONS)
-  } else {
-    global_route -end_incremental -congestion_report_file $rpt -allow_congestion
-  }
-  if {[file exists $rpt] && [file size $rpt] > 0} {
+  if {[catch {global_route -congestion_report_file $rpt -verbose -congestion_iterations $::env(TOP_GRT_ITERATIONS)} message]} {
     write_db $::env(TOP_BUILD)/5_1_grt_overflow.odb
-    error "global_route: overflow after $label, see $rpt"
+    error "global_route: overflow after $label ($message), see $rpt"
   }
 }
 
@@ -60,20 +75,18 @@ report_worst_slack -min
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
-global_route -start_incremental
 detailed_placement
 route_or_stop design
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-global_route -start_incremental
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 30
 detailed_placement
 route_or_stop timing
 
 # ANTENNAS
-repair_antennas -iterations 5
+# The kit has no antenna diode (GRT-0246), so the check stands alone.
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.log
 

@@ -101,6 +101,51 @@ foreach inst [$block getInsts] {
 }
 puts "place: $strong AHB-Lite output buffers set to $::env(TOP_PORT_BUFFER)"
 
+# The AHB-Lite output buffers move to the rows at the west end of the
+# channels, beside their pins, and the blockage that kept global placement
+# out of those rows goes.
+set strips {}
+foreach row [$block getRows] {
+  if {[string match strip_* [$row getName]]} {
+    lappend strips [$row getBBox]
+  }
+}
+if {[llength $strips] == 0} {
+  error "place: the floorplan has no rows for the AHB-Lite output buffers"
+}
+set strip_west [tcl::mathfunc::min {*}[lmap box $strips {$box xMin}]]
+set strip_east [tcl::mathfunc::max {*}[lmap box $strips {$box xMax}]]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == $strip_west && abs([$box xMax] - $strip_east) < [ord::microns_to_dbu 0.054]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match output* [$inst getName]]} continue
+  set port [$block findBTerm [[[$inst findITerm Y] getNet] getName]]
+  if {$port eq "NULL" || ![string match h* [$port getName]]} continue
+  set pin_box [[$port getBPins] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest [lindex [lsort -integer -index 0 [lmap box $strips {
+    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] [$box yMin]
+  }]] 0]
+  $inst setLocation [expr {$strip_west + ($moved % 8) * ($strip_east - $strip_west) / 8}] [lindex $nearest 1]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match output* [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $strip_west && [$box xMax] <= $strip_east} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+puts "place: $moved AHB-Lite output buffers moved beside their pins"
+
 # ELECTRICAL REPAIR
 # Gain-based buffering builds trees for the wide nets (scan_en reaches every
 # flop) instead of chains of repeaters. The margins keep room for the

@@ -130,11 +130,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   `make top-gds` runs the top to its GDS. Each stage is redone only when
   the content of its inputs changes. `build/` may be a link to a cache
   folder. Both levels end with SLVT swaps on the routed database
-  (`flow/common/vt_swap.tcl`), which keep the routed wires.
-- `make top-eco TOP_ECO_FROM=<routed build> TOP_BUILD=<new build>` runs
-  the older ECO round, which edits and reroutes a finished top, and `make
-  -o top-route top-gds TOP_BUILD=<new build>` its final stage and GDS
-  (`doc/integration.rst`); the current top does not use it.
+  (`flow/common/vt_swap.tcl`), which keep the routed wires, and the top
+  then runs a hold ECO with its incremental route (`make top-hold`,
+  `flow/top/eco.tcl` and `flow/top/eco_route.tcl`).
 - `make signoff` rebuilds both levels to GDS, runs `signoff` on each
   level and then every check of the project's own listed below, and fails
   when any of them misses (`scripts/signoff.sh`). It takes hours, so it
