@@ -57,14 +57,17 @@ is held until ``res_ready`` takes it.
 ``cur_ready`` is high only when all of these hold: ``rst_n`` has been released
 and synchronized, CTRL.RUN is set, CTRL.HOLD is clear, no step or INIT is in
 flight, no result is waiting (``res_valid`` is low) and no held register write
-or mesh-window access is pending. A current word that arrives while a result
-waits is therefore taken only after the result has been taken, in a later cycle.
-A step takes at most 8 cycles more than SUBSTEPS x 147 from the transfer of its
-current word to ``res_valid``.
+or mesh-window access has reached the engine and is still pending. A current
+word that arrives while a result waits is therefore taken only after the result
+has been taken, in a later cycle. A step takes at most 8 cycles more than
+SUBSTEPS x 147 from the transfer of its current word to ``res_valid``.
 
-While ``rst_n`` is asserted and until its synchronizer has released it,
-``cur_ready`` and ``res_valid`` are low and no transfer takes place. A result
-that was waiting when ``rst_n`` was asserted is lost.
+The engine sees ``rst_n`` through a two-flop synchronizer, so the reset takes
+effect two ``clk`` cycles after ``rst_n`` falls. From then until the
+synchronizer has released it, ``cur_ready`` and ``res_valid`` are low and no
+transfer takes place. A current word taken in the first two cycles starts a
+step that the reset then abandons. A result that was waiting when the reset took
+effect is lost.
 
 AHB-Lite port
 -------------
@@ -80,6 +83,12 @@ Every ``clk``-domain access is answered with ERROR while the ``hclk`` end of the
 crossing sees the ``clk`` end in reset, which includes the first cycles after
 ``rst_n`` rises, until the release has passed the synchronizers.
 
+The port performs one access at a time, in bus order. A read right behind a
+write to the same register returns the written value, and an access behind a
+held write waits with it. As AHB-Lite requires, masters drive IDLE while
+``hresetn`` is asserted, and the port holds ``hreadyout`` high. A transfer that
+is presented during the reset has no defined outcome.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -90,7 +99,7 @@ the register's domain, except where a register is said to have none.
 address          name             kind  reset     contents
 ===============  ===============  ====  ========  ==========================================
 0x0000           ID               RO    46534501  identification, ``hclk`` domain
-0x0004           STATUS           RO    0000_0001 bit 0 IDLE, 1 INIT_BUSY, 2 HOLD_ACTIVE,
+0x0004           STATUS           RO    00000001  bit 0 IDLE, 1 INIT_BUSY, 2 HOLD_ACTIVE,
                                                   3 RESULT_WAITING, 4 STEP_ACTIVE
 0x0008           CTRL             RW    0         bit 0 RUN, bit 1 HOLD, bit 2 INIT
 0x000C           SUBSTEPS         RW    6         bits 2:0, substeps per step, 1 to 6
@@ -139,36 +148,76 @@ with ERROR. A mesh write changes only the addressed field of the 256-bit word.
 Held writes and competing requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================================  ==============================================
-request                                     outcome
-==========================================  ==============================================
-write to TILE, BCAST, WINDING, SUBSTEPS,    held in wait states while a step or INIT is in
-NU_INIT, SLOT_RINGS, PSI_SHIFT,             flight, then performed between steps. A pending
-TORQUE_SHIFT, or CTRL with INIT set         held write goes ahead of the next current word.
-                                            The step in flight is unchanged.
-write to CTRL without INIT                  performed at once, also during a step
-read of any ``clk``-domain register         performed at once, also during a step
-MESH access while a step or INIT is in      answered with ERROR, mesh unchanged
-flight
-MESH access while idle                      performed; a current word arriving meanwhile
-                                            waits for it
-current word while a result waits           taken only after the result is taken
-current word and held write pending in the  the held write is performed first
-same cycle
-any ``clk``-domain access while the         ERROR
-``clk`` end is in reset
-ID read                                     answered in one cycle, also while the ``clk``
-                                            end is in reset
-transfer in the first cycle after           captured, held with ``hreadyout`` low until the
-``hresetn`` rises                           port's synchronized reset ends, then performed
-``hresetn`` during a held write             the write is dropped if it had not been
-                                            performed; the engine runs on
-``rst_n`` during a step                     the step is abandoned, its result lost, the
-                                            mesh undefined until INIT
-==========================================  ==============================================
+The table gives the outcome wherever two requests can meet on one register,
+the mesh or the step sequencer. The last column names the run of the top-level
+testbench that shows it. A held write is a write to TILE, BCAST, WINDING,
+SUBSTEPS, NU_INIT, SLOT_RINGS, PSI_SHIFT, TORQUE_SHIFT, or to CTRL with INIT
+set.
 
-A write of CTRL with INIT set takes effect when the engine is between steps;
-the write completes when INIT starts.
+===============================  ===========================================  ==============
+request                          outcome                                      bench run
+===============================  ===========================================  ==============
+held write while a step or INIT  held in wait states and performed when the   ``config_hold``,
+is in flight                     step or INIT has ended. The step in flight   ``stress``
+                                 runs on the old values.
+held write while no step or      performed at once, also with CTRL.HOLD set   ``config_hold``,
+INIT is in flight                or a result waiting                          ``registers``
+CTRL write without INIT during   performed at once. The step finishes and     ``config_hold``,
+a step                           presents its result. With HOLD set or RUN    ``registers``,
+                                 clear no further word is taken.              ``stress``
+CTRL write with INIT during a    held. The step presents its result, then     ``registers``
+step                             INIT starts and the write completes.
+read of any ``clk``-domain       performed at once. A counter read as a step  ``registers``,
+register during a step or INIT   ends gives the old or the new value (order   ``workload``
+                                 free).
+MESH access while a step or      answered with ERROR, mesh unchanged          ``registers``
+INIT is in flight
+MESH access while idle, also     performed                                    ``registers``
+with a result waiting
+current word while a MESH        ``cur_ready`` stays low until the access is  ``registers``,
+access or held write is pending  done, and the word is taken after it. A      ``backpressure``
+in the engine                    word taken before the engine captured the
+                                 request goes first, and the request then
+                                 meets a step (rows above).
+current word during INIT         taken after INIT has ended                   ``registers``
+current word while a result      taken after the result has been taken, in a  ``backpressure``,
+waits                            later cycle                                  ``registers``
+current word with CTRL.HOLD set  not taken until HOLD is cleared or RUN set   ``config_hold``,
+or CTRL.RUN clear                                                             ``registers``
+``clk``-domain access while the  ERROR, also for an access in its wait        ``resets``
+``clk`` end is in reset          states and a held write waiting for a step
+                                 when ``rst_n`` is asserted
+ID read                          answered in one cycle, also while the        ``resets``
+                                 ``clk`` end is in reset
+``rst_n`` during a step          the step is abandoned and its result lost.   ``resets``
+                                 The mesh is undefined until INIT.
+``rst_n`` during INIT            INIT is abandoned. The mesh is undefined     ``resets``
+                                 until INIT is run again.
+``rst_n`` with a result waiting  the result is lost                           ``resets``
+current word or AHB-Lite access  the word is not taken (RUN is clear after    ``resets``
+in the first cycle after         the reset), and the access is answered
+``rst_n`` rises                  with ERROR
+``hresetn`` during a step or     the engine runs on, and the streams go on    ``resets``
+INIT
+``hresetn`` during a held write  dropped if the engine has not performed it   ``resets``
+or an access in its wait states  yet. ``hreadyout`` is high while
+                                 ``hresetn`` is asserted.
+transfer in the first cycle      captured, held with ``hreadyout`` low until  ``resets``
+after ``hresetn`` rises          the port's synchronized reset ends, then
+                                 performed
+``rst_n`` and ``hresetn``        both ends are reset, as at power-on          every run
+together
+``test_mode`` high while         every clock gate is open, so every register  ``registers``
+operating                        loads its input in each cycle. All
+                                 configuration words of a tile end with one
+                                 value, and the other ``clk``-domain
+                                 registers lose theirs.
+===============================  ===========================================  ==============
+
+A write of CTRL with INIT set takes effect when the engine is between steps,
+and the write completes when INIT starts. ``test_mode`` and ``scan_en`` are
+held low in functional operation. After ``test_mode`` has been high, software
+asserts ``rst_n``, runs INIT and writes the whole configuration again.
 
 Tile ports
 ----------

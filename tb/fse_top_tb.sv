@@ -50,6 +50,8 @@ module fse_top_tb;
   localparam int STEP_MAX = 256;
   localparam int MID_MAX = 1024;
   localparam int RESPONSE_SLOTS = 8192;
+  localparam int ZERO_WORD = STEP_MAX - 1;   // zero currents, for steps on a mesh just cleared by INIT
+  localparam int INIT_CYCLES = 128;
 
   // CLOCKS
   real period_ns = 1.0;
@@ -177,7 +179,7 @@ module fse_top_tb;
   int n_mid = 0;
   int mid_step = 0;
   int check_mesh = 0;
-  int rings = 16;
+  int rings = 12;
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -355,6 +357,7 @@ module fse_top_tb;
   int          n_transfers = 0;
   int          n_results = 0;
   int          n_taken = 0;
+  int          n_lost = 0;          // results dropped by rst_n
   int          steps_since_reset = 0;
   int          last_step_cycles = 0;
   int          longest_step_cycles = 0;
@@ -412,13 +415,17 @@ module fse_top_tb;
     if (!rst_n) begin
       reset_low_edges++;
       release_edges = 0;
-      if (stream_checks || reset_low_edges > 8) begin
+      // The engine sees rst_n through its two-flop synchronizer, so the streams may still move in the first two
+      // cycles of the reset.
+      if ((stream_checks && reset_low_edges > 2) || reset_low_edges > 8) begin
         if (cur_ready !== 1'b0)
           fail_cycle(0, "cur_ready high while rst_n is asserted");
         if (res_valid !== 1'b0)
           fail_cycle(1, "res_valid high while rst_n is asserted");
       end
       in_flight = 1'b0;
+      if (result_waiting)
+        n_lost++;
       result_waiting = 1'b0;
       steps_since_reset = 0;
       init_guard = 0;
@@ -596,8 +603,9 @@ module fse_top_tb;
     if (code == OKAY && cmd.write && is_transfer(cmd) && cmd.size == WORD) begin
       if (!(cmd.addr == SUBSTEPS_ADDR && (cmd.wdata[2:0] == 3'd0 || cmd.wdata[2:0] == 3'd7)))
         shadow_write(cmd.addr, cmd.wdata);
+      // The write completes after its answer has crossed back to hclk, some cycles into INIT.
       if (cmd.addr == CTRL_ADDR && cmd.wdata[2])
-        init_guard = 64;
+        init_guard = INIT_CYCLES / 2;
     end
     ahb_done++;
   endtask
@@ -1150,7 +1158,7 @@ module fse_top_tb;
     logic [15:0] edge_rings;
     if (check_mesh == 0)
       return;
-    expect_status(ST_IDLE | (ctrl_shadow[1] ? ST_HOLD : 32'h0), "before the mesh read");
+    expect_status(ST_IDLE | (ctrl_shadow[1] ? ST_HOLD : 32'h0) | (result_waiting ? ST_RESULT : 32'h0), "before the mesh read");
     all_rings = 16'((32'h1 << rings) - 1);
     gap_rings = 16'(32'h3 << (rings / 2 - 1));
     edge_rings = 16'(32'h1 | (32'h1 << (rings - 1)));
@@ -1186,8 +1194,8 @@ module fse_top_tb;
       expect_read(STEP_CYCLES_ADDR, 32'(last_step_cycles), "STEP_CYCLES against the ports");
       expect_read(SUBSTEP_CYCLES_ADDR, 32'(SUBSTEP_LENGTH), "SUBSTEP_CYCLES");
     end
-    if (n_taken != n_results)
-      fail($sformatf("%0d results presented but %0d taken", n_results, n_taken));
+    if (n_taken + n_lost != n_results)
+      fail($sformatf("%0d results presented but %0d taken and %0d lost to rst_n", n_results, n_taken, n_lost));
   endtask
 
   // TESTS
@@ -1522,8 +1530,182 @@ module fse_top_tb;
       fail($sformatf("write in the first hclk cycle after hresetn answered %s", code_name(rsp_code[seq % RESPONSE_SLOTS])));
     expect_read(NU_INIT_ADDR, 32'h3333, "NU_INIT written in the first cycle after hresetn");
 
-    wait_stream(2, result_base + n_steps, n_steps * (LONGEST_STEP + 400) + 2000, "the results after the resets");
+    // the last result left waiting through the mesh read, then lost to rst_n
+    wait_stream(2, result_base + n_steps - 1, n_steps * (LONGEST_STEP + 400) + 2000, "the results after the resets");
+    ready_mode = 2;
+    wait_stream(1, result_base + n_steps, 2 * LONGEST_STEP, "the last result");
     compare_final_mesh();
+    pulse_rst_n(RST_N_WIDTH);
+    ready_mode = 0;
+    if (n_lost != 1)
+      fail($sformatf("%0d results lost to rst_n, expected the one that waited", n_lost));
+    await_crossing();
+    if (res_valid !== 1'b0)
+      fail("the result that waited when rst_n was asserted is presented again");
+
+    // rst_n during INIT abandons it, and a new INIT runs in full
+    expect_write(CTRL_ADDR, 32'h4, "CTRL with INIT");
+    pulse_rst_n(RST_N_WIDTH);
+    await_crossing();
+    check_clk_reset_values("after rst_n during INIT", 1'b0);
+    run_init(32'h4);
+    for (int r = 0; r < rings; r += rings / 2 - 1)
+      for (int s = 0; s < 128; s += 63) begin
+        batch_read(mesh_addr(r, s, 0), 32'h0, $sformatf("A of cell %0d,%0d after INIT", r, s));
+        batch_read(mesh_addr(r, s, 1), 32'h8000, $sformatf("nu of cell %0d,%0d after INIT", r, s));
+      end
+    batch_check();
+  endtask
+
+  // Requests that meet a current word or a step, each step run on a mesh that INIT has just cleared, with zero
+  // currents, so that every result is zero.
+  task automatic test_meetings();
+    int seq;
+    int transfers_before;
+    int results_before;
+    int cycles;
+    logic [31:0] data;
+    logic [1:0] code;
+
+    // INIT and a current word: the word waits for INIT
+    expect_write(CTRL_ADDR, 32'h5, "CTRL with INIT and RUN");
+    transfers_before = n_transfers;
+    push_word(ZERO_WORD, 0);
+    read_reg(STATUS_ADDR, data, code);
+    if (code != OKAY || data[1] !== 1'b1)
+      fail($sformatf("STATUS %h (%s) with a current word offered during INIT, expected INIT_BUSY", data, code_name(code)));
+    if (n_transfers != transfers_before)
+      fail("a current word was taken while INIT ran");
+    wait_stream(2, n_taken + 1, LONGEST_STEP + INIT_CYCLES + 400, "the result of the step after INIT");
+    for (int r = 0; r < rings; r += rings - 1)
+      for (int s = 0; s < 128; s += 77)
+        batch_read(mesh_addr(r, s, 0), 32'h0, $sformatf("A of cell %0d,%0d after INIT and a step", r, s));
+    batch_check();
+
+    // a mesh access and a current word: once the access has reached the engine, the word waits for it
+    cycles = 0;
+    while (cur_ready !== 1'b1) begin
+      clk_wait(1);
+      cycles++;
+      if (cycles > 400)
+        fatal("cur_ready never rose for the mesh check");
+    end
+    ahb_push(make_cmd(mesh_addr(3, 5, 0), 1'b0, '0), seq);
+    cycles = 0;
+    while (cur_ready !== 1'b0) begin
+      clk_wait(1);
+      cycles++;
+      if (cycles > HUNG_WAITS)
+        fatal("cur_ready stayed high with a mesh access pending");
+    end
+    transfers_before = n_transfers;
+    push_word(ZERO_WORD, 0);
+    ahb_wait(seq);
+    if (rsp_code[seq % RESPONSE_SLOTS] != OKAY || rsp_rdata[seq % RESPONSE_SLOTS] !== 32'h0)
+      fail($sformatf("mesh read met by a current word answered %s with %h, expected OKAY with 0",
+                     code_name(rsp_code[seq % RESPONSE_SLOTS]), rsp_rdata[seq % RESPONSE_SLOTS]));
+    wait_stream(2, n_taken + 1, LONGEST_STEP + 400, "the result of the step after the mesh read");
+    if (n_transfers != transfers_before + 1)
+      fail("the current word offered during the mesh read was not taken once");
+
+    // a held write and a current word: once the write has reached the engine, it goes first
+    cycles = 0;
+    while (cur_ready !== 1'b1) begin
+      clk_wait(1);
+      cycles++;
+      if (cycles > 400)
+        fatal("cur_ready never rose for the held-write check");
+    end
+    results_before = n_results;
+    ahb_push(make_cmd(SLOT_RINGS_ADDR, 1'b1, slot_shadow), seq);
+    cycles = 0;
+    while (cur_ready !== 1'b0) begin
+      clk_wait(1);
+      cycles++;
+      if (cycles > HUNG_WAITS)
+        fatal("cur_ready stayed high with a held write pending");
+    end
+    push_word(ZERO_WORD, 0);
+    ahb_wait(seq);
+    if (rsp_code[seq % RESPONSE_SLOTS] != OKAY)
+      fail($sformatf("held write met by a current word answered %s", code_name(rsp_code[seq % RESPONSE_SLOTS])));
+    if (n_results != results_before)
+      fail("held write met by a current word waited for the step that the word started");
+    wait_stream(2, n_taken + 1, LONGEST_STEP + 400, "the result of the step after the held write");
+
+    // RUN cleared during a step: the step ends with its result, and no word is taken until RUN is set
+    push_word(ZERO_WORD, 0);
+    wait_stream(0, n_transfers + 1, LONGEST_STEP + 400, "a current word with RUN set");
+    results_before = n_results;
+    expect_write(CTRL_ADDR, 32'h0, "CTRL clearing RUN during a step");
+    if (n_results != results_before)
+      fail("CTRL write clearing RUN waited for the step to end");
+    push_word(ZERO_WORD, 0);
+    wait_stream(2, n_taken + 1, LONGEST_STEP + 400, "the result of the step that RUN was cleared in");
+    transfers_before = n_transfers;
+    clk_wait(200);
+    if (n_transfers != transfers_before)
+      fail("a current word was taken with CTRL.RUN clear");
+    expect_write(CTRL_ADDR, 32'h1, "CTRL setting RUN");
+    wait_stream(2, n_taken + 1, LONGEST_STEP + 400, "the result of the word offered while RUN was clear");
+
+    // INIT written during a step is held until the step has ended
+    push_word(ZERO_WORD, 0);
+    wait_stream(0, n_transfers + 1, LONGEST_STEP + 400, "a current word before INIT");
+    results_before = n_results;
+    expect_write(CTRL_ADDR, 32'h5, "CTRL with INIT during a step");
+    if (n_results == results_before)
+      fail("CTRL write with INIT completed before the step ended");
+    for (int poll = 0; poll < 64; poll++) begin
+      read_reg(STATUS_ADDR, data, code);
+      if (code == OKAY && data[0])
+        break;
+      if (poll == 63)
+        fatal("INIT written during a step never finished");
+    end
+    expect_status(ST_IDLE, "after INIT written during a step");
+  endtask
+
+  // test_mode opens every clock gate, so every configuration word of a tile loads the tile's configuration data
+  // in each cycle, and all of them end with one value.
+  task automatic test_mode_gates();
+    int first_seq;
+    int seq;
+    int words;
+    int slot;
+    logic [31:0] common;
+    expect_status(ST_IDLE, "before test_mode");
+    @(posedge hclk);
+    #0.3;
+    hwdata = 32'h0F1E_A55A;
+    @(posedge clk);
+    #0.2;
+    test_mode = 1'b1;
+    clk_wait(32);
+    #0.2;
+    test_mode = 1'b0;
+    clk_wait(4);
+
+    first_seq = ahb_pushed;
+    words = 0;
+    for (int r = 0; r < rings; r++)
+      for (int a = 0; a < 'h28; a++)
+        if (r == TILE_RING || ((r == 0 || r == rings - 1) && (a == 'h00 || a == 'h11 || a == 'h1F || a == 'h20 || a == 'h27))) begin
+          ahb_push(make_cmd(tile_addr(r, a), 1'b0, '0), seq);
+          words++;
+        end
+    ahb_wait(ahb_pushed - 1);
+    common = rsp_rdata[first_seq % RESPONSE_SLOTS];
+    slot = first_seq;
+    for (int r = 0; r < rings; r++)
+      for (int a = 0; a < 'h28; a++)
+        if (r == TILE_RING || ((r == 0 || r == rings - 1) && (a == 'h00 || a == 'h11 || a == 'h1F || a == 'h20 || a == 'h27))) begin
+          if (rsp_code[slot % RESPONSE_SLOTS] != OKAY || rsp_rdata[slot % RESPONSE_SLOTS] !== common || $isunknown(common))
+            fail($sformatf("TILE[%0d][0x%h] after test_mode reads %h (%s), other words %h",
+                           r, a, rsp_rdata[slot % RESPONSE_SLOTS], code_name(rsp_code[slot % RESPONSE_SLOTS]), common));
+          slot++;
+        end
+    $display("test_mode: %0d configuration words read %h", words, common);
   endtask
 
   function automatic bit tile_pattern_word(input int r, input int a);
@@ -1815,6 +1997,8 @@ module fse_top_tb;
         && test_name != "stress" && test_name != "sums")
       fatal($sformatf("unknown test '%s'", test_name));
     load_case();
+    cur_words[ZERO_WORD] = 64'h2A5C_0000_0000_0000;
+    res_words[ZERO_WORD] = 128'h0;
     shadow_reset_clk_domain();
     watchdog_ns = 60000.0 + 60.0 * n_setup + 3.0 * LONGEST_STEP * (n_steps + 2)
                 + (check_mesh != 0 ? 40.0 * 3 * 128 * rings : 0.0);
@@ -1837,6 +2021,11 @@ module fse_top_tb;
       default: test_compare_only();
     endcase
     closing_checks();
+    if (test_name == "registers") begin
+      test_meetings();
+      closing_checks();
+      test_mode_gates();
+    end
     finish_run();
   end
 
