@@ -27,6 +27,7 @@ mutants:
 # PHYSICAL FLOW
 -include flow/tile.mk
 -include flow/top.mk
+-include flow/views.mk
 
 ci:
 	bash scripts/ci.sh

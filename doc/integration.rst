@@ -1,109 +1,322 @@
 Integration notes
 =================
 
-These notes are for the chip team that instances ``fse_top``. Ports and
-registers are in :doc:`interface`, the block's function in :doc:`plan`.
+``fse_top`` is a hard block of 440.42 by 425.79 um on ASAP7. It holds twelve
+placements of the ring tile ``fse_tile``, eight ``fakeram7_64x256`` SRAMs and
+its own logic, routes signals on M1 to M7 and carries its power grid on M8
+and M9. These notes are for the chip team that instances it. Ports and
+registers are specified in :doc:`interface`, the function in :doc:`plan`.
+
+Unless stated otherwise, figures come from the routed tile of run tile-12 and
+the routed top of run top-15, which is built on tile-12's views. Neither
+level is signed off as a whole: the tile is, and the top's open items are
+listed in the README.
 
 Views
 -----
 
-``make tile-views`` builds the tile from a clean checkout through its GDS
-and its three timing views, and ``make top-gds`` then builds the top on
-them. Both levels end with SLVT swaps on the routed database (the tile's
-``5_4_eco`` and the top's ``5_3_swap`` stages): LVT cells on paths short of
-a setup target become their SLVT twins, which have the same outline and
-pins, where every hold path through them keeps the flow's hold margin, so
-the routed wires stay. An ECO round that edits and reroutes the routed
-top, ``make top-eco TOP_ECO_FROM=<first build> TOP_BUILD=<second build>``
-and then ``make -o top-route top-gds TOP_BUILD=<second build>``, stays in
-the flow from top-12 but was not used for the current hand-off database.
-The hand-off views lie under ``build/``:
+``make views`` builds the hand-off views of both levels into
+``build/views/fse_tile`` and ``build/views/fse_top``. It depends on the final
+stages of both flows (``tile-views`` and ``top-gds``), so from a clean checkout
+it builds both levels first. A stage whose inputs have not changed is kept,
+and on finished databases the target takes about 4 minutes on two threads.
+The views are built files and are not committed. Each folder holds a README,
+generated with the views, that names the database, run and commit they come
+from and lists every figure that is an estimate.
 
-================================  ============================================
-view                              files
-================================  ============================================
-layout                            ``build/top/6_final.gds``, ``build/tile/6_final.gds``
-abstract                          ``build/tile/fse_tile.lef``; the top has no
-                                  abstract of its own yet
-timing models                     ``build/tile/fse_tile_{slow,typ,fast}.lib``
-netlists                          ``build/top/6_final.v``, ``build/tile/6_final.v``
-parasitics                        ``build/top/6_final.spef``, ``build/tile/6_final.spef``
-constraints                       ``constraints/fse_top.sdc``, ``constraints/fse_tile.sdc``
-================================  ============================================
+===========================  ====================================  ====================================
+view                         ``fse_tile``                          ``fse_top``
+===========================  ====================================  ====================================
+layout                       ``fse_tile.gds``                      ``fse_top.gds``, with the tile's cells
+abstract                     ``fse_tile.lef``                      ``fse_top.lef``
+timing model, SS, TT, FF     ``fse_tile_{SS,TT,FF}.lib``           ``fse_top_{SS,TT,FF}.lib``
+netlist                      ``fse_tile.v``                        ``fse_top.v``
+parasitics, SS and FF        ``fse_tile_{SS,FF}.spef``             ``fse_top_{SS,FF}.spef``
+constraints by mode          ``fse_tile_{func,shift}.sdc``         ``fse_top_{func,shift}.sdc``
+===========================  ====================================  ====================================
 
-The top's GDS holds the tile's cells as instances. The SRAMs are the kit's
-``fakeram7_64x256`` abstracts and carry no drawn memory array, so their
-timing and power figures are estimates.
+Notes on the views:
+
+* Every timing model is written by ``write_timing_model`` in an OpenROAD
+  session that loads one corner only. With several corners loaded the fast
+  model took the slow delays and hid hold misses.
+* The timing models describe the functional mode. The shift mode is timed
+  from the netlist, the parasitics and ``*_shift.sdc``.
+* The top's models are written with no load on the output ports, because
+  ``write_timing_model`` adds its own load axis to the arrival. Its FF model
+  gives each clock-to-output arc the earliest arrival, which the chip's hold
+  check needs (up to 71.5 ps earlier than the latest, at ``cur_ready``). The
+  SS and TT models keep the latest.
+* The constraints are written by ``write_sdc`` from the routed database, so
+  the reference register of the port budgets is named in them.
+* ASAP7 has one set of extraction rules, so the SS and FF parasitics hold the
+  same extraction.
+* The tile's views are the tile flow's own, on which the top was built and
+  signed off.
+* The SRAM has no layout in the kit. It is an empty cell in the top's GDS and
+  a black box in its netlist, and its timing is a typical model that the
+  constraints derate by 10% either way at SS and FF. No port arc of the top
+  passes through an SRAM.
+* The arcs of ``scan_in[7:0]`` and ``scan_out[7:0]`` pass through the tiles
+  and rest on the tile's timing model, so they are estimates.
+
+We read the views back once: the top's netlist with its SS parasitics, its
+functional constraints and the tile's SS model give the same worst slack at
+SS as sign-off (setup -4.7 ps, hold +7.1 ps, top-15).
 
 Floorplan and pins
 ------------------
 
-The block is 440.42 um wide and 425.79 um tall. The tiles stand in two
-columns of six around a central spine 170 um wide, and the stator column is
-the same tile mirrored about its y axis. The eight SRAMs stand in two
-blocks of four on the spine's axis, about 66 um wide, which leaves
-channels of about 50 um on either side for the top's logic and its wiring
-to the tiles. A spine of 120 um left channels of 25 um, and the router
-could not finish there (top-11, top-12). A 30 um square centred on the north edge
-over the spine is kept free of cells and of routing on M1 to M5 for the
-chip's process and thermal monitor. The chip may route M6 and above over it.
+The tiles stand in two columns of six, rotor rings 0 to 5 on the west and
+stator rings 6 to 11 on the east, around a central spine 170 um wide. The
+stator column is the same tile mirrored about its y axis, so every tile's
+pins face the spine. The gap rings 5 and 6 sit in the south row. The eight
+SRAMs stand in two blocks of four on the spine's axis. Each bank's two SRAMs
+are stacked a small gap apart, so that the upper SRAM's first read-data pin
+keeps the M4 spacing to the lower SRAM's obstruction (in top-15 they still
+abut). A spine of 120 um left
+channels of about 25 um beside the SRAM blocks, where the router could not
+finish, which is why the spine is 170 um wide.
 
-The current and result streams, ``clk``, ``rst_n`` and the scan pins are on
-the south edge beside the spine. The AHB-Lite pins, ``hclk`` and
-``hresetn`` are on the south half of the west edge, on M6 and M7. Their
-wires cross the rotor tiles on M6, since the block closes M2 to M5 west of
-the spine. The block
-routes signals on M1 to M7, and M8 and M9 carry its power grid.
+All signal pins lie on the south half of the block, at a pitch of 0.48 um on
+the south edge and 1.28 um on the west edge:
+
+==========  =====  ==============================================  ======================
+edge        layer  pins, in order                                  span (um)
+==========  =====  ==============================================  ======================
+south       M5     ``cur_valid``, ``cur_ready``, ``cur_data``,      x = 166.7 to 273.7
+                   ``scan_in``, ``scan_en``, ``test_mode``,
+                   ``rst_n``, ``clk``, ``scan_out``,
+                   ``res_valid``, ``res_ready``, ``res_data``
+west        M6     ``hclk``, ``hresetn``, ``hsel``, ``hready``,     y = 10.1 to 135.6
+                   ``hwrite``, ``htrans``, ``hsize``, ``hburst``,
+                   ``hprot``, ``haddr``, ``hwdata``,
+                   ``hreadyout``, ``hresp``, ``hrdata``
+==========  =====  ==============================================  ======================
+
+The AHB-Lite wires cross the rotor tiles on M6 to the spine, because the
+block closes M2 to M5 west of the spine. VDD and VSS are pins on M9: straps
+1.6 um wide, running north to south over the whole die, 43 of each rail on
+a 10 um pitch.
+
+Keep-out
+~~~~~~~~
+
+A 30 um square centred on the north edge over the spine (x = 205.2 to
+235.2 um, y = 395.8 to 425.8 um) is kept for the chip's process and thermal
+monitor. The block has no cell in it and no shape on M1 to M5. The top
+abstract leaves the square open on M1 to M5, so the chip can place the
+monitor there and route to it on those layers from the north edge.
+
+Above M5 the block's power grid crosses the square: 18 M6 straps, 12 M7
+straps and 6 M8 straps, with their vias, and 6 M9 straps that are supply pins.
+The abstract obstructs M6 to M8 inside the square by those shapes alone, so
+the chip may route M6 and M7 between the straps. ``make views`` checks the
+written abstract against the rule and fails if the block has a cell or a
+shape on M1 to M5 inside the square, or if the abstract obstructs those
+layers there. The check failed as it should on a square moved over the rotor
+column.
 
 Clocks and port timing
 ----------------------
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each
-other. In scan shift both run at 200 MHz. The port budgets of the
-requirements (450 ps input and 400 ps output delay on the streams, 1.2 ns
-each way on AHB-Lite) count from the mean clock arrival at the block's port
-registers, not from the clock pin. The chip's clock tree must therefore
-deliver its own launching and capturing registers at that mean arrival,
-which the block's Liberty and its sign-off report give per corner. Sign-off
-holds the block's port registers within 50 ps of that mean at 1 GHz; the
-current build misses this (``signoff/pending``).
+``clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each other.
+In scan shift both run at 200 MHz. Every path between the two domains runs
+through two-flop synchronizers or through data held stable across them.
+
+The port budgets of the specification count from the mean clock arrival at
+the block's registers, not from the clock pin:
+
+============================  =========  =========  ===================================
+ports                         input      output     clock
+============================  =========  =========  ===================================
+``cur_*``, ``res_*``          450 ps     400 ps     ``clk``
+AHB-Lite                      1.2 ns     1.2 ns     ``hclk``
+``scan_in``, ``scan_out``     1.0 ns     1.0 ns     ``clk`` (``hclk`` for chain 11), shift
+============================  =========  =========  ===================================
+
+Minimum input and output delays are 0. The constraints take as reference the
+register nearest the mean arrival. The timing models carry that mean as the
+insertion delay of each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path`` both), so a chip tree that balances on them clocks
+its own launching and capturing registers at the block's mean. The figures
+below are measured from an undriven clock pin, as the models are written.
+Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
+arrival later by that buffer's delay (clk at SS: 605.8 ps).
+
+=======  ===========  ==============================  ===========  ==============================
+corner   clk mean     clk port registers (278),       hclk mean    hclk port registers (94),
+                      mean, earliest to latest                     mean, earliest to latest
+=======  ===========  ==============================  ===========  ==============================
+SS       586.9 ps     620.9, 563.4 to 662.5 ps        281.9 ps     284.2, 264.1 to 289.1 ps
+TT       446.9 ps     476.3, 428.7 to 507.4 ps        231.9 ps     233.5, 219.0 to 237.2 ps
+FF       367.4 ps     394.1, 352.3 to 419.4 ps        204.2 ps     205.5, 194.1 to 208.6 ps
+=======  ===========  ==============================  ===========  ==============================
+
+(top-15, sessions of ``make views``.) Seen from the clock pin at SS, a
+current word must therefore reach its pins 586.9 + 450 = 1036.9 ps after its
+launching edge reaches the clock pin, and a result is valid at its pins
+586.9 + 600 = 1186.9 ps after its launching edge. The port registers of ``clk`` should lie
+within 50 ps of the mean at every corner. In top-15 they reach 75.6 ps at SS
+(the result registers of the sums come late), which is an open sign-off item.
 
 Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low, each with its own
-two-flop synchronizer inside. ``rst_n`` must be held low for at least 8
+two-flop synchronizers inside. ``rst_n`` must be held low for at least 8
 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles, with both
-clocks running. The AHB-Lite port leaves reset only after the ``clk`` domain
-has seen ``hresetn``, so ``clk`` must run while ``hresetn`` is released.
+clocks running, so that each reset is also seen in the other domain.
 
-Power
------
+* ``rst_n`` alone resets the engine. The streams accept nothing while it is
+  asserted and for the synchronizer's cycles after it rises, and a current
+  word or AHB-Lite access in the first cycle after it rises is not taken or is
+  answered with ERROR. The mesh is undefined afterwards, and software runs
+  INIT.
+* ``hresetn`` alone resets the AHB-Lite port and both ends of the register
+  crossing. The engine and the streams run on. A transfer in the first cycle
+  after ``hresetn`` rises is captured, held with ``hreadyout`` low until the
+  port's synchronized reset ends, and then performed.
+* Every ``clk``-domain access is answered with ERROR until the ``hclk`` end
+  sees the ``clk`` end out of reset, so ``clk`` must run while either reset
+  is released. The ID register answers in one cycle throughout.
 
-VDD and VSS are fed from bumps on the M9 grid at a 40 um pitch. The static
-IR-drop limit of 2% per rail is shared as 0.5% inside a tile and 1.5% in the
-top, since the two drops add. Each SRAM is taken at 2.5 mW.
+Reads of a tile's configuration (TILE) take one ``clk`` cycle more than reads
+of other ``clk``-domain registers, because each tile column's read data is
+registered beside its tiles. :doc:`interface` gives the outcome of every
+request that meets a reset or another request.
 
 Scan
 ----
 
-Twelve chains, ``scan_in[i]`` to ``scan_out[i]``, each in one clock domain.
-Chains 0 to 3 run through the rotor tiles, 4 to 7 through the stator tiles,
-8 to 10 through the top's ``clk`` flops and 11 through its ``hclk`` flops.
-``scan_en`` selects shift and ``test_mode`` opens every clock gate. Both are
-held at 0 in functional operation. The ASAP7 scan flop has only an inverting
-output, so data inverts at every flop along a chain.
+There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``, each in one clock
+domain. Chains 0 to 3 run through the rotor tiles from ring 0 to ring 5, and
+chains 4 to 7 through the stator tiles from ring 11 down to ring 6, so that
+both leave their column at its south tile next to the ``scan_out`` pins
+(top-15 still ran chains 4 to 7 from ring 6 outward). Chains 8 to 10 take the top's ``clk`` flops and chain 11 its ``hclk`` flops.
+
+=======  ======  =================================  ======  ==================
+chains   clock   contents                           flops   output
+=======  ======  =================================  ======  ==================
+0 to 3   clk     rotor tiles, four chains a tile    5,922   not inverted
+                                                    or
+                                                    5,928
+4 to 7   clk     stator tiles, four chains a tile   5,922   not inverted
+                                                    or
+                                                    5,928
+8, 10    clk     top flops                          2,059   inverted
+9        clk     top flops                          2,062   not inverted
+11       hclk    AHB-Lite port flops                106     not inverted
+=======  ======  =================================  ======  ==================
+
+(Lengths from the scan shift simulation of top-15. The chain order through
+the stator tiles keeps the lengths.) The ASAP7 scan flop has only an
+inverting output, so data inverts at every flop, and the last column gives
+the sense of a whole chain.
+
+To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at
+200 MHz or slower. ``test_mode`` opens every clock gate. The scan ports are
+timed with 1.0 ns budgets in the shift mode. The scan shift simulation of
+the routed top passes a random pattern through all twelve chains at their
+full length. In functional operation both test inputs are held low. After
+``test_mode`` has been high, software asserts ``rst_n``, runs INIT and writes
+the whole configuration again.
+
+Power
+-----
+
+VDD and VSS come from bumps on an 11 by 10 grid at a 40 um pitch, VDD and
+VSS alternating in a checkerboard. Each bump feeds the M9 straps of its rail
+under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
+0.5% inside a tile and 1.5% in the top, since the two drops add.
+
+==========================  ===========  =================================  =========
+figure                      limit        measured                           run
+==========================  ===========  =================================  =========
+IR drop in a tile           0.5%         0.09% (VDD)                        tile-12
+IR drop in the top          1.5%         1.38% VDD, 0.80% VSS               top-15
+power at TT, workload test               84.8 mW in all                     top-15
+tile power at TT                         2.715 mW each                      tile-12
+==========================  ===========  =================================  =========
+
+The power comes from the bench's sustained workload at TT. Of the top's
+84.8 mW, 76.2 mW is in the tiles and SRAMs. It rests on stated figures (2.8 mW
+a tile, the tile's own figure rounded up, and the specification's 2.5 mW an
+SRAM) and on the SRAM's typical model, so it is an estimate, and so are the
+IR-drop figures of the top. The top's own logic takes the other 8.6 mW.
+
+Performance
+-----------
+
+The bench's workload test measures a substep of 147 cycles (limit 150) and a
+step of six substeps of 888 cycles (limit 1000) at the ports, in the top-15
+sign-off run.
+
+Slice placement script
+----------------------
+
+The flux, curl and update registers of the tile are placed in bit slices by
+``slice_place`` in ``flow/common/slices.tcl``. It runs in the tile's global
+placement stage, after a first wirelength-driven global placement has given
+each bus its place and before the timing-driven one places the logic around
+the buses.
+
+Its input is ``TILE_SLICES`` in ``flow/tile.mk``, one brace group per bus:
+
+* a Tcl glob that matches the bus's registers, whose bit index is the last
+  ``[n]`` of the name (synthesis names a register that drives a module output
+  after that output, such as ``u_flux.curl`` and ``u_update.a_out``);
+* for a bus that drives output pins, the port bus and the port bit of the
+  register's bit 0 (``tout_data 0``, ``tout_data 64``, ``tout_data 111``).
+
+Each bus becomes one column of flops at the median x of its registers from
+the first placement. The buses without a port share bit slices: bit k of every
+such bus stands in the same band of rows, bit 0 to the south, and the widest
+bus spans the core. A bus with a port stands each bit in the row nearest its
+pin. The flops are placed FIRM, so that timing repair and legalization leave
+them in place, and each keeps its site as the properties ``fse_slice_x`` and
+``fse_slice_y``.
+
+The rule is that every slice register lies within 1 um of its site after
+routing, in port bit order. ``scripts/check_slices.py`` checks it on the routed
+tile (``--odb``, by default ``build/tile/6_final.odb``) and fails on a register
+more than 1 um off its site or a bus out of order. With ``--self-test`` it
+moves one register 1.2 um and must fail. On tile-12 it passes with 369
+registers in 9 buses, every one on its site (0.000 um).
 
 Bring-up sequence
 -----------------
 
-1. Release both resets.
-2. Write each tile's ring constants, flags, masks and area weight, and the
+1. Start ``clk`` and ``hclk``, hold ``scan_en`` and ``test_mode`` low, and
+   assert both resets for at least their minimum widths.
+2. Release both resets and wait until ID and a ``clk``-domain register read
+   without ERROR.
+3. Write each tile's ring constants, flags, masks and area weight, and the
    B-H table once for all tiles through BCAST.
-3. Write the winding table, SLOT_RINGS, PSI_SHIFT, TORQUE_SHIFT and SUBSTEPS.
-4. Write CTRL.INIT and wait for STATUS.IDLE. Adjust single cells through the
+4. Write the winding table, SLOT_RINGS, PSI_SHIFT, TORQUE_SHIFT and SUBSTEPS.
+5. Write CTRL.INIT and wait for STATUS.IDLE. Adjust single cells through the
    mesh window if needed.
-5. Set CTRL.RUN. Each current word then starts one step.
+6. Set CTRL.RUN. Each current word then starts one step.
 
 To change the configuration while running, set CTRL.HOLD, wait for
 STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
+
+What was run
+------------
+
+* ``make views`` on the databases of tile-12 and top-15, with the flow stages
+  taken as they stood: every view of both levels was built, in 3.6 minutes and
+  1.7 GB at most. A second run kept every stage.
+* The read-back of the views described above, and the keep-out check with
+  its failing case.
+* The slice check on tile-12, again on the routed tile.
+
+What was not run:
+
+* ``make views`` from a clean checkout. It rebuilds both levels, which takes
+  hours. Its order of stages was checked with ``make -n``.
+* No chip-level tool has placed ``fse_top`` from these views, and the timing
+  models were not compared with flat timing of the whole block, which misses
+  its targets in top-15 (the README lists it).
+* The hand-off GDS was not checked beyond the top's sign-off run, whose DRC
+  covered 387 of the die's 1,935 windows. The SRAM cells in it are empty.
