@@ -214,7 +214,8 @@ runs are named by their ``+test`` argument.
      - Routing took about 16 ps of hold from every path in top-15 (+9.6 ps at global routing, -6.5 ps at
        sign-off), and the flow had no step after routing that adds buffers.
      - high
-     - A hold margin of 20 ps before routing, and a hold ECO on the routed top with its incremental route.
+     - A hold margin of 20 ps before routing, and a setup and hold ECO on the routed top with its incremental
+       route.
      - Sign-off slack check of top-16
    * - F12
      - The AHB-Lite read data leave from the west edge over about 140 um of M6 across a rotor tile with no place

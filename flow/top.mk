@@ -38,7 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-swap top-hold top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-swap top-eco top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -175,33 +175,35 @@ top-swap: top-route
 		$(TOP_RUN)/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_swap \
 		TOP_SWAP_SETUP_TARGET=$(TOP_SWAP_SETUP_TARGET) TOP_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN)
 
-# HOLD ECO ON THE ROUTED TOP
-# Hold is repaired on the swap stage's extraction with a margin of
-# TOP_ECO_HOLD_MARGIN ps, and only the new and changed nets are routed
+# SETUP AND HOLD ECO ON THE ROUTED TOP
+# Setup and then hold are repaired on the swap stage's extraction with
+# margins of TOP_ECO_SETUP_MARGIN and TOP_ECO_HOLD_MARGIN ps, and only the
+# new and changed nets are routed
 # again, for at most TOP_ECO_DRT_END_ITER iterations counted from zero.
 # Clock edits stay available for a top whose sign-off asks for them: a
 # register in TOP_ECO_EARLY_LAUNCH is clocked from ahead of its leaf
 # buffer, and a gate in TOP_ECO_GATE_DELAYS (gate, buffers) gets that many
 # TOP_ECO_SKEW_BUFFER at its clock pin.
+TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN  := 10
 TOP_ECO_SKEW_BUFFER  := BUFx4_ASAP7_75t_L
 TOP_ECO_EARLY_LAUNCH :=
 TOP_ECO_GATE_DELAYS  :=
 TOP_ECO_DRT_END_ITER := 5
 
-top-hold: top-swap
-	$(TOP_STAGE) 5_4_hold --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl flow/top/reports.tcl \
-		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_4_hold_placed.odb -- \
-		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_hold \
-		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
+top-eco: top-swap
+	$(TOP_STAGE) 5_4_eco --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl flow/top/reports.tcl \
+		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_4_eco_placed.odb -- \
+		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
 		TOP_ECO_EARLY_LAUNCH='$(TOP_ECO_EARLY_LAUNCH)' TOP_ECO_GATE_DELAYS='$(TOP_ECO_GATE_DELAYS)'
-	$(TOP_STAGE) 5_5_hold_route --inputs $(TOP_BUILD)/5_4_hold_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
-		--outputs $(TOP_BUILD)/5_5_hold.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_hold_route \
+	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_5_eco.odb -- \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
-top-final: top-hold
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_5_hold.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+top-final: top-eco
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_5_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
 

@@ -5,6 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff
 cores=${SIGNOFF_CORES:-14}
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
+release=${SIGNOFF_RELEASE:+--release}
 mkdir -p "$out"
 missed=()
 
@@ -22,7 +24,7 @@ check() {
 signed_off() {
     local config="$1"
     local folder="$2"
-    signoff run "$config" --record -j "$cores" --out "$folder" | tee "$folder.out"
+    signoff run "$config" --record $release -j "$cores" --out "$folder" | tee "$folder.out"
     grep -q '^SIGNOFF PASS' "$folder.out"
 }
 
@@ -33,6 +35,9 @@ make top-gds top-route-image || exit 1
 # SIGN-OFF RUNS
 check fse_tile signed_off signoff/fse_tile.toml "$out/fse_tile"
 check fse_top signed_off signoff/fse_top.toml "$out/fse_top"
+
+# HAND-OFF VIEWS
+check views make views
 
 # OWN CHECKS
 check flat-timing scripts/flat_timing.sh "$out/fse_top" "$out/fse_tile"

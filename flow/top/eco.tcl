@@ -2,9 +2,10 @@ source $::env(TOP_ROOT)/flow/top/open.tcl
 source $::env(TOP_ROOT)/flow/top/reports.tcl
 set ::clock_tree_built 1
 
-# HOLD ECO ON THE ROUTED TOP
+# SETUP AND HOLD ECO ON THE ROUTED TOP
 # Reads the routed top after the SLVT swaps with the extraction that the swap
-# stage wrote (the swaps change no wire), repairs hold, and hands the placed
+# stage wrote (the swaps change no wire), repairs setup and then hold, and
+# hands the placed
 # database to the ECO route. Only new and resized cells move, and only nets
 # whose pins changed or moved lose their wires, so that the router carries
 # on from the existing wires.
@@ -130,7 +131,11 @@ read_parasitics
 eco_slack "after the clock edits"
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
 
-# HOLD
+# SETUP, THEN HOLD
+# The swap stage has taken what flavour alone gives, so the setup paths
+# left are repaired by sizing and buffering before hold is repaired.
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+eco_slack "after setup repair"
 repair_timing -hold -hold_margin $margin_hold -verbose
 eco_slack "after hold repair"
 
@@ -168,5 +173,5 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $moved cells new, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_4_hold_congestion.rpt -allow_congestion
-write_db $::env(TOP_BUILD)/5_4_hold_placed.odb
+global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt -allow_congestion
+write_db $::env(TOP_BUILD)/5_4_eco_placed.odb

@@ -131,7 +131,7 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   the content of its inputs changes. `build/` may be a link to a cache
   folder. Both levels end with SLVT swaps on the routed database
   (`flow/common/vt_swap.tcl`), which keep the routed wires, and the top
-  then runs a hold ECO with its incremental route (`make top-hold`,
+  then runs a setup and hold ECO with its incremental route (`make top-eco`,
   `flow/top/eco.tcl` and `flow/top/eco_route.tcl`).
 - `make signoff` rebuilds both levels to GDS, runs `signoff` on each
   level and then every check of the project's own listed below, and fails
