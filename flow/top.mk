@@ -176,6 +176,12 @@ top-swap: top-route
 		TOP_SWAP_SETUP_TARGET=$(TOP_SWAP_SETUP_TARGET) TOP_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN)
 
 # SETUP AND HOLD ECO ON THE ROUTED TOP
+# Not in the chain to the final database. On top-16 it took hold at FF from
+# -22.0 to +10.0 ps in its own estimate and routed clean but for four
+# markers, yet setup fell from +11.3 to -71.2 ps: the new nets had no
+# parasitics during repair (EST-0027, wire-load models), so the hold buffers
+# on cur_valid and the current word were placed as if free of wire. The
+# final stage reads the swap stage's database.
 # Setup and then hold are repaired on the swap stage's extraction with
 # margins of TOP_ECO_SETUP_MARGIN and TOP_ECO_HOLD_MARGIN ps, and only the
 # new and changed nets are routed
@@ -202,8 +208,8 @@ top-eco: top-swap
 		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
-top-final: top-eco
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_5_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+top-final: top-swap
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_3_swap.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
 
