@@ -45,3 +45,9 @@ top-15,top,grt,-11.8,-11.8,9.6,0,,7827.4,54913,c0d010c
 top-15,top,route,,,,0,4,,,c0d010c
 top-15,top,final,-4.7,-4.7,-13.2,0,4,7827.4,54913,c0d010c
 top-15,top,signoff,-4.7,-4.7,-6.5,0,4,7827.4,54913,895f934
+top-16,top,place,1.3,0,-14.8,,,7047.2,48078,f9cfe23
+top-16,top,cts,-0.8,-1.6,19.5,,,8208.4,60638,f9cfe23
+top-16,top,grt,-28.0,-267.8,1.4,0,,8349.8,62412,f9cfe23
+top-16,top,route,,,,0,0,,,f9cfe23
+top-16,top,eco,-71.2,-1371.3,7.0,0,4,8374.2,62746,e58e1c1
+top-16,top,final,11.3,0,-22.0,0,0,8349.8,62412,035cbb8

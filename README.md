@@ -9,28 +9,28 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-15](runs/fse_top_route.png)
+![Routed top, run top-16](runs/fse_top_route.png)
 
 ![Routed tile, run tile-12](runs/fse_tile_route.png)
 
 **Status: the tile is signed off; the top is not.** The tile's whole
-`signoff` run ends SIGNOFF PASS with 26 checks (run tile-12): setup
-+7.4 ps and hold +2.1 ps at sign-off, after 207 SLVT swaps on the routed
-tile that keep its wires. The top (run top-15) is routed on the signed-off
-tile's views with four router markers left, all at the first read-data
-pin of an even SRAM, which abuts the odd SRAM below it (the floorplan's
-fault, not the router's). Its `signoff` run passes LVS, IR drop, power,
-gate-level simulation, the bench, mutants and the rest, and stays open on
-setup (-4.7 ps, one endpoint), hold at FF (-6.5 ps, 25 endpoints), output
-slew on the AHB-Lite read data (25 pins, worst 390.6 ps against 320 ps),
-the port registers' clock spread (75.6 ps against 50 ps) and clock slew
-at TT, and routing (the four markers). Its DRC, on 387 of the die's
-1,935 windows, passes.
+`signoff` run on the current limits ends SIGNOFF PASS with 27 checks
+(tile-12's layout, run again for top-16 at commit 035cbb8): setup +7.4 ps
+and hold +2.1 ps at sign-off. The top (run top-16, commit 035cbb8) routes
+with no marker and passes setup, LVS, IR drop, power, gate-level
+simulation, the bench and its mutants, and stays open on three classes:
+hold (-10.9 ps at FF on 28 tile outputs into bank 2, -1.6 ps at TT), slew
+(17 pins of long spine nets up to 374.8 ps, against 320 ps) and clocks (the
+current-word port registers 126.4 ps after the mean at SS, against 50 ps,
+and 71.5 ps of clock slew at TT, against 60 ps). Flat timing passes setup
+(+11.3 ps) and misses hold (-23.6 ps) on the same port registers. Each miss
+stands in `signoff/pending` with its figure and cause, and `runs/top-16.rst`
+gives the attempts. No `make signoff` from a clean checkout and no release
+run have been made on this state: release 1.0 is not made.
 
-The RTL is frozen at commit 3090cdc (`doc/plan.rst`, section "RTL freeze"),
-after it was reopened once to register the tile's reset input.
-Every miss of the sign-off runs and of the project's own checks stands in
-`signoff/pending` with its figure.
+The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
+freeze"), after it was reopened for the top's tile read stage and stator
+scan order. The tile's RTL is unchanged since 3090cdc.
 
 ## Targets and results
 
@@ -81,32 +81,35 @@ reach only scan-in pins of flops enabled by `scan_en`.
 
 Listed weaknesses:
 
-- Mutants that survive: at the top, one control mutant (`u_sums.round_start`
-  stuck at 1 in the enable of the sums' shift-register clock gate changes
-  no output, only power, which no functional test sees); in the tile three
-  of 30 (6, 7 and 19) and three of 20 control mutants (92, 96 and 104),
-  listed in the tile's sign-off report. All but one hold a clock gate's
-  scan or test enable, or a stage gate's enable, stuck or inverted; survivor 7 sets
-  the reset value of one bit of `beat_valid_q`. The benches never gap a
-  sweep and run scan only in the scan check, so they do not tell these
-  apart.
+- Six mutants survive, and each changes only when a clock gate opens. The
+  bench sees only the ports, may not reach inside the design, and none of
+  the six changes a port in any operation that the specification allows.
+  In the tile (two of 30: 6 and 7; three of 20 control: 92, 96 and 104),
+  stage 5's gate left open after reset and stages 2 and 3 clocked in every
+  cycle load pipeline registers that only the next stage reads, one cycle
+  after their beat. Stage 1's gate left open shifts the window's history in
+  idle cycles, which would matter only with a cycle without `tin_valid`
+  inside a sweep, and the tile's beats come one per cycle. A table word's
+  gate without `scan_en` differs only with `scan_en` high and `test_mode`
+  low, which is no operating mode: functional operation holds both low and
+  shift holds both high. At the top (one of 20 control), the sums'
+  rounding-register gate left open loads registers that the result words
+  read only in the cycle after each sum.
 - The tile's hold repair at its clock-tree stage puts six or seven buffers
   on each sweep input, more than the routed tile needs (about 50 ps of
   hold slack left at FF); tile-12 met setup by making them SLVT, not by
-  taking them out.
-- The top's hold, which met by 9.6 ps at global routing, is lost to the
-  routed clock wires: sign-off reads -6.5 ps at FF, the flow -13.2 ps on
-  input paths, and flat timing -11.5 ps. No same-outline fix is at hand:
-  sign-off reads no LEF for the kit's RVT cells.
-- The four route markers come from the floorplan: each even SRAM abuts
-  the odd one below it (design review F6). The next floorplan must leave
-  one row between them.
-- The tree stage delays early clock-gate branches but leaves late ones as
-  they are: the sums' result gates stay about 50 ps late, which opens the
-  port registers' clock spread, and the AHB-Lite request branch is late
-  against the answer branch.
-- DRC at the top ran on a fifth of its windows (387 of 1,935), which the
-  sign-off command draws.
+  taking them out. Its fast view is optimistic for hold into the tile's
+  inputs by up to 36.9 ps, which these buffers cover today.
+- The tile's slow view counts its 10 fF port load twice on top of the
+  wires. At SS that covers the later launch that the top's clock slew at
+  the tile's clock pin gives the flat netlist, but the view is still up to
+  15 ps optimistic for setup on 236 tile outputs (44 ps on `scan_out`),
+  against flat timing.
+- The tiles' registers are clocked 54 to 87 ps ahead of the top's own
+  registers at SS after the top's tree (top-16's clock-tree report), as in
+  top-13. Hold repair covers the paths out of the tiles.
+- DRC at the top runs on the windows that the sign-off command draws, not
+  on the whole die.
 
 The design has 12 rings, not the 16 of the first plan: the first synthesis
 gave 35,219 cells per tile, so 16 rings would have placed about 630,000
@@ -133,6 +136,16 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   (`flow/common/vt_swap.tcl`), which keep the routed wires, and the top
   then runs a setup and hold ECO with its incremental route (`make top-eco`,
   `flow/top/eco.tcl` and `flow/top/eco_route.tcl`).
+- `make views` builds the hand-off views of both levels into
+  `build/views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+  SPEF, SDC by mode), reusing the flow's databases where their inputs are
+  unchanged (`doc/integration.rst`). The views are built files and are not
+  committed.
+- The slice placement script (`flow/common/slices.tcl`, driven by
+  `TILE_SLICES` in `flow/tile.mk`) places the tile's flux, curl and update
+  registers in bit slices, and `scripts/check_slices.py` holds each within
+  1 um of its site after routing; both are hand-off items
+  (`doc/integration.rst`).
 - `make signoff` rebuilds both levels to GDS, runs `signoff` on each
   level and then every check of the project's own listed below, and fails
   when any of them misses (`scripts/signoff.sh`). It takes hours, so it
