@@ -6,7 +6,7 @@ three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
-the route and sign-off of top-15. Each row gives the failing case, the fix now in
+the route and sign-off of top-15, and F14 and F15 from top-16. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -179,8 +179,8 @@ runs are named by their ``+test`` argument.
      - high
      - The floorplan stands the stacked SRAMs 96 nm apart (two M4 tracks), and the floorplan check holds them at
        least 72 nm apart. The RTL and the tile are not affected.
-     - Floorplan check: fails on top-15's abutted database and on its ``sram_abut`` self-test copy; routing
-       check of top-16
+     - Floorplan check: fails on top-15's abutted database and on its ``sram_abut`` self-test copy. Top-16
+       routed with no marker
    * - F7
      - The port registers of ``clk`` must lie within 50 ps of the mean clock arrival. The tree stage delayed
        early gates only, so the four result gates' registers stayed 52 ps late after the tree and 76 ps late at
@@ -188,20 +188,21 @@ runs are named by their ``+test`` argument.
      - high
      - Gates of eight registers or more that lie over 15 ps late are fed through a buffer of their own from an
        earlier net of the ungated tree, chosen and measured as the SRAM taps are.
-     - Clock-tree gate report and the sign-off clocks check of top-16
+     - Clock-tree gate report of top-16 (14 gates fed early, all within 25 ps after). The sign-off clocks
+       check of top-16 no longer names the result registers, and fails on the word gate (F14)
    * - F8
      - The tree's own long-wire repair left a buffer driving two registers 117 um apart (``u_regs.cfg_we[5]``),
        152.8 ps of clock slew at TT against 60 ps in top-15.
      - medium
      - Clock wires are split at 100 um right after the tree is built, before any branch is measured. Splitting
        at 50 um moved whole branches by 60 ps (first try of top-16).
-     - Sign-off clocks check of top-16
+     - Sign-off clocks check of top-16: 71.5 ps at TT on 8 pins, down from 152.8 ps on 28; open
    * - F9
      - A tile read selected one of twelve tiles' words across the die into the answer register in one cycle:
        -4.7 ps at sign-off in top-15 with every cell already SLVT.
      - high
      - Each tile column's read word is registered beside its tiles, and a tile read waits one cycle more.
-     - Bench ``registers`` run (tile reads), sign-off slack check of top-16
+     - Bench ``registers`` run (tile reads); sign-off setup of top-16 passes (+11.3 ps)
    * - F10
      - The tile's fast timing view was up to 18.9 ps optimistic for hold on tile outputs. The model kept only the
        latest clock-to-output arrival, and the tile's 10 fF port load counted twice. Flat timing found -11.5 ps
@@ -209,24 +210,41 @@ runs are named by their ``+test`` argument.
      - high
      - The fast view is written without the port load and with each clock-to-output arc moved to the earliest
        arrival. It is 1.4 to 31.1 ps more pessimistic than the flat netlist on every tile-output endpoint.
-     - Flat timing of top-16; the view stage stops if it moves fewer tables than it measured
+     - The view stage stops if it moves fewer tables than it measured. With the new view, top-16's sign-off
+       shows the bank 2 paths (-10.9 ps at FF), and flat timing no longer misses on them
    * - F11
      - Routing took about 16 ps of hold from every path in top-15 (+9.6 ps at global routing, -6.5 ps at
        sign-off), and the flow had no step after routing that adds buffers.
      - high
      - A hold margin of 20 ps before routing, and a setup and hold ECO on the routed top with its incremental
        route.
-     - Sign-off slack check of top-16
+     - Sign-off hold of top-16: -10.9 ps at FF on 28 endpoints; open. The ECO is out of the chain (F15)
    * - F12
      - The AHB-Lite read data leave from the west edge over about 140 um of M6 across a rotor tile with no place
        for a repeater: 390.6 ps of slew at SS in top-15, against 320 ps.
      - medium
      - Rows over the west end of the channels nearest the output pins, found from the pins, take the output
        buffers beside their pins.
-     - Sign-off electrical check of top-16
+     - Sign-off electrical check of top-16: every AHB-Lite output passes; 17 spine pins are over, up to 374.8 ps
    * - F13
      - The stator scan chains left their column at ring 11's north tile, 400 um from the ``scan_out`` pins, and
        missed the output budget by 30.3 ps in flat timing.
      - medium
      - The stator chains run from ring 11 down to ring 6, so that both columns' chains end at their south tile.
-     - Scan shift simulation of all twelve chains and flat timing of top-16
+     - Scan shift simulation of all twelve chains (SCAN PASS) and flat setup of top-16 (+11.3 ps)
+   * - F14
+     - The tree stage gives an early gate one delay buffer for each 20 ps of its lead, a figure measured on
+       top-12. The sequencer's word gate took two buffers for 41 ps, read +40.5 ps after them in the stage's own
+       estimate and 126.4 ps late at sign-off, so the current-word port registers break the 50 ps spread and
+       their input hold needs buffers.
+     - high
+     - Open: each delay buffer is to be measured as it goes in, and the stage stops once the gate lies within
+       its threshold.
+     - Sign-off clocks and hold checks of top-16, flat timing of top-16; open in the pending list
+   * - F15
+     - The routed ECO repaired hold on nets that had no parasitics (EST-0027, wire-load models) and placed its
+       hold buffers as if free of wire. After its route, setup fell from +11.3 to -71.2 ps on the current-word
+       inputs, and four spacing markers stayed.
+     - high
+     - The ECO stays out of the chain until its repairs see estimated parasitics for the nets that they create.
+     - Final stage of top-16's first database (runs/top-16.rst)

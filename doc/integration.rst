@@ -8,9 +8,8 @@ and M9. These notes are for the chip team that instances it. Ports and
 registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
 Unless stated otherwise, figures come from the routed tile of run tile-12 and
-the routed top of run top-15, which is built on tile-12's views. Neither
-level is signed off as a whole: the tile is, and the top's open items are
-listed in the README.
+the routed top of run top-16, which is built on tile-12's views. The tile is
+signed off and the top is not: its open items are listed in the README.
 
 Views
 -----
@@ -62,7 +61,7 @@ Notes on the views:
 
 We read the views back once: the top's netlist with its SS parasitics, its
 functional constraints and the tile's SS model give the same worst slack at
-SS as sign-off (setup -4.7 ps, hold +7.1 ps, top-15).
+SS as sign-off (setup +11.3 ps, hold +11.8 ps at SS, top-16).
 
 Floorplan and pins
 ------------------
@@ -73,8 +72,7 @@ stator column is the same tile mirrored about its y axis, so every tile's
 pins face the spine. The gap rings 5 and 6 sit in the south row. The eight
 SRAMs stand in two blocks of four on the spine's axis. Each bank's two SRAMs
 are stacked a small gap apart, so that the upper SRAM's first read-data pin
-keeps the M4 spacing to the lower SRAM's obstruction (in top-15 they still
-abut). A spine of 120 um left
+keeps the M4 spacing to the lower SRAM's obstruction. A spine of 120 um left
 channels of about 25 um beside the SRAM blocks, where the router could not
 finish, which is why the spine is 170 um wide.
 
@@ -142,23 +140,24 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
 its own launching and capturing registers at the block's mean. The figures
 below are measured from an undriven clock pin, as the models are written.
 Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
-arrival later by that buffer's delay (clk at SS: 605.8 ps).
+arrival later by that buffer's delay (clk at SS: 637.5 ps).
 
 =======  ===========  ==============================  ===========  ==============================
 corner   clk mean     clk port registers (278),       hclk mean    hclk port registers (94),
                       mean, earliest to latest                     mean, earliest to latest
 =======  ===========  ==============================  ===========  ==============================
-SS       586.9 ps     620.9, 563.4 to 662.5 ps        281.9 ps     284.2, 264.1 to 289.1 ps
-TT       446.9 ps     476.3, 428.7 to 507.4 ps        231.9 ps     233.5, 219.0 to 237.2 ps
-FF       367.4 ps     394.1, 352.3 to 419.4 ps        204.2 ps     205.5, 194.1 to 208.6 ps
+SS       623.6 ps     651.0, 592.9 to 750.0 ps        278.6 ps     280.9, 259.8 to 285.9 ps
+TT       473.1 ps     494.7, 446.8 to 582.9 ps        221.6 ps     223.2, 207.8 to 227.2 ps
+FF       388.1 ps     405.6, 364.7 to 487.4 ps        190.1 ps     191.3, 179.2 to 194.7 ps
 =======  ===========  ==============================  ===========  ==============================
 
-(top-15, sessions of ``make views``.) Seen from the clock pin at SS, a
-current word must therefore reach its pins 586.9 + 450 = 1036.9 ps after its
+(top-16, sessions of ``make views``.) Seen from the clock pin at SS, a
+current word must therefore reach its pins 623.6 + 450 = 1073.6 ps after its
 launching edge reaches the clock pin, and a result is valid at its pins
-586.9 + 600 = 1186.9 ps after its launching edge. The port registers of ``clk`` should lie
-within 50 ps of the mean at every corner. In top-15 they reach 75.6 ps at SS
-(the result registers of the sums come late), which is an open sign-off item.
+623.6 + 600 = 1223.6 ps after its launching edge. The port registers of ``clk`` should lie
+within 50 ps of the mean at every corner. In top-16 they reach 126.4 ps at SS at sign-off (the current-word
+registers behind the sequencer's word gate come late), which is an open
+sign-off item.
 
 Resets
 ------
@@ -192,8 +191,8 @@ Scan
 There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``, each in one clock
 domain. Chains 0 to 3 run through the rotor tiles from ring 0 to ring 5, and
 chains 4 to 7 through the stator tiles from ring 11 down to ring 6, so that
-both leave their column at its south tile next to the ``scan_out`` pins
-(top-15 still ran chains 4 to 7 from ring 6 outward). Chains 8 to 10 take the top's ``clk`` flops and chain 11 its ``hclk`` flops.
+both leave their column at its south tile next to the ``scan_out`` pins.
+Chains 8 to 10 take the top's ``clk`` flops and chain 11 its ``hclk`` flops.
 
 =======  ======  =================================  ======  ==================
 chains   clock   contents                           flops   output
@@ -204,13 +203,14 @@ chains   clock   contents                           flops   output
 4 to 7   clk     stator tiles, four chains a tile   5,922   not inverted
                                                     or
                                                     5,928
-8, 10    clk     top flops                          2,059   inverted
-9        clk     top flops                          2,062   not inverted
+8, 9     clk     top flops                          2,080   not inverted
+                                                    and
+                                                    2,084
+10       clk     top flops                          2,081   inverted
 11       hclk    AHB-Lite port flops                106     not inverted
 =======  ======  =================================  ======  ==================
 
-(Lengths from the scan shift simulation of top-15. The chain order through
-the stator tiles keeps the lengths.) The ASAP7 scan flop has only an
+(Lengths from the scan shift simulation of top-16.) The ASAP7 scan flop has only an
 inverting output, so data inverts at every flop, and the last column gives
 the sense of a whole chain.
 
@@ -234,8 +234,8 @@ under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
 figure                      limit        measured                           run
 ==========================  ===========  =================================  =========
 IR drop in a tile           0.5%         0.09% (VDD)                        tile-12
-IR drop in the top          1.5%         1.38% VDD, 0.80% VSS               top-15
-power at TT, workload test               84.8 mW in all                     top-15
+IR drop in the top          1.5%         1.38% VDD                          top-16
+power at TT, workload test               85.3 mW in all                     top-16
 tile power at TT                         2.715 mW each                      tile-12
 ==========================  ===========  =================================  =========
 
@@ -249,8 +249,8 @@ Performance
 -----------
 
 The bench's workload test measures a substep of 147 cycles (limit 150) and a
-step of six substeps of 888 cycles (limit 1000) at the ports, in the top-15
-sign-off run.
+step of six substeps of 888 cycles (limit 1000) at the ports, in the top-16
+sign-off run on commit 035cbb8.
 
 Slice placement script
 ----------------------
@@ -304,7 +304,7 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
-* ``make views`` on the databases of tile-12 and top-15, with the flow stages
+* ``make views`` on the databases of tile-12 and top-16, with the flow stages
   taken as they stood: every view of both levels was built, in 3.6 minutes and
   1.7 GB at most. A second run kept every stage.
 * The read-back of the views described above, and the keep-out check with
@@ -317,6 +317,6 @@ What was not run:
   hours. Its order of stages was checked with ``make -n``.
 * No chip-level tool has placed ``fse_top`` from these views, and the timing
   models were not compared with flat timing of the whole block, which misses
-  its targets in top-15 (the README lists it).
+  its hold target in top-16 (the README lists it).
 * The hand-off GDS was not checked beyond the top's sign-off run, whose DRC
   covered 387 of the die's 1,935 windows. The SRAM cells in it are empty.

@@ -39,45 +39,44 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile setup at 1.0 GHz, sign-off | WNS >= 0 | +7.4 ps (after 207 SLVT swaps on the routed tile) | tile-12 sign-off, c0d010c |
-| tile hold, sign-off | >= 0 | +2.1 ps at FF | tile-12 sign-off |
-| tile DRC, LVS, antenna, routing | clean | clean (antenna: the kit has no rules) | tile-12 sign-off |
-| tile static IR drop | 0.5% | 0.09% (VDD), fed at the tile's M5 pins | tile-12 sign-off |
-| tile power, TT, workload test | | 2.715 mW | tile-12 sign-off |
-| tile cells, utilization, shape | 58%, 2:1 | 37,484 cells, 61.7% after routing, 130.14 x 65.07 um | tile-12 |
-| top setup at 1.0 GHz, sign-off | WNS >= 0 | -4.7 ps (AHB-Lite read select, 1 endpoint) | top-15 sign-off, c0d010c |
-| top hold, sign-off, FF | >= 0 | -6.5 ps (25 endpoints, 40.2 ps in all) | top-15 sign-off |
-| top output and pin slew | 320 ps | 390.6 ps at hrdata[14], 25 pins over at SS | top-15 sign-off |
-| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 75.6 ps / 152.8 ps | top-15 sign-off |
-| top detailed route | no marker | 4 markers, at the stacked SRAMs' rd_out[0] pins | top-15 |
-| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-15 sign-off |
-| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-15 sign-off |
-| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.38% / 0.80%, fed at 55 VDD and 110 VSS points | top-15 sign-off |
-| top power, TT, workload test | | 84.8 mW, tiles and SRAMs from their stated figures | top-15 sign-off |
-| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,059 to 2,062 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` on top-15 |
-| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,565 / 54,913 (6,476 flops) | top-15 |
-| placed cells in all | about 432,000 | 504,721 (12 x 37,484 + 54,913) | tile-12, top-15 |
-| substep time | at most 150 cycles | 147 cycles | bench `workload`, c401ae9 |
-| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload`, c401ae9 |
-| read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh`, CI run on 1173d1f |
-| SLVT share, tile / top's own logic | at most 25% | 5.4% / 2.9% | tile-12, top-15 (`scripts/slvt_share.py` on the routed netlists) |
-| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-15 sign-off, bench data of 0aa9000 |
-| bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 27 of 30 / 17 of 20 | tile-12 sign-off, bench data of 0aa9000 |
-| bench coverage, lines / branches, top | 90% | 99.6% / 99.0% | CI run on 1173d1f |
-| bench coverage, lines / branches, tile | 90% | 100% / 100% | CI run on 1173d1f; coverage check passed in tile-12 sign-off |
-| four-state check, no control output unknown after reset | pass | XCHECK PASS | CI run on 1173d1f |
+| tile setup at 1.0 GHz, sign-off | WNS >= 0 | +7.4 ps (after 207 SLVT swaps on the routed tile) | tile-12 layout, sign-off at 035cbb8 |
+| tile hold, sign-off | >= 0 | +2.1 ps at FF | tile-12 layout, sign-off at 035cbb8 |
+| tile DRC, LVS, antenna, routing | clean | clean (antenna: the kit has no rules) | tile-12 layout, sign-off at 035cbb8 |
+| tile static IR drop | 0.5% | 0.09% (VDD), fed at the tile's M5 pins | tile-12 layout, sign-off at 035cbb8 |
+| tile power, TT, workload test | | 2.716 mW | tile-12 layout, sign-off at 035cbb8 |
+| tile die area | at most 8,470 um2 | 8,468.2 um2 (130.14 x 65.07 um), 37,484 cells | tile-12 |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | +11.3 ps | top-16 sign-off, 035cbb8 |
+| top hold, sign-off, FF | >= 0 | -10.9 ps (28 endpoints, tile outputs into bank 2); -1.6 ps at TT | top-16 sign-off |
+| top pin slew | 320 ps | 374.8 ps, 17 spine pins at SS; AHB-Lite outputs pass | top-16 sign-off |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 126.4 ps (word gate) / 71.5 ps | top-16 sign-off |
+| top detailed route | no marker | none | top-16 |
+| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-16 sign-off |
+| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-16 sign-off |
+| top static IR drop, VDD | 1.5% of the 2% | 1.38%, fed at 55 VDD and 110 VSS points | top-16 sign-off |
+| top power, TT, workload test | | 85.3 mW, tiles and SRAMs from their stated figures (an estimate) | top-16 sign-off |
+| top die area | at most 187,600 um2 | 187,528.1 um2 | top-16 sign-off |
+| flat timing, setup SS / hold FF | >= 0 | +11.3 ps / -23.6 ps | `scripts/flat_timing.sh` on top-16 |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` on top-16 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,412 (6,541 flops and clock gates) | top-16 |
+| placed cells in all | about 432,000 | 512,220 (12 x 37,484 + 62,412) | tile-12, top-16 |
+| substep time | at most 150 cycles | 147 cycles | bench `workload` in the top-16 sign-off, 035cbb8 |
+| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in the top-16 sign-off, 035cbb8 |
+| read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
+| SLVT share, tile / top's own logic | at most 25% | 5.4% / 3.5% | tile-12, top-16 (`scripts/slvt_share.py` on the routed netlists) |
+| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-16 sign-off |
+| bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
+| bench coverage, lines / branches | 90% | passes in both sign-off runs | sign-off at 035cbb8 |
+| four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
-| slice registers within 1 um of their sites | 369 registers | all on their sites | `scripts/check_slices.py` on tile-12 |
+| slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
+| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` on top-16 |
 
-The top's whole `signoff` run (top-15, with `--record`) ran every check in
-both modes and ended SIGNOFF OPEN: every miss stands in `signoff/pending`
-with its figure. Flat timing across the hierarchy (`scripts/flat_timing.sh`,
-R12) on top-15 gives setup -30.3 ps at SS, from a tile register through the
-top's wire buffers to `scan_out[4]`, and hold -11.5 ps at FF, on a
-functional path from ring 7's tile into bank 2 that the tile's model
-passes (`signoff/pending`). In func the top's scan inputs are not timed
-for setup: `scripts/check_scan_paths.py` proves on both netlists that they
-reach only scan-in pins of flops enabled by `scan_en`.
+The top's whole `signoff` run (top-16, with `--record`) ran every check in
+both modes. Every miss stands in `signoff/pending` with its figure, and the
+other misses of the project's own checks stand there too. In func the
+top's scan inputs are not timed for setup: `scripts/check_scan_paths.py`
+proves on both netlists that they reach only scan-in pins of flops enabled
+by `scan_en`.
 
 Listed weaknesses:
 
@@ -108,6 +107,10 @@ Listed weaknesses:
 - The tiles' registers are clocked 54 to 87 ps ahead of the top's own
   registers at SS after the top's tree (top-16's clock-tree report), as in
   top-13. Hold repair covers the paths out of the tiles.
+- The top's setup and hold ECO on the routed database (`make top-eco`)
+  repairs on nets that have no parasitics yet and lost 82 ps of setup
+  after its route on top-16, so the final database is the swap stage's
+  and the hold misses stay (design review F15).
 - DRC at the top runs on the windows that the sign-off command draws, not
   on the whole die.
 
