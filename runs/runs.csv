@@ -51,3 +51,4 @@ top-16,top,grt,-28.0,-267.8,1.4,0,,8349.8,62412,f9cfe23
 top-16,top,route,,,,0,0,,,f9cfe23
 top-16,top,eco,-71.2,-1371.3,7.0,0,4,8374.2,62746,e58e1c1
 top-16,top,final,11.3,0,-22.0,0,0,8349.8,62412,035cbb8
+top-16,top,signoff,11.3,0,-10.9,0,0,8349.8,62412,cb9d853

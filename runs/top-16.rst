@@ -142,7 +142,12 @@ Sign-off
 --------
 
 ``signoff run signoff/fse_top.toml --record -j 10`` on commit 035cbb8, with
-the tile's run (``-j 4``) beside it. The tile ends SIGNOFF PASS with 27
+the tile's run (``-j 4``) beside it. That first run also failed levels,
+because the tile's own run had not yet judged the tile's GDS when the top's
+began, and routing, on the pending list's stale row for the four markers.
+The rows were rewritten and the top's whole run repeated alone on commit
+cb9d853 (``-j 14``): SIGNOFF OPEN, 26 checks passed, open slack, clocks and
+electrical, with the same figures. The tile ends SIGNOFF PASS with 27
 checks (setup +7.4 ps, hold +2.1 ps, die 8,468.2 um2 against its new goal
 of 8,470). The top passes LVS, IR drop, power, gate-level simulation, the
 bench (mutants 30 of 30 and 19 of 20), setup at every corner and routing,
@@ -154,7 +159,10 @@ and these stay open::
     clocks      port_skew/SS   126.4 ps (limit 50), u_sequencer.word_q[53] at 764.0 ps, mean 637.5 ps, 96 of 274 over
                 slew/TT        71.5 ps (limit 60) at u_regs.cfg_we[5], 8 of 6,351 pins
 
-DRC_PLACEHOLDER
+DRC passed on the 387 of 1,935 windows that the run drew, levels and the
+die-area goal (187,528.1 um2 against 187,600) passed, IR drop 1.38%, power
+85.3 mW at TT (an estimate: the tiles and SRAMs count at their stated
+figures).
 
 Against top-15, by class:
 

@@ -16,9 +16,10 @@ sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 **Status: the tile is signed off; the top is not.** The tile's whole
 `signoff` run on the current limits ends SIGNOFF PASS with 27 checks
 (tile-12's layout, run again for top-16 at commit 035cbb8): setup +7.4 ps
-and hold +2.1 ps at sign-off. The top (run top-16, commit 035cbb8) routes
-with no marker and passes setup, LVS, IR drop, power, gate-level
-simulation, the bench and its mutants, and stays open on three classes:
+and hold +2.1 ps at sign-off. The top (run top-16, layout of commit 035cbb8, sign-off at cb9d853) routes
+with no marker, and its whole `signoff` run ends SIGNOFF OPEN with 26
+checks passed, setup, LVS, DRC, IR drop, power, gate-level simulation, the
+bench and its mutants among them. It stays open on three classes:
 hold (-10.9 ps at FF on 28 tile outputs into bank 2, -1.6 ps at TT), slew
 (17 pins of long spine nets up to 374.8 ps, against 320 ps) and clocks (the
 current-word port registers 126.4 ps after the mean at SS, against 50 ps,
@@ -128,7 +129,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   self-checks, the bench with coverage and mutants on both levels, the
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
-  the floorplan check with its self-test and the top's synthesis.
+  the floorplan check with its self-test and the top's synthesis. In a
+  fresh clone of commit 3ab4486 with an empty HOME, `.ci/run` passed 15
+  checks and failed none, in about 11 minutes beside a sign-off run.
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
