@@ -26,8 +26,10 @@ current-word port registers 126.4 ps after the mean at SS, against 50 ps,
 and 71.5 ps of clock slew at TT, against 60 ps). Flat timing passes setup
 (+11.3 ps) and misses hold (-23.6 ps) on the same port registers. Each miss
 stands in `signoff/pending` with its figure and cause, and `runs/top-16.rst`
-gives the attempts. No `make signoff` from a clean checkout and no release
-run have been made on this state: release 1.0 is not made.
+gives the attempts. The tile's `signoff run --release` on commit c18985a
+ends SIGNOFF PASS with 28 checks. No `make signoff` from a clean checkout
+and no release run of the top have been made on this state, so release 1.0
+is not made.
 
 The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
 freeze"), after it was reopened for the top's tile read stage and stator
