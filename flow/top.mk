@@ -38,7 +38,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-swap top-eco top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-swap top-eco top-eco-hold top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -175,41 +175,88 @@ top-swap: top-route
 		$(TOP_RUN)/vt_swap.tcl RUN_LOG_NAME_STEM=5_3_swap \
 		TOP_SWAP_SETUP_TARGET=$(TOP_SWAP_SETUP_TARGET) TOP_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN)
 
-# SETUP AND HOLD ECO ON THE ROUTED TOP
-# Not in the chain to the final database. On top-16 it took hold at FF from
-# -22.0 to +10.0 ps in its own estimate and routed clean but for four
-# markers, yet setup fell from +11.3 to -71.2 ps: the new nets had no
-# parasitics during repair (EST-0027, wire-load models), so the hold buffers
-# on cur_valid and the current word were placed as if free of wire. The
-# final stage reads the swap stage's database.
-# Setup and then hold are repaired on the swap stage's extraction with
-# margins of TOP_ECO_SETUP_MARGIN and TOP_ECO_HOLD_MARGIN ps, and only the
-# new and changed nets are routed
-# again, for at most TOP_ECO_DRT_END_ITER iterations counted from zero.
-# Clock edits stay available for a top whose sign-off asks for them: a
-# register in TOP_ECO_EARLY_LAUNCH is clocked from ahead of its leaf
-# buffer, and a gate in TOP_ECO_GATE_DELAYS (gate, buffers) gets that many
-# TOP_ECO_SKEW_BUFFER at its clock pin.
-TOP_ECO_SETUP_MARGIN := 5
-TOP_ECO_HOLD_MARGIN  := 10
-TOP_ECO_SKEW_BUFFER  := BUFx4_ASAP7_75t_L
-TOP_ECO_EARLY_LAUNCH :=
-TOP_ECO_GATE_DELAYS  :=
-TOP_ECO_DRT_END_ITER := 5
+# CLOCK, SLEW AND HOLD ECO ON THE ROUTED TOP
+# flow/top/eco.tcl, on the swap stage's extraction at the slow, typical and
+# fast corners. Top-16's ECO ran the resizer's repairs on nets with no
+# parasitics (EST-0027) and lost 82 ps of setup after its route; this one
+# puts each new cell beside a pin whose net keeps its extracted wire, and
+# measures each change:
+# - register clock pins over TOP_ECO_CLOCK_SLEW ps at the slow corner and
+#   TOP_ECO_CLOCK_REACH um or more from their driver get a
+#   TOP_ECO_CLOCK_BUFFER halfway. The limit is 60 ps at TT; the session
+#   reads each pin's worst corner, SS. Top-16's eight pins over the limit
+#   read 65.0 to 74.5 ps at SS, and of the pins under it only
+#   g_bank[0].u_bank.write_q[154] (55.9 ps at TT, 68.9 at SS) reads more
+#   than 64.5 ps at SS;
+# - clock gates move past delay or tree buffers, or get a delay buffer, one
+#   change at a time, until the port registers lie within
+#   TOP_ECO_PORT_SKEW ps of the mean at every corner (at most
+#   TOP_ECO_GATE_ROUNDS changes; the limit is 50);
+# - data pins over TOP_ECO_SLEW ps get a TOP_ECO_SLEW_BUFFER beside the
+#   driver, or halfway to them from a strong driver or beyond
+#   TOP_ECO_REPEATER_REACH um (the limit is 320);
+# - hold endpoints below TOP_ECO_HOLD_MARGIN ps at TOP_ECO_HOLD_CORNERS get
+#   TOP_ECO_HOLD_BUFFER cells beside their pins while setup keeps
+#   TOP_ECO_SETUP_MARGIN ps, for at most TOP_ECO_HOLD_ROUNDS rounds.
+# Only the new cells' and changed nets' wires are routed again, for at most
+# TOP_ECO_DRT_END_ITER iterations counted from zero.
+TOP_ECO_SETUP_MARGIN   := 5
+TOP_ECO_HOLD_MARGIN    := 8
+TOP_ECO_HOLD_CORNERS   := slow typ fast
+TOP_ECO_HOLD_ROUNDS    := 8
+TOP_ECO_HOLD_BUFFER    := BUFx2_ASAP7_75t_L
+TOP_ECO_SKEW_BUFFERS   := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+TOP_ECO_PORT_SKEW      := 35
+TOP_ECO_GATE_ROUNDS    := 6
+TOP_ECO_CLOCK_SLEW     := 64.5
+TOP_ECO_CLOCK_REACH    := 20
+TOP_ECO_CLOCK_BUFFER   := BUFx8_ASAP7_75t_L
+TOP_ECO_SLEW           := 290
+TOP_ECO_SLEW_BUFFER    := BUFx6f_ASAP7_75t_L
+TOP_ECO_REPEATER_REACH := 150
+TOP_ECO_DRT_END_ITER   := 5
+TOP_TILE_LIB_TYP       ?= build/tile/fse_tile_typ.lib
+TOP_ECO_VARS = CORNERS='slow typ fast' \
+	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(TOP_TILE_LIB_TYP))' \
+	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	TOP_ECO_HOLD_CORNERS='$(TOP_ECO_HOLD_CORNERS)' TOP_ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) \
+	TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_SKEW_BUFFERS='$(TOP_ECO_SKEW_BUFFERS)' \
+	TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_GATE_ROUNDS=$(TOP_ECO_GATE_ROUNDS) \
+	TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH) \
+	TOP_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
+	TOP_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) TOP_ECO_REPEATER_REACH=$(TOP_ECO_REPEATER_REACH)
 
 top-eco: top-swap
 	$(TOP_STAGE) 5_4_eco --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl flow/top/reports.tcl \
-		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/5_4_eco_placed.odb -- \
-		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) \
-		TOP_ECO_EARLY_LAUNCH='$(TOP_ECO_EARLY_LAUNCH)' TOP_ECO_GATE_DELAYS='$(TOP_ECO_GATE_DELAYS)'
+		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_4_eco_placed.odb -- \
+		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS)
 	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_5_eco.odb -- \
 		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
-top-final: top-swap
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_3_swap.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+# HOLD ECO ON THE FIRST ECO'S ROUTE
+# The first ECO's clock moves put new wires on tree nets that its extraction
+# could not see, and the route cost hold (top-17: +8.0 to -20.3 ps at FF).
+# Its routed database is extracted again (5_6_eco), hold is repaired beside
+# the endpoints on that extraction with the first ECO's margins and cells,
+# and the route may run to TOP_ECO2_DRT_END_ITER iterations.
+TOP_ECO2_DRT_END_ITER := 20
+
+top-eco-hold: top-eco
+	$(TOP_STAGE) 5_6_eco_extract --inputs $(TOP_BUILD)/5_5_eco.odb flow/top/eco_extract.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_6_eco.spef -- \
+		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
+	$(TOP_STAGE) 5_7_eco_hold --inputs $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_6_eco.spef flow/top/eco_hold.tcl flow/top/reports.tcl \
+		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_7_eco_placed.odb -- \
+		$(TOP_RUN)/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold $(TOP_ECO_VARS)
+	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb flow/top/eco_hold_route.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_8_eco.odb -- \
+		$(TOP_RUN)/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route \
+		TOP_ECO2_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
+
+top-final: top-eco-hold
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_8_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
 
