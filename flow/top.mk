@@ -82,7 +82,8 @@ top-ci: top-synth
 # 40 um. Each SRAM is tapped from the tree afterwards through its own
 # buffer, TOP_SRAM_LEAD ps ahead of its bank's registers. Clock gates whose
 # registers lie more than TOP_GATE_EARLY ps ahead of the mean get buffers at
-# their clock pins, and gates of TOP_GATE_LATE_MIN registers or more that lie
+# their clock pins, each measured as it goes in (at most
+# TOP_GATE_MAX_BUFFERS), and gates of TOP_GATE_LATE_MIN registers or more that lie
 # TOP_GATE_LATE ps after it are fed from an earlier net of the tree. The
 # port registers must lie within 50 ps of the mean at every corner, and
 # top-15 lost about 24 ps of that to the routed clock wires (the result
@@ -98,7 +99,6 @@ TOP_CTS_TAP_BUFFER  := BUFx4_ASAP7_75t_L
 TOP_CTS_TAP_ROUNDS  := 4
 TOP_SRAM_REACH      := 80
 TOP_GATE_EARLY      := 25
-TOP_GATE_STEP       := 20
 TOP_GATE_MAX_BUFFERS := 4
 TOP_GATE_BUFFER     := BUFx4_ASAP7_75t_L
 TOP_GATE_LATE       := 15
@@ -126,7 +126,7 @@ top-cts: top-place
 		$(TOP_RUN)/cts.tcl RUN_LOG_NAME_STEM=4_cts TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
 		TOP_CTS_BUFFERS='$(TOP_CTS_BUFFERS)' TOP_CTS_CLUSTER='$(TOP_CTS_CLUSTER)' \
 		TOP_SRAM_LEAD=$(TOP_SRAM_LEAD) TOP_CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) TOP_CTS_TAP_ROUNDS=$(TOP_CTS_TAP_ROUNDS) TOP_SRAM_REACH=$(TOP_SRAM_REACH) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_LATE=$(TOP_GATE_LATE) TOP_GATE_LATE_MIN=$(TOP_GATE_LATE_MIN) TOP_GATE_REACH=$(TOP_GATE_REACH) TOP_CLOCK_WIRE=$(TOP_CLOCK_WIRE) TOP_GATE_DELAYS='$(TOP_GATE_DELAYS)' TOP_GATE_STEP=$(TOP_GATE_STEP) TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
+		TOP_GATE_EARLY=$(TOP_GATE_EARLY) TOP_GATE_LATE=$(TOP_GATE_LATE) TOP_GATE_LATE_MIN=$(TOP_GATE_LATE_MIN) TOP_GATE_REACH=$(TOP_GATE_REACH) TOP_CLOCK_WIRE=$(TOP_CLOCK_WIRE) TOP_GATE_DELAYS='$(TOP_GATE_DELAYS)' TOP_GATE_MAX_BUFFERS=$(TOP_GATE_MAX_BUFFERS) TOP_GATE_BUFFER=$(TOP_GATE_BUFFER)
 
 # ROUTING
 # The M5 to M7 straps already take about a fifth of those layers, so the
@@ -191,7 +191,9 @@ top-swap: top-route
 # - clock gates move past delay or tree buffers, or get a delay buffer, one
 #   change at a time, until the port registers lie within
 #   TOP_ECO_PORT_SKEW ps of the mean at every corner (at most
-#   TOP_ECO_GATE_ROUNDS changes; the limit is 50);
+#   TOP_ECO_GATE_ROUNDS changes; the limit is 50), and only between nets
+#   of at most TOP_ECO_MOVE_SPAN um, since a net whose pins change is routed
+#   again as a whole;
 # - data pins over TOP_ECO_SLEW ps get a TOP_ECO_SLEW_BUFFER beside the
 #   driver, or halfway to them from a strong driver or beyond
 #   TOP_ECO_REPEATER_REACH um (the limit is 320);
@@ -208,6 +210,7 @@ TOP_ECO_HOLD_BUFFER    := BUFx2_ASAP7_75t_L
 TOP_ECO_SKEW_BUFFERS   := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 TOP_ECO_PORT_SKEW      := 35
 TOP_ECO_GATE_ROUNDS    := 6
+TOP_ECO_MOVE_SPAN      := 20
 TOP_ECO_CLOCK_SLEW     := 64.5
 TOP_ECO_CLOCK_REACH    := 20
 TOP_ECO_CLOCK_BUFFER   := BUFx8_ASAP7_75t_L
@@ -221,7 +224,7 @@ TOP_ECO_VARS = CORNERS='slow typ fast' \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	TOP_ECO_HOLD_CORNERS='$(TOP_ECO_HOLD_CORNERS)' TOP_ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) \
 	TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_SKEW_BUFFERS='$(TOP_ECO_SKEW_BUFFERS)' \
-	TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_GATE_ROUNDS=$(TOP_ECO_GATE_ROUNDS) \
+	TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_GATE_ROUNDS=$(TOP_ECO_GATE_ROUNDS) TOP_ECO_MOVE_SPAN=$(TOP_ECO_MOVE_SPAN) \
 	TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH) \
 	TOP_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
 	TOP_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) TOP_ECO_REPEATER_REACH=$(TOP_ECO_REPEATER_REACH)

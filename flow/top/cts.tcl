@@ -129,10 +129,14 @@ proc tap_buffer {sink index} {
   return [list [$buffer findITerm A] $bx $py]
 }
 
+# Nets that a gate's own delay buffers drive are no candidates: a branch
+# hung on them moves with that gate (top-16 fed the result gate of slot 1
+# from the word gate's second delay buffer).
 proc tree_candidates {root} {
   set candidates {}
   foreach candidate [tree_nets $root] {
     lassign $candidate net driver
+    if {[string match gatedelay_* [[$driver getInst] getName]]} continue
     lassign [centre $driver] dx dy
     lappend candidates [list [$net getName] [dict get [top_pin_arrival clk [pin_name $driver]] slow] $dx $dy]
   }
@@ -284,9 +288,13 @@ proc clock_balance {label} {
 # registers at SS, which broke the port registers' 50 ps spread, and those
 # behind u_sums.u_gate_accumulate 45.1 ps ahead, which cost setup into the
 # accumulator. A gate whose registers' mean lies more than TOP_GATE_EARLY ps
-# ahead of the mean of all top registers gets one TOP_GATE_BUFFER ahead of
-# its clock pin for each TOP_GATE_STEP ps of that lead (about one buffer's
-# delay at SS, as top-12's ECO measured), at most TOP_GATE_MAX_BUFFERS.
+# ahead of the mean of all top registers gets TOP_GATE_BUFFER cells ahead of
+# its clock pin, at most TOP_GATE_MAX_BUFFERS, each measured on the
+# placement estimate as it goes in: the stage stops once the gate lies
+# within TOP_GATE_EARLY ps, and takes the last buffer out again where it
+# leaves the gate further from the mean than before. Top-16 counted one
+# buffer for each 20 ps of lead instead; each buffer gave about 40 ps, and
+# the word gate went from 41.3 ps ahead to 40.5 ps behind with two.
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -355,21 +363,46 @@ dict for {name offset} $offsets {
     set buffers [dict get $named_delays $name]
   } else {
     if {$lead <= $::env(TOP_GATE_EARLY)} continue
-    set buffers [expr {min($::env(TOP_GATE_MAX_BUFFERS), int(round($lead / $::env(TOP_GATE_STEP))))}]
+    set buffers $::env(TOP_GATE_MAX_BUFFERS)
   }
   if {$buffers < 1} continue
   set inst [$block findInst $name]
   set box [$inst getBBox]
   set clock_pin [string map {\\ {}} $name]/CLK
+  set pins [dict get $groups $name]
+  set offset [expr {-$lead}]
+  set added 0
   for {set index 0} {$index < $buffers} {incr index} {
     set clock_net [[$inst findITerm CLK] getNet]
     insert_buffer -buffer_cell $::env(TOP_GATE_BUFFER) -net [get_nets [string map {\\ {}} [$clock_net getName]]] \
       -load_pins [get_pins $clock_pin] \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
       -buffer_name gatedelay_[$inst getId]_$index -net_name gatedelay_[$inst getId]_${index}_net
+    estimate_parasitics -placement
+    set mean [dict get [top_mean_arrival clk [registers_under ""]] slow]
+    set after [expr {[dict get [top_mean_arrival clk $pins] slow] - $mean}]
+    set buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {abs($after) >= abs($offset)} {
+      # The buffer overshoots: it comes out again.
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $input
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      puts [format "cts: %s, a buffer would take it from %+.1f to %+.1f ps: taken out" $name $offset $after]
+      break
+    }
+    set offset $after
+    incr added
+    if {abs($offset) <= $::env(TOP_GATE_EARLY)} break
   }
+  if {$added == 0} continue
   lappend delayed $name
-  puts [format "cts: %s, %d registers %.1f ps ahead of the mean, %d buffers at its clock pin" $name $count $lead $buffers]
+  puts [format "cts: %s, %d registers %.1f ps ahead of the mean, %d buffers at its clock pin, now %+.1f ps" $name $count $lead $added $offset]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -107,6 +107,25 @@ proc net_driver {net} {
   }
   return ""
 }
+# The half-perimeter of a net's pins, in um. A net whose pins change is
+# routed again as a whole, and on top-17 the word gate's leaf net, about
+# 100 um across, came back with 7 to 12 fF more wire than its extraction had
+# shown and made the gates on it 20 to 66 ps late: clock pins move only
+# between nets of at most TOP_ECO_MOVE_SPAN um.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Inserts a buffer and returns its database name. insert_buffer ignores
 # -net and the names given for a single load pin, so the new buffer is found
 # as the driver of a load pin's net afterwards.
@@ -385,12 +404,24 @@ for {set round 0} {$round < $::env(TOP_ECO_GATE_ROUNDS) && [spread_score $worst]
       note "[get_full_name $pin] is [format %+.1f $offset] ps late at $corner behind [$gate getName], with no delay buffer or tap to move: stop"
       break
     }
+    set span [expr {max([net_span [$mover getNet]], [net_span [[$buffer findITerm A] getNet]])}]
+    if {$span > $::env(TOP_ECO_MOVE_SPAN)} {
+      note [format "%s is %+.1f ps late at %s behind %s; moving %s/%s would route a net of %.0f um again: stop" \
+        [get_full_name $pin] $offset $corner [$gate getName] [[$mover getInst] getName] [[$mover getMTerm] getName] $span]
+      break
+    }
     set name [$buffer getName]
     set bypass [bypass_buffer $name $mover]
     set change "[[$mover getInst] getName]/[[$mover getMTerm] getName] moved ahead of $name"
   } else {
     # Early: a delay buffer goes in at the gate's clock pin, the cell of
     # TOP_ECO_SKEW_BUFFERS that gives the narrowest spread.
+    set span [net_span [[$gate findITerm CLK] getNet]]
+    if {$span > $::env(TOP_ECO_MOVE_SPAN)} {
+      note [format "%s is %+.1f ps early at %s behind %s; a buffer at its clock pin would route a net of %.0f um again: stop" \
+        [get_full_name $pin] $offset $corner [$gate getName] $span]
+      break
+    }
     set box [$gate getBBox]
     set best ""
     foreach cell $::env(TOP_ECO_SKEW_BUFFERS) {
