@@ -356,6 +356,50 @@ dict for {net_name loads} $slow_clock_pins {
 }
 note "$clock_fixed clock pins buffered"
 
+# The tiles' clock pins: in top-17 ring 6's clk pin saw 149 ps of slew at
+# TT, and flat timing then missed hold by 4.9 ps inside that tile, whose own
+# sign-off had a sharper clock. A tile clock pin over TOP_ECO_TILE_CLOCK_SLEW
+# ps at the slow corner gets a TOP_ECO_CLOCK_BUFFER halfway from its driver,
+# and keeps it only while setup keeps TOP_ECO_SETUP_MARGIN ps at every
+# corner.
+proc worst_setup {} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set tile_fixed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fse_tile"} continue
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]
+  set slew [pin_slew $pin]
+  if {$slew <= $::env(TOP_ECO_TILE_CLOCK_SLEW)} continue
+  set net [get_nets -of_objects $pin]
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set from [pin_centre $driver]
+  set to [pin_centre $pin]
+  set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
+  set name [eco_buffer $::env(TOP_ECO_CLOCK_BUFFER) $net $pin $middle]
+  [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+  set after [pin_slew $pin]
+  set setup [worst_setup]
+  if {$setup < $::env(TOP_ECO_SETUP_MARGIN)} {
+    bypass_buffer $name
+    destroy_buffer $name
+    note [format "tile clock pin %s: %.1f ps, a buffer would leave setup at %.1f ps: left" [get_full_name $pin] $slew $setup]
+    continue
+  }
+  incr tile_fixed
+  note [format "tile clock pin %s: %.1f ps, %.0f um from %s, %s halfway: %.1f ps, setup %.1f ps" [get_full_name $pin] $slew \
+    [distance $from $to] [get_full_name $driver] $name $after $setup]
+}
+note "$tile_fixed tile clock pins buffered"
+
 # 2. PORT REGISTERS' SPREAD
 # The tree stage sized the gates' delay buffers on the placement estimate:
 # the sequencer's word gate took two buffers for a 41 ps lead there and put
