@@ -6,7 +6,7 @@ three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
-the route and sign-off of top-15, and F14 and F15 from top-16. Each row gives the failing case, the fix now in
+the route and sign-off of top-15, F14 and F15 from top-16, and F16 from top-17. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -233,18 +233,35 @@ runs are named by their ``+test`` argument.
      - The stator chains run from ring 11 down to ring 6, so that both columns' chains end at their south tile.
      - Scan shift simulation of all twelve chains (SCAN PASS) and flat setup of top-16 (+11.3 ps)
    * - F14
-     - The tree stage gives an early gate one delay buffer for each 20 ps of its lead, a figure measured on
+     - The tree stage gave an early gate one delay buffer for each 20 ps of its lead, a figure measured on
        top-12. The sequencer's word gate took two buffers for 41 ps, read +40.5 ps after them in the stage's own
-       estimate and 126.4 ps late at sign-off, so the current-word port registers break the 50 ps spread and
-       their input hold needs buffers.
+       estimate and 126.4 ps late at sign-off, so the current-word port registers broke the 50 ps spread and
+       their input hold needed buffers.
      - high
-     - Open: each delay buffer is to be measured as it goes in, and the stage stops once the gate lies within
-       its threshold.
-     - Sign-off clocks and hold checks of top-16, flat timing of top-16; open in the pending list
+     - The tree stage measures each delay buffer on the placement estimate as it goes in, stops once the gate lies
+       within 25 ps of the mean, and takes out a buffer that leaves the gate further from the mean; no late gate
+       is fed from a gate's own delay buffers. On top-18's tree each of the six early gates took one buffer (the
+       word gate -41.3 to -4.9 ps). Top-17's ECO, which took the buffers out of the word gate's path on
+       top-16's routed database, is F16.
+     - Tree-stage report of top-18 (4_cts_gates.rpt); top-18 is not yet routed or signed off, so the clocks
+       check stays open in the pending list
    * - F15
      - The routed ECO repaired hold on nets that had no parasitics (EST-0027, wire-load models) and placed its
        hold buffers as if free of wire. After its route, setup fell from +11.3 to -71.2 ps on the current-word
        inputs, and four spacing markers stayed.
      - high
-     - The ECO stays out of the chain until its repairs see estimated parasitics for the nets that they create.
-     - Final stage of top-16's first database (runs/top-16.rst)
+     - The ECO makes only its own edits, each measured on the routed extraction at SS, TT and FF: hold buffers
+       beside the endpoints' pins, slew buffers beside the driver or halfway, clock buffers halfway to slow clock
+       pins. A second hold ECO runs on the extraction of the first one's route, and its route may run to 20
+       iterations, which cleared the markers.
+     - Top-17: setup +12.7 ps and hold +6.2 ps at FF on the flow's extraction, no data pin over 320 ps, no
+       router marker; its sign-off (runs/top-17.rst)
+   * - F16
+     - Top-17's ECO moved the word gate's clock pin past its two delay buffers onto their leaf net, about 100 um
+       across, and added one measured delay buffer. The router laid the whole leaf net again with 7 to 12 fF more
+       wire than the extraction had shown: the word gate came out +106.1 ps after the mean at SS instead of the
+       estimated +40.0, and ``u_sums.u_gate_stage1`` on the same net lost hold (-20.3 ps at FF).
+     - high
+     - A net whose pins change is routed again as a whole, so the ECO moves clock pins only between nets of at
+       most 20 um. The word gate's lead is now set at the tree stage (F14).
+     - First ECO and final stage of top-17 (runs/top-17.rst); the clocks row of the pending list

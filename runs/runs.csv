@@ -52,3 +52,8 @@ top-16,top,route,,,,0,0,,,f9cfe23
 top-16,top,eco,-71.2,-1371.3,7.0,0,4,8374.2,62746,e58e1c1
 top-16,top,final,11.3,0,-22.0,0,0,8349.8,62412,035cbb8
 top-16,top,signoff,11.3,0,-10.9,0,0,8349.8,62412,cb9d853
+top-17,top,eco,11.3,0,8.0,0,,,62651,3983cc4
+top-17,top,eco-route,10.9,0,-20.3,0,4,8370.6,62651,3983cc4
+top-17,top,final,12.7,0,6.2,0,0,8391.7,62940,3983cc4
+top-17,top,signoff,12.7,0,6.2,0,0,8391.7,62940,4d4e79e
+top-18,top,grt,-21.7,-162.9,-11.4,0,,8313.6,61995,b49db14

@@ -9,27 +9,32 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-16](runs/fse_top_route.png)
+![Routed top, run top-17](runs/fse_top_route.png)
 
 ![Routed tile, run tile-12](runs/fse_tile_route.png)
 
 **Status: the tile is signed off; the top is not.** The tile's whole
 `signoff` run on the current limits ends SIGNOFF PASS with 27 checks
 (tile-12's layout, run again for top-16 at commit 035cbb8): setup +7.4 ps
-and hold +2.1 ps at sign-off. The top (run top-16, layout of commit 035cbb8, sign-off at cb9d853) routes
-with no marker, and its whole `signoff` run ends SIGNOFF OPEN with 26
-checks passed, setup, LVS, DRC, IR drop, power, gate-level simulation, the
-bench and its mutants among them. It stays open on three classes:
-hold (-10.9 ps at FF on 28 tile outputs into bank 2, -1.6 ps at TT), slew
-(17 pins of long spine nets up to 374.8 ps, against 320 ps) and clocks (the
-current-word port registers 126.4 ps after the mean at SS, against 50 ps,
-and 71.5 ps of clock slew at TT, against 60 ps). Flat timing passes setup
-(+11.3 ps) and misses hold (-23.6 ps) on the same port registers. Each miss
-stands in `signoff/pending` with its figure and cause, and `runs/top-16.rst`
-gives the attempts. The tile's `signoff run --release` on commit c18985a
-ends SIGNOFF PASS with 28 checks. No `make signoff` from a clean checkout
-and no release run of the top have been made on this state, so release 1.0
-is not made.
+and hold +2.1 ps at sign-off. The top (run top-17: top-16's routed
+database with the two ECO stages of commit 3983cc4, sign-off at 4d4e79e)
+routes with no marker, and its whole `signoff` run ends SIGNOFF OPEN with
+28 checks passed: setup +12.7 ps, hold +6.2 ps at FF, every pin within its
+slew limit, clock slew 59.2 ps at TT, LVS, DRC, IR drop, power,
+gate-level simulation, the bench and its mutants among them. It stays
+open on one class, clocks: nine current-word port registers lie 106.1 ps
+after the mean clock arrival at SS, against 50 ps, because the ECO that
+took the word gate's surplus delay buffers out of its path moved its clock
+pin onto a 100 um leaf net that the router then laid again with more wire
+(design review F14, F16). Flat timing passes setup (+12.7 ps) and misses
+hold by 4.9 ps inside ring 6's tile, whose clock pin sees 149 ps of slew
+at TT from the top. Both misses stand in `signoff/pending` with their
+figures and causes, and `runs/top-17.rst` gives the attempts. Top-18, with
+the tree stage that measures each gate delay buffer and an ECO that also
+buffers slow tile clock pins, is being built and is not signed off. The
+tile's `signoff run --release` on commit c18985a ends SIGNOFF PASS with 28
+checks. No `make signoff` from a clean checkout and no release run of the
+top have been made, so release 1.0 is not made.
 
 The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
 freeze"), after it was reopened for the top's tile read stage and stator
@@ -48,33 +53,33 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | tile static IR drop | 0.5% | 0.09% (VDD), fed at the tile's M5 pins | tile-12 layout, sign-off at 035cbb8 |
 | tile power, TT, workload test | | 2.716 mW | tile-12 layout, sign-off at 035cbb8 |
 | tile die area | at most 8,470 um2 | 8,468.2 um2 (130.14 x 65.07 um), 37,484 cells | tile-12 |
-| top setup at 1.0 GHz, sign-off | WNS >= 0 | +11.3 ps | top-16 sign-off, 035cbb8 |
-| top hold, sign-off, FF | >= 0 | -10.9 ps (28 endpoints, tile outputs into bank 2); -1.6 ps at TT | top-16 sign-off |
-| top pin slew | 320 ps | 374.8 ps, 17 spine pins at SS; AHB-Lite outputs pass | top-16 sign-off |
-| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 126.4 ps (word gate) / 71.5 ps | top-16 sign-off |
-| top detailed route | no marker | none | top-16 |
-| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-16 sign-off |
-| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-16 sign-off |
-| top static IR drop, VDD | 1.5% of the 2% | 1.38%, fed at 55 VDD and 110 VSS points | top-16 sign-off |
-| top power, TT, workload test | | 85.3 mW, tiles and SRAMs from their stated figures (an estimate) | top-16 sign-off |
-| top die area | at most 187,600 um2 | 187,528.1 um2 | top-16 sign-off |
-| flat timing, setup SS / hold FF | >= 0 | +11.3 ps / -23.6 ps | `scripts/flat_timing.sh` on top-16 |
-| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` on top-16 |
-| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,412 (6,541 flops and clock gates) | top-16 |
-| placed cells in all | about 432,000 | 512,220 (12 x 37,484 + 62,412) | tile-12, top-16 |
-| substep time | at most 150 cycles | 147 cycles | bench `workload` in the top-16 sign-off, 035cbb8 |
-| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in the top-16 sign-off, 035cbb8 |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | +12.7 ps | top-17 sign-off, 4d4e79e |
+| top hold, sign-off, FF | >= 0 | +6.2 ps at FF, +16.0 ps at TT | top-17 sign-off |
+| top pin slew | 320 ps | passes at every corner (top-16: 17 spine pins up to 374.8 ps) | top-17 sign-off |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 106.1 ps at SS, 9 of 274 over (word gate) / 59.2 ps | top-17 sign-off |
+| top detailed route | no marker | none | top-17 (both ECO routes: 4 markers after the first, none after the second) |
+| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-17 sign-off |
+| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-17 sign-off |
+| top static IR drop, VDD | 1.5% of the 2% | 1.38%, fed at 55 VDD and 110 VSS points | top-17 sign-off |
+| top power, TT, workload test | | 85.3 mW, tiles and SRAMs from their stated figures (an estimate) | top-17 sign-off |
+| top die area | at most 187,600 um2 | 187,528.1 um2 | top-17 sign-off |
+| flat timing, setup SS / hold FF | >= 0 | +12.7 ps / -4.9 ps (inside ring 6's tile) | `scripts/flat_timing.sh` on top-17 |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` on top-17 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,940 (6,541 flops and clock gates) | top-17 |
+| placed cells in all | about 432,000 | 512,748 (12 x 37,484 + 62,940) | tile-12, top-17 |
+| substep time | at most 150 cycles | 147 cycles | bench `workload` in the top-17 sign-off, 4d4e79e |
+| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in the top-17 sign-off, 4d4e79e |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
-| SLVT share, tile / top's own logic | at most 25% | 5.4% / 3.5% | tile-12, top-16 (`scripts/slvt_share.py` on the routed netlists) |
-| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-16 sign-off |
+| SLVT share, tile / top's own logic | at most 25% | 5.4% / 3.4% | tile-12, top-17 (`scripts/slvt_share.py` on the routed netlists) |
+| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 (the survivor proof was cut short, see the weaknesses) | top-17 sign-off |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
 | bench coverage, lines / branches | 90% | passes in both sign-off runs | sign-off at 035cbb8 |
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` on top-16 |
+| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` on top-17 |
 
-The top's whole `signoff` run (top-16, with `--record`) ran every check in
+The top's whole `signoff` run (top-17, with `--record`) ran every check in
 both modes. Every miss stands in `signoff/pending` with its figure, and the
 other misses of the project's own checks stand there too. In func the
 top's scan inputs are not timed for setup: `scripts/check_scan_paths.py`
@@ -110,10 +115,18 @@ Listed weaknesses:
 - The tiles' registers are clocked 54 to 87 ps ahead of the top's own
   registers at SS after the top's tree (top-16's clock-tree report), as in
   top-13. Hold repair covers the paths out of the tiles.
-- The top's setup and hold ECO on the routed database (`make top-eco`)
-  repairs on nets that have no parasitics yet and lost 82 ps of setup
-  after its route on top-16, so the final database is the swap stage's
-  and the hold misses stay (design review F15).
+- The top's ECO stages judge each edit on the routed extraction, but a
+  net whose pins change is routed again as a whole. On top-17 the word
+  gate's leaf net came back with 7 to 12 fF more wire and the gate 66 ps
+  later than the ECO's estimate (design review F16); the ECO now moves
+  clock pins only between nets of 20 um or less, and its clock and slew
+  buffers still put pins on long nets.
+- The top delivers up to 149 ps of clock slew at TT to the tiles' clock
+  pins (ring 6; 157 ps at SS), and flat timing reads hold inside that tile
+  4.9 ps short. The tile's own sign-off used a sharper clock.
+- In top-17's sign-off the mutants check passed, but its proof that the
+  survivors differ at no used output ended early (its yosys process was
+  stopped with a stray synthesis run), so that proof was not made.
 - DRC at the top runs on the windows that the sign-off command draws, not
   on the whole die.
 
