@@ -145,8 +145,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test and the top's synthesis. In a
-  fresh clone of commit 3ab4486 with an empty HOME, `.ci/run` passed 15
-  checks and failed none, in about 11 minutes beside a sign-off run.
+  fresh clone of commit 595fc43 with an empty HOME, `.ci/run` passed 15
+  checks and failed none, in about 12 minutes at low priority beside a
+  twelve-thread detailed route.
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
@@ -154,9 +155,11 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   `make top-gds` runs the top to its GDS. Each stage is redone only when
   the content of its inputs changes. `build/` may be a link to a cache
   folder. Both levels end with SLVT swaps on the routed database
-  (`flow/common/vt_swap.tcl`), which keep the routed wires, and the top
-  then runs a setup and hold ECO with its incremental route (`make top-eco`,
-  `flow/top/eco.tcl` and `flow/top/eco_route.tcl`).
+  (`flow/common/vt_swap.tcl`), which keep the routed wires. The top then
+  runs two ECOs, each with its incremental route: clock, slew and hold
+  edits measured on the routed extraction (`make top-eco`,
+  `flow/top/eco.tcl`), and hold again on the extraction of that route
+  (`make top-eco-hold`, `flow/top/eco_hold.tcl`).
 - `make views` builds the hand-off views of both levels into
   `build/views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
   SPEF, SDC by mode), reusing the flow's databases where their inputs are
