@@ -108,8 +108,14 @@ TOP_CLOCK_WIRE      := 100
 # Named gates get a fixed number of delay buffers whatever their lead. The
 # AHB-Lite answer gate had three in top-15, for the read path from the
 # request register through the tiles' select, which now has a register
-# stage of its own and needs none.
-TOP_GATE_DELAYS     :=
+# stage of its own and needs none. The sequencer's word gate gets none: its
+# registers are port registers, and on the routed top they come about 37 ps
+# later against the mean than the placement estimate puts them (top-16:
+# +89.7 ps on the placement estimate of its global-route database, +126.4
+# ps at sign-off). Without a
+# delay buffer they spanned -47.3 to under +50.1 ps at SS on top-16's
+# extraction (top-17's ECO trial); with one they would reach about +87.
+TOP_GATE_DELAYS     := u_sequencer.u_gate_word.u_icg 0
 
 # HOLD MARGIN
 # Top-15 met hold by 9.6 ps at global routing with a 10 ps margin and

@@ -349,8 +349,19 @@ dict for {net_name loads} $slow_clock_pins {
     continue
   }
   set middle [list [expr {([lindex $from 0] + [lindex $centre 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $centre 1]) / 2.0}]]
+  set spread_before [spread_score [port_spread]]
   set name [eco_buffer $::env(TOP_ECO_CLOCK_BUFFER) $net $pins $middle]
   [[[[ord::get_db_block] findInst $name] findITerm Y] getNet] setSigType CLOCK
+  # A buffer that puts port registers beyond the spread limit comes out
+  # again: top-17's buffer on seven current-word registers made them later.
+  set spread_after [spread_score [port_spread]]
+  if {$spread_after > max($spread_before, $::env(TOP_ECO_PORT_SKEW))} {
+    bypass_buffer $name
+    destroy_buffer $name
+    note [format "clock net %s: %.1f ps at %d registers, a buffer would take the port registers' spread from %.1f to %.1f ps: left" \
+      $net_name $worst [llength $pins] $spread_before $spread_after]
+    continue
+  }
   incr clock_fixed [llength $pins]
   note [format "clock net %s: %.1f ps at %d registers %.0f um from %s, %s halfway" $net_name $worst [llength $pins] $reach [get_full_name $driver] $name]
 }
