@@ -240,11 +240,15 @@ runs are named by their ``+test`` argument.
      - high
      - The tree stage measures each delay buffer on the placement estimate as it goes in, stops once the gate lies
        within 25 ps of the mean, and takes out a buffer that leaves the gate further from the mean; no late gate
-       is fed from a gate's own delay buffers. On top-18's tree each of the six early gates took one buffer (the
-       word gate -41.3 to -4.9 ps). Top-17's ECO, which took the buffers out of the word gate's path on
-       top-16's routed database, is F16.
-     - Tree-stage report of top-18 (4_cts_gates.rpt); top-18 is not yet routed or signed off, so the clocks
-       check stays open in the pending list
+       is fed from a gate's own delay buffers. Each early gate then took one buffer (the word gate -41.3 to
+       -4.9 ps on the estimate). The word gate itself gets none: its far registers route about 37 ps later than
+       the estimate puts them (top-16: +89.7 ps on the placement estimate of its global-route database, +126.4
+       ps signed off), and on top-16's extraction its registers spanned -47.3 to under +50.1 ps without delay
+       buffers. That span is nearly the whole 100 ps window, so the gate's own tree is the open part. Top-17's
+       ECO, which took the buffers out of the word gate's path on top-16's routed database, is F16.
+     - Tree-stage reports of top-18 (4_cts_gates.rpt; on its clock-tree database the worst port register,
+       ``u_sequencer.word_q[38]``, lies 50.4 ps ahead of the mean on the placement estimate); top-18 is not yet
+       routed or signed off, so the clocks check stays open in the pending list
    * - F15
      - The routed ECO repaired hold on nets that had no parasitics (EST-0027, wire-load models) and placed its
        hold buffers as if free of wire. After its route, setup fell from +11.3 to -71.2 ps on the current-word

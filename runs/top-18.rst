@@ -1,0 +1,54 @@
+top-18: the top again from its clock tree (in progress)
+=======================================================
+
+Build folder ``build/top``; synthesis, floorplan and placement are top-16's
+(their stage inputs are unchanged). The clock tree and everything after it
+run again on the flow of commit c2fb6f2 (``make -o top-synth top-final`` on
+six threads, twelve for the routes).
+
+What changed from top-17, and why
+---------------------------------
+
+- The tree stage measures each gate delay buffer on the placement
+  estimate as it goes in and takes out one that overshoots (design review
+  F14). Each early gate now takes one buffer where top-16 counted one for
+  each 20 ps of lead: ``g_bank[0].u_bank.u_gate_mesh`` -33.2 to -3.5 ps,
+  ``g_bank[3].u_bank.u_gate_delay1`` -25.9 to +3.9 ps,
+  ``g_bank[3].u_bank.u_gate_field`` -26.6 to +1.6 ps,
+  ``u_gap_interpolator.u_gate_stage1`` -29.5 to -4.3 ps and
+  ``u_sums.u_gate_stage2`` -27.0 to -0.1 ps.
+- No late gate is fed from a gate's own delay buffers (top-16 had hung the
+  result gate of slot 1 on the word gate's second one).
+- The sequencer's word gate gets no delay buffer (``TOP_GATE_DELAYS``).
+- The ECO moves clock pins only between nets of at most 20 um (F16), takes
+  out a clock-slew buffer that widens the port registers' spread, and
+  buffers tile clock pins over 90 ps at SS while setup keeps its margin.
+
+First try, stopped
+------------------
+
+The first start (commit b49db14) still gave the word gate one measured
+buffer (-41.3 to -4.9 ps). Its global route ended at setup -21.7 ps and
+hold -11.4 ps at FF (one endpoint), and on the placement estimate of that
+database the worst port register lay +45.5 ps after the mean, against
++89.7 ps on the same estimate of top-16's global-route database, which
+signed off at +126.4 ps. The same branch of the word gate comes about
+37 ps later routed than estimated, so one buffer would have put it near
++83 ps. Its detailed route was killed by the kernel at 39 GB, 30 min in,
+when two timing sessions of about 5 GB each ran beside it. The word gate
+then lost its buffer, and the tree stage ran again.
+
+Clock tree of the second start
+------------------------------
+
+Five early gates delayed, 14 late gates fed early, 10,330 hold buffers
+after the tree (top-16: 9,770). The word gate stays at -41.4 ps, and on the
+placement estimate of the clock-tree database the worst port register is
+``u_sequencer.word_q[38]`` at -50.4 ps at SS. On top-16's extraction, the
+word gate's registers spanned -47.3 to under +50.1 ps without delay
+buffers (top-17's ECO trial), nearly the whole 100 ps window: the far
+branch behind ``wire11255`` alone lies some 60 ps after the rest. The
+spread inside the gate's own tree is therefore what is left to fix.
+
+Global routing, detailed routing and the ECOs follow in later sessions;
+this record grows with them.

@@ -29,9 +29,11 @@ pin onto a 100 um leaf net that the router then laid again with more wire
 (design review F14, F16). Flat timing passes setup (+12.7 ps) and misses
 hold by 4.9 ps inside ring 6's tile, whose clock pin sees 149 ps of slew
 at TT from the top. Both misses stand in `signoff/pending` with their
-figures and causes, and `runs/top-17.rst` gives the attempts. Top-18, with
-the tree stage that measures each gate delay buffer and an ECO that also
-buffers slow tile clock pins, is being built and is not signed off. The
+figures and causes, and `runs/top-17.rst` gives the attempts. Top-18,
+with the tree stage that measures each gate delay buffer and gives the
+word gate none, and an ECO that also buffers slow tile clock pins, has
+been built through its clock tree (`runs/top-18.rst`) and is not signed
+off. The
 tile's `signoff run --release` on commit c18985a ends SIGNOFF PASS with 28
 checks. No `make signoff` from a clean checkout and no release run of the
 top have been made, so release 1.0 is not made.
