@@ -6,7 +6,7 @@ three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
-the route and sign-off of top-15, F14 and F15 from top-16, and F16 from top-17. Each row gives the failing case, the fix now in
+the route and sign-off of top-15, F14 and F15 from top-16, and F16 and F17 from top-17. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -269,3 +269,13 @@ runs are named by their ``+test`` argument.
      - A net whose pins change is routed again as a whole, so the ECO moves clock pins only between nets of at
        most 20 um. The word gate's lead is now set at the tree stage (F14).
      - First ECO and final stage of top-17 (runs/top-17.rst); the clocks row of the pending list
+   * - F17
+     - The word gate's own tree spans nearly the 100 ps window. On top-17's routed top, 55 of its 64 registers sit
+       at y = 197 to 218 um and nine (``word_q[48]`` to ``word_q[56]``) at y = 80 to 83 um, about 120 um south,
+       behind two wire buffers of the 100 um clock-wire split; those nine arrive 45 to 79 ps after the rest at
+       SS.
+     - Open: the nine registers are to stand with the rest of the word, or get a branch of their own that the
+       tree stage balances.
+     - Clock arrivals of top-17's final database by register (runs/top-18.rst); the clocks row of the pending
+       list
+

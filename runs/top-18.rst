@@ -50,5 +50,15 @@ buffers (top-17's ECO trial), nearly the whole 100 ps window: the far
 branch behind ``wire11255`` alone lies some 60 ps after the rest. The
 spread inside the gate's own tree is therefore what is left to fix.
 
-Global routing, detailed routing and the ECOs follow in later sessions;
-this record grows with them.
+Where the word gate's spread comes from (review F17), read from top-17's
+final database at SS: 55 of the 64 current-word registers sit at y = 197
+to 218 um, around the gate's four leaf buffers, and arrive at 668 to
+674 ps. The other nine, ``word_q[48]`` to ``word_q[56]``, sit at y = 80
+to 83 um, about 120 um south of the gate (y = 150 um), behind the wire
+buffers ``wire11256`` and ``wire11255`` of the clock-wire split, and
+arrive at 713 to 747 ps (the last seven behind top-17's clock-slew
+buffer). The stream inputs themselves enter on the south edge (y = 0).
+Top-18 keeps top-16's placement, so the nine stay where they are.
+
+Global routing, detailed routing and the ECOs follow; this record grows
+with them.
