@@ -50,6 +50,11 @@ buffers (top-17's ECO trial), nearly the whole 100 ps window: the far
 branch behind ``wire11255`` alone lies some 60 ps after the rest. The
 spread inside the gate's own tree is therefore what is left to fix.
 
+Global routing of the second start: no overflow, setup -7.9 ps (TNS
+-52.7 ps) and hold -1.3 ps at FF on two endpoints (top-16: -28.0 ps and
++1.4 ps), 61,858 cells, 8,302.2 um2. Detailed routing followed on twelve
+threads.
+
 Where the word gate's spread comes from (review F17), read from top-17's
 final database at SS: 55 of the 64 current-word registers sit at y = 197
 to 218 um, around the gate's four leaf buffers, and arrive at 668 to
