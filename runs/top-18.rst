@@ -65,5 +65,31 @@ arrive at 713 to 747 ps (the last seven behind top-17's clock-slew
 buffer). The stream inputs themselves enter on the south edge (y = 0).
 Top-18 keeps top-16's placement, so the nine stay where they are.
 
-Global routing, detailed routing and the ECOs follow; this record grows
-with them.
+Detailed routing, swaps and the first ECO's edits
+-------------------------------------------------
+
+Detailed routing took 59.9 min on twelve threads and left no marker
+(16,278, 2,268, 1,738, 41, 8, 8, 0 over iterations 0 to 6). On the swap
+stage's extraction setup is +14.1 ps and hold -4.1 ps at FF, and no cell
+needed an SLVT swap. The first ECO then read, on that extraction::
+
+    eco: port registers before: slow -34.4 ps at u_sequencer.word_q[38], typ +30.9 ps at u_sequencer.word_q[53], fast +38.4 ps at u_sequencer.word_q[53]
+    eco: clock net clknet_leaf_12_g_bank[0].u_bank.u_gate_write.gated_clk: 72.1 ps at 3 registers 15 um from its driver, left
+    eco: clock net net11256: 77.8 ps at 1 registers, a buffer would take the port registers' spread from 38.1 to 38.1 ps: left
+    eco: 3 tile clock pins buffered (rings 0, 5 and 6: 109.4, 125.6 and 173.3 ps at SS)
+    eco: 42 nets buffered for slew
+    eco: 56 hold buffers added, 0 endpoints left
+    eco: before the route, slow: setup 14.1 ps, hold 16.3 ps / typ: hold 18.1 ps / fast: hold 8.1 ps
+
+Every port register lies within 50 ps of the mean at every corner on the
+routed extraction, before any ECO edit, with the word gate undelayed. Two
+register clock pins stay over 64.5 ps at SS: one net's pins are 15 um from
+their driver, and the buffers for ``u_regs.cfg_we[5]`` and one bank-3
+mesh register came out again because the spread was already over the
+ECO's 35 ps target (38.1 ps) and they widened it by less than 0.1 ps. The
+guard is stricter than the 50 ps limit needs; cfg_we[5] read 71.5 ps at
+TT in top-16, so the clock-slew check at TT will likely fail unless the
+guard is eased before the ECO runs again.
+
+The ECO route (``5_5_eco_route``) was stopped at its start, at the end of
+this session; it, the second hold ECO and the sign-off come next.

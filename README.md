@@ -31,9 +31,10 @@ hold by 4.9 ps inside ring 6's tile, whose clock pin sees 149 ps of slew
 at TT from the top. Both misses stand in `signoff/pending` with their
 figures and causes, and `runs/top-17.rst` gives the attempts. Top-18,
 with the tree stage that measures each gate delay buffer and gives the
-word gate none, and an ECO that also buffers slow tile clock pins, has
-been built through its clock tree (`runs/top-18.rst`) and is not signed
-off. The
+word gate none, and an ECO that also buffers slow tile clock pins, is
+routed with no marker: on its extraction setup is +14.1 ps and every port
+register lies within 38.4 ps of the mean at every corner, before any ECO.
+Its ECO routes and sign-off have not run (`runs/top-18.rst`). The
 tile's `signoff run --release` on commit c18985a ends SIGNOFF PASS with 28
 checks. No `make signoff` from a clean checkout and no release run of the
 top have been made, so release 1.0 is not made.
