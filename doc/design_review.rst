@@ -247,8 +247,9 @@ runs are named by their ``+test`` argument.
        buffers. That span is nearly the whole 100 ps window, so the gate's own tree is the open part. Top-17's
        ECO, which took the buffers out of the word gate's path on top-16's routed database, is F16.
      - Tree-stage reports of top-18 (4_cts_gates.rpt; on its clock-tree database the worst port register,
-       ``u_sequencer.word_q[38]``, lies 50.4 ps ahead of the mean on the placement estimate); top-18 is not yet
-       routed or signed off, so the clocks check stays open in the pending list
+       ``u_sequencer.word_q[38]``, lies 50.4 ps ahead of the mean on the placement estimate); top-18's routed
+       extraction puts every port register within 38.4 ps of the mean at every corner. Top-18 is not signed off,
+       so the clocks check stays open in the pending list
    * - F15
      - The routed ECO repaired hold on nets that had no parasitics (EST-0027, wire-load models) and placed its
        hold buffers as if free of wire. After its route, setup fell from +11.3 to -71.2 ps on the current-word
