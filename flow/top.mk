@@ -193,9 +193,13 @@ top-swap: top-route
 #   reads each pin's worst corner, SS. Top-16's eight pins over the limit
 #   read 65.0 to 74.5 ps at SS, and of the pins under it only
 #   g_bank[0].u_bank.write_q[154] (55.9 ps at TT, 68.9 at SS) reads more
-#   than 64.5 ps at SS. A tile's clock pin over TOP_ECO_TILE_CLOCK_SLEW ps
-#   at SS gets one too while setup keeps its margin (top-17: 149 ps at TT
-#   at ring 6, and flat hold -4.9 ps inside it);
+#   than 64.5 ps at SS. In top-18 that pin read 60.1 ps at TT (72.1 at SS)
+#   15 um from its leaf buffer, so the reach is 10 um. A tile's clock pin
+#   over TOP_ECO_TILE_CLOCK_SLEW ps at SS gets one too while setup keeps
+#   its margin (top-17: 149 ps at TT at ring 6, and flat hold -4.9 ps
+#   inside it). A clock-slew buffer stays
+#   only while the port registers keep within TOP_ECO_PORT_GUARD ps of the
+#   mean, or no further out than before it;
 # - clock gates move past delay or tree buffers, or get a delay buffer, one
 #   change at a time, until the port registers lie within
 #   TOP_ECO_PORT_SKEW ps of the mean at every corner (at most
@@ -217,10 +221,11 @@ TOP_ECO_HOLD_ROUNDS    := 8
 TOP_ECO_HOLD_BUFFER    := BUFx2_ASAP7_75t_L
 TOP_ECO_SKEW_BUFFERS   := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 TOP_ECO_PORT_SKEW      := 35
+TOP_ECO_PORT_GUARD     := 45
 TOP_ECO_GATE_ROUNDS    := 6
 TOP_ECO_MOVE_SPAN      := 20
 TOP_ECO_CLOCK_SLEW     := 64.5
-TOP_ECO_CLOCK_REACH    := 20
+TOP_ECO_CLOCK_REACH    := 10
 TOP_ECO_TILE_CLOCK_SLEW := 90
 TOP_ECO_CLOCK_BUFFER   := BUFx8_ASAP7_75t_L
 TOP_ECO_SLEW           := 290
@@ -233,7 +238,7 @@ TOP_ECO_VARS = CORNERS='slow typ fast' \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	TOP_ECO_HOLD_CORNERS='$(TOP_ECO_HOLD_CORNERS)' TOP_ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) \
 	TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_SKEW_BUFFERS='$(TOP_ECO_SKEW_BUFFERS)' \
-	TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_GATE_ROUNDS=$(TOP_ECO_GATE_ROUNDS) TOP_ECO_MOVE_SPAN=$(TOP_ECO_MOVE_SPAN) \
+	TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_PORT_GUARD=$(TOP_ECO_PORT_GUARD) TOP_ECO_GATE_ROUNDS=$(TOP_ECO_GATE_ROUNDS) TOP_ECO_MOVE_SPAN=$(TOP_ECO_MOVE_SPAN) \
 	TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH) TOP_ECO_TILE_CLOCK_SLEW=$(TOP_ECO_TILE_CLOCK_SLEW) \
 	TOP_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) TOP_ECO_SLEW=$(TOP_ECO_SLEW) \
 	TOP_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) TOP_ECO_REPEATER_REACH=$(TOP_ECO_REPEATER_REACH)

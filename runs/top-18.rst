@@ -92,4 +92,25 @@ TT in top-16, so the clock-slew check at TT will likely fail unless the
 guard is eased before the ECO runs again.
 
 The ECO route (``5_5_eco_route``) was stopped at its start, at the end of
-this session; it, the second hold ECO and the sign-off come next.
+that session.
+
+Second ECO start
+----------------
+
+On the swap stage's extraction at TT (the sign-off's single-corner
+session) two register clock pins were over the 60 ps limit:
+``u_regs.cfg_we[5]`` at 75.5 ps and ``g_bank[0].u_bank.write_q[154]`` at
+60.1 ps. The ECO's clock-slew buffer now stays while the port registers
+keep within 45 ps of the mean (``TOP_ECO_PORT_GUARD``; the limit is 50,
+and top-17's route moved the spread by about 5 ps after its estimate) or
+no further out than before it, and pins 10 um or more from their driver
+qualify (``TOP_ECO_CLOCK_REACH``, was 20). The ECO then ran again on the
+same extraction::
+
+    eco: clock net clknet_leaf_12_g_bank[0].u_bank.u_gate_write.gated_clk: 72.1 ps at 3 registers 15 um from its driver, eco_123344 halfway
+    eco: clock net clknet_2_2__leaf_g_bank[3].u_bank.mesh_clk: 64.5 ps at 1 registers 81 um from its driver, eco_223345 halfway
+    eco: clock net net11256: 77.8 ps at 1 registers 100 um from wire11261/Y, eco_323346 halfway
+    eco: 5 clock pins buffered
+    eco: 3 tile clock pins buffered (rings 0, 5 and 6: 109.4, 125.6 and 173.3 ps at SS, 27.8 to 28.7 ps after)
+    eco: port registers at the end: slow -34.4 ps at u_sequencer.word_q[38], typ +30.8 ps at u_sequencer.word_q[53], fast +38.4 ps at u_sequencer.word_q[53]
+    eco: 42 nets buffered for slew

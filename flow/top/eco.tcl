@@ -352,10 +352,14 @@ dict for {net_name loads} $slow_clock_pins {
   set spread_before [spread_score [port_spread]]
   set name [eco_buffer $::env(TOP_ECO_CLOCK_BUFFER) $net $pins $middle]
   [[[[ord::get_db_block] findInst $name] findITerm Y] getNet] setSigType CLOCK
-  # A buffer that puts port registers beyond the spread limit comes out
-  # again: top-17's buffer on seven current-word registers made them later.
+  # A buffer that puts port registers beyond TOP_ECO_PORT_GUARD ps of the
+  # mean comes out again: top-17's buffer on seven current-word registers
+  # made them later. The guard is the limit (50) less what the route took
+  # from the spread in top-17, not the balancing target TOP_ECO_PORT_SKEW:
+  # with that, top-18's ECO left u_regs.cfg_we[5] at 77.8 ps of clock slew
+  # at SS, because the spread was 38.1 ps before and after its buffer.
   set spread_after [spread_score [port_spread]]
-  if {$spread_after > max($spread_before, $::env(TOP_ECO_PORT_SKEW))} {
+  if {$spread_after > max($spread_before, $::env(TOP_ECO_PORT_GUARD))} {
     bypass_buffer $name
     destroy_buffer $name
     note [format "clock net %s: %.1f ps at %d registers, a buffer would take the port registers' spread from %.1f to %.1f ps: left" \
