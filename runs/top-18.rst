@@ -114,3 +114,28 @@ same extraction::
     eco: 3 tile clock pins buffered (rings 0, 5 and 6: 109.4, 125.6 and 173.3 ps at SS, 27.8 to 28.7 ps after)
     eco: port registers at the end: slow -34.4 ps at u_sequencer.word_q[38], typ +30.8 ps at u_sequencer.word_q[53], fast +38.4 ps at u_sequencer.word_q[53]
     eco: 42 nets buffered for slew
+
+The first ECO added 5 register clock buffers, 3 tile clock buffers, 42
+slew buffers and 53 hold buffers (101 cells new or moved, 183 nets routed
+again), with hold +8.1 ps at FF before its route. Its route
+(``5_5_eco_route``, twelve threads) took 46.1 min and left 3 markers after
+iterations 0 to 5 (3,413, 1,154, 1,117, 6, 5, 3), which the second route
+takes up.
+
+Second ECO, on the extraction of the first one's route::
+
+    eco_hold: extracted, slow: setup 13.6 ps, hold -1.4 ps
+    eco_hold: extracted, typ: setup 198.6 ps, hold 2.6 ps
+    eco_hold: extracted, fast: setup 241.7 ps, hold -5.6 ps
+    eco_hold: 277 port registers of clk: slow -33.9 ps at u_sequencer.word_q[38], typ +31.1 ps at u_sequencer.word_q[53], fast +38.5 ps at u_sequencer.word_q[53]
+    eco_hold: 0 register clock pins over 64.5 ps at the slow corner
+    eco_hold: 0 data pins over 320 ps
+    eco_hold: 52 hold buffers added, 0 endpoints left
+    eco_hold: before the route, slow: setup 13.6 ps, hold 12.8 ps / typ: hold 15.2 ps / fast: hold 8.1 ps
+
+The route moved the spread by 0.5 ps at most. Hold at FF fell from +8.1 to
+-5.6 ps, on 30 of the current word's data inputs: their stream inputs
+enter at the south edge, and the route laid the nets again around the new
+cells. One endpoint, ``g_bank[0].u_bank.radial_nu[52]`` (scan input), read
+-10.3 ps after its first hold buffer, whose new net the extraction does
+not hold yet; two more buffers brought it to +12.9 ps.
