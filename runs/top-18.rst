@@ -137,5 +137,5 @@ The route moved the spread by 0.5 ps at most. Hold at FF fell from +8.1 to
 -5.6 ps, on 30 of the current word's data inputs: their stream inputs
 enter at the south edge, and the route laid the nets again around the new
 cells. One endpoint, ``g_bank[0].u_bank.radial_nu[52]`` (scan input), read
--10.3 ps after its first hold buffer, whose new net the extraction does
-not hold yet; two more buffers brought it to +12.9 ps.
+-10.3 ps after its first hold buffer (the cause was not read); two more
+buffers brought it to +12.9 ps.
