@@ -60,3 +60,4 @@ top-18,top,grt,-21.7,-162.9,-11.4,0,,8313.6,61995,b49db14
 top-18,top,grt,-7.9,-52.7,-1.3,0,,8302.2,61858,c2fb6f2
 top-18,top,route,14.1,0,-4.1,0,0,,,c2fb6f2
 top-18,top,eco,14.1,0,8.1,0,,,,c2fb6f2
+top-18,top,final,13.7,0,8.4,0,0,8317.1,62011,891e612

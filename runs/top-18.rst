@@ -139,3 +139,46 @@ enter at the south edge, and the route laid the nets again around the new
 cells. One endpoint, ``g_bank[0].u_bank.radial_nu[52]`` (scan input), read
 -10.3 ps after its first hold buffer (the cause was not read); two more
 buffers brought it to +12.9 ps.
+
+The second route (``5_8_eco_hold_route``, twelve threads) took 45.1 min and
+left no marker (698, 638, 636, 3, 3, 0). The final stage reads, with the
+flow's constraints (hold in the flow mode, which is stricter than func)::
+
+    cells 62011, flops 6541, SLVT 1,076 (1.7%), cell area 8,317.1 um2
+    setup_wns_slow_ps 13.7, hold_wns_slow_ps 12.8
+    setup_wns_fast_ps 241.8, hold_wns_fast_ps 8.4
+
+Checks on the final database before sign-off
+--------------------------------------------
+
+One OpenROAD session a corner, as sign-off reads them, on the final
+extraction and the functional constraints:
+
+=======  ==========================  =====================  ===============  =============
+corner   worst port register         clock pins over 60 ps  pins over 320    setup / hold
+=======  ==========================  =====================  ===============  =============
+SS       -33.8 ps (word_q[38])       2 (61.0 ps worst)      0                +13.7 / +12.8
+TT       +31.1 ps (word_q[53])       0 (57.6 ps worst)      0                +181.5 / +15.2
+FF       +38.5 ps (word_q[53])       0 (57.6 ps worst)      0                +234.4 / +8.4
+=======  ==========================  =====================  ===============  =============
+
+The clock slew limit applies at TT. The tiles' clock pins read 32.5 to
+86.1 ps at SS and 21.3 to 74.1 ps at FF; the three that the ECO buffered
+(rings 0, 5 and 6) came out at 58.2, 67.7 and 70.5 ps at SS after the
+route, against 28 ps on the ECO's estimate.
+
+Flat timing (``scripts/flat_timing.sh``) on the flow's final netlist and
+extraction, with tile-12's sign-off netlist and parasitics, misses both
+ways: setup -27.5 ps at SS and hold -1.1 ps at FF.
+
+- Setup: ``u_regs.cfg_addr[2]`` into ring 3's ``u_config.address_q[2]``.
+  The configuration broadcast reaches the tile's ``cfg_addr[2]`` pin with
+  235 ps of slew at SS (under the 320 ps limit). The tile's slow view gives
+  that pin one scalar setup value (-2.88 ps for a falling input), measured
+  with a BUFx4 driving the pin, and the top's timing through the view
+  reads +13.7 ps. In the flat netlist the first of the tile's eight hold
+  buffers behind the pin takes 67.6 ps with that slew, about 45 ps more
+  than with a sharp one.
+- Hold: inside ring 11's tile, ``u_lookup.nu_s8_q[9]`` into the scan input
+  of ``update_valid_q[8]``, with 74.1 ps of clock slew at FF at the tile's
+  clk pin. The tile's own sign-off, with a BUFx4 on clk, has +2.1 ps there.
