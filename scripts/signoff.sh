@@ -6,7 +6,13 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 cores=${SIGNOFF_CORES:-14}
 # SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
-release=${SIGNOFF_RELEASE:+--release}
+# A release run compares its figures with runs/signoff.csv and may not write
+# it, so the record comes from an earlier run without SIGNOFF_RELEASE.
+if [[ -n ${SIGNOFF_RELEASE:-} ]]; then
+    mode=--release
+else
+    mode=--record
+fi
 mkdir -p "$out"
 missed=()
 
@@ -24,7 +30,7 @@ check() {
 signed_off() {
     local config="$1"
     local folder="$2"
-    signoff run "$config" --record $release -j "$cores" --out "$folder" | tee "$folder.out"
+    signoff run "$config" $mode -j "$cores" --out "$folder" | tee "$folder.out"
     grep -q '^SIGNOFF PASS' "$folder.out"
 }
 
