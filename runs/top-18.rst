@@ -182,3 +182,33 @@ ways: setup -27.5 ps at SS and hold -1.1 ps at FF.
 - Hold: inside ring 11's tile, ``u_lookup.nu_s8_q[9]`` into the scan input
   of ``update_valid_q[8]``, with 74.1 ps of clock slew at FF at the tile's
   clk pin. The tile's own sign-off, with a BUFx4 on clk, has +2.1 ps there.
+
+Sign-off
+--------
+
+``signoff run signoff/fse_top.toml --record -j 12`` on commit ca9c94e
+(13 files: the final database, netlist and GDS of this run) ends::
+
+    SIGNOFF PASS fse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its verdict lines are in ``runs/top-18/signoff_summary.txt``. By class,
+against top-17's sign-off:
+
+======================================  ==============================  ==============================
+item                                    top-17                          top-18
+======================================  ==============================  ==============================
+setup, SS                               +12.7 ps                        +13.7 ps (cfg_addr[2] into ring 3)
+hold, FF                                +6.2 ps                         +8.4 ps (ring 9's tout_data[11] into bank 2)
+port registers of clk from the mean     106.1 / 96.7 / 90.7 ps, 9 over  33.8 / 31.1 / 38.5 ps, 0 over
+(SS / TT / FF, limit 50)
+clock slew at TT (limit 60)             59.2 ps                         57.6 ps (word_q[53])
+data pin slew (limit 320)               passes                          290.8 ps worst (ring 4's cfg_wdata[7], SS)
+IR drop, VDD / VSS (limit 1.5%)         1.38%                           1.379% / 0.797%
+power at TT, workload                   85.3 mW                         85.13 mW (76.20 mW tiles and SRAMs)
+DRC, kit's deck                         387 of 1,935 windows            387 of 1,935 windows, 0 violations
+routing, LVS, gate-level simulation     pass                            pass
+bench mutants (top)                     30 of 30, 19 of 20 control      pass; survivor 104 (control) as before
+======================================  ==============================  ==============================
+
+The mutants check's proof that the survivor reaches no used output ran to
+its end in this run.
