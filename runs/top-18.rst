@@ -210,5 +210,7 @@ routing, LVS, gate-level simulation     pass                            pass
 bench mutants (top)                     30 of 30, 19 of 20 control      pass; survivor 104 (control) as before
 ======================================  ==============================  ==============================
 
-The mutants check's proof that the survivor reaches no used output ran to
-its end in this run.
+In the mutants check, the yosys run of the survivor proof ended normally
+this time (its log closes with yosys's time summary), and it proved no
+survivor equivalent: survivor 104 stays listed with the reason in the
+README.
