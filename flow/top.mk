@@ -37,7 +37,7 @@ TOP_RUN = $(TOP_ORFS) \
 
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-image top-ci
+.PHONY: top-eco-tile top-synth top-floorplan top-place top-bumps top-image top-ci
 .PHONY: top-cts top-global-route top-route top-swap top-eco top-eco-hold top-final top-gds top-route-image
 
 top-synth:
@@ -272,8 +272,34 @@ top-eco-hold: top-eco
 		$(TOP_RUN)/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route \
 		TOP_ECO2_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
-top-final: top-eco-hold
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_8_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+# TILE PIN ECO ON THE HOLD ECO'S ROUTE
+# Flat timing of top-18 missed where the tile's view and the flat netlist
+# part ways at the tile's pins (flow/top/eco_tile.tcl): each tile clk pin
+# over TOP_ECO3_TILE_CLOCK_SLEW ps at SS gets its driver
+# TOP_ECO3_TILE_SIDE um beside it, and the buffers and inverters that
+# drive a tile input over TOP_ECO3_TILE_INPUT_SLEW ps at SS become SLVT.
+# The tile's own sign-off drives its pins with a BUFx4 (about 35 ps at SS
+# into the 12.7 fF clk pin).
+TOP_ECO3_TILE_CLOCK_SLEW := 50
+TOP_ECO3_TILE_INPUT_SLEW := 200
+TOP_ECO3_TILE_SIDE       := 3
+
+top-eco-tile: top-eco-hold
+	$(TOP_STAGE) 5_9_eco_extract --inputs $(TOP_BUILD)/5_8_eco.odb flow/top/eco_tile_extract.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_9_eco.spef -- \
+		$(TOP_RUN)/eco_tile_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_extract
+	$(TOP_STAGE) 5_10_eco_tile --inputs $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/5_9_eco.spef flow/top/eco_tile.tcl flow/top/reports.tcl \
+		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_10_eco_placed.odb -- \
+		$(TOP_RUN)/eco_tile.tcl RUN_LOG_NAME_STEM=5_10_eco_tile $(TOP_ECO_VARS) \
+		TOP_ECO3_TILE_CLOCK_SLEW=$(TOP_ECO3_TILE_CLOCK_SLEW) TOP_ECO3_TILE_INPUT_SLEW=$(TOP_ECO3_TILE_INPUT_SLEW) \
+		TOP_ECO3_TILE_SIDE=$(TOP_ECO3_TILE_SIDE)
+	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb flow/top/eco_tile_route.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_11_eco.odb -- \
+		$(TOP_RUN)/eco_tile_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route \
+		TOP_ECO2_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
+
+top-final: top-eco-tile
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_11_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final
 

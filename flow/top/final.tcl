@@ -1,7 +1,7 @@
 source $::env(TOP_ROOT)/flow/top/open.tcl
 source $::env(TOP_ROOT)/flow/top/reports.tcl
 set ::clock_tree_built 1
-top_open $::env(TOP_BUILD)/5_8_eco.odb
+top_open $::env(TOP_BUILD)/5_11_eco.odb
 set_propagated_clock [all_clocks]
 global_connect
 
