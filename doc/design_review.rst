@@ -6,7 +6,8 @@ three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
-the route and sign-off of top-15, F14 and F15 from top-16, and F16 and F17 from top-17. Each row gives the failing case, the fix now in
+the route and sign-off of top-15, F14 and F15 from top-16, F16 and F17 from top-17, and F18 to F20
+from top-18. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -248,8 +249,8 @@ runs are named by their ``+test`` argument.
        ECO, which took the buffers out of the word gate's path on top-16's routed database, is F16.
      - Tree-stage reports of top-18 (4_cts_gates.rpt; on its clock-tree database the worst port register,
        ``u_sequencer.word_q[38]``, lies 50.4 ps ahead of the mean on the placement estimate); top-18's routed
-       extraction puts every port register within 38.4 ps of the mean at every corner. Top-18 is not signed off,
-       so the clocks check stays open in the pending list
+       extraction puts every port register within 38.4 ps of the mean at every corner, and its sign-off passes
+       the clocks check: 33.8, 31.1 and 38.5 ps at SS, TT and FF, none of 274 over (runs/top-18.rst)
    * - F15
      - The routed ECO repaired hold on nets that had no parasitics (EST-0027, wire-load models) and placed its
        hold buffers as if free of wire. After its route, setup fell from +11.3 to -71.2 ps on the current-word
@@ -275,8 +276,35 @@ runs are named by their ``+test`` argument.
        at y = 197 to 218 um and nine (``word_q[48]`` to ``word_q[56]``) at y = 80 to 83 um, about 120 um south,
        behind two wire buffers of the 100 um clock-wire split; those nine arrive 45 to 79 ps after the rest at
        SS.
-     - Open: the nine registers are to stand with the rest of the word, or get a branch of their own that the
-       tree stage balances.
-     - Clock arrivals of top-17's final database by register (runs/top-18.rst); the clocks row of the pending
-       list
-
+     - Without the word gate's delay buffers (F14) the spread fits: top-18 signs off with the word's registers
+       from -33.8 ps (``word_q[38]``, SS) to +38.5 ps (``word_q[53]``, FF) of the mean. The nine registers still
+       stand apart, and they are the latest port registers at TT and FF, so they are the first to go if the
+       tree moves; grouping them with the rest of the word is not done.
+     - Clock arrivals of top-17's final database by register (runs/top-18.rst); top-18's clocks check
+   * - F18
+     - Flat timing of top-18 missed setup by 27.5 ps at SS on ``u_regs.cfg_addr[2]`` into the configuration
+       registers of rings 3 and 2, where the top's own timing through the tile's view read +13.7 ps. The
+       configuration broadcast reaches the tile pins with up to 235 ps of slew (within the 320 ps limit), the
+       view's input constraints are single values measured with a BUFx4 at the pin, and in the flat netlist the
+       first of the tile's buffers behind the pin took 67.6 ps instead of about 22 ps.
+     - medium
+     - The tile pin ECO stage (``flow/top/eco_tile.tcl``) makes the buffers and inverters that drive a tile
+       input over 200 ps at SS SLVT. The lasting fix is a tile view whose input constraints follow the input
+       slew, or a top that holds tile inputs near the view's slew.
+     - ``scripts/flat_timing.sh`` on top-18 (runs/top-18.rst)
+   * - F19
+     - Flat timing of top-18 missed hold by 1.1 and 0.6 ps at FF inside rings 11 and 2, on scan inputs of
+       ``update_valid_q[8]``, which the tile's own sign-off passes (+2.1 ps). The tile is signed off with a BUFx4
+       driving its 12.7 fF clk pin; the top delivers 66 to 74 ps of clock slew at FF to those pins (81 to 86 ps
+       at SS), and the tile's internal skew on that path grows with it (top-17: -4.9 ps in ring 6 at 149 ps).
+     - medium
+     - The tile pin ECO gives every tile clk pin over 50 ps at SS its driver 3 um beside it. The lasting fix is a
+       tile signed off with the clock slew that the top delivers, and the hold margin that flat timing needs.
+     - ``scripts/flat_timing.sh`` on top-18 (runs/top-18.rst)
+   * - F20
+     - The first ECO put each slow tile clk pin's buffer halfway to the pin's driver. Its estimate gave 28 ps
+       at the pin, but after the route rings 0, 5 and 6 read 58 to 71 ps at SS: the buffers stood 25 to 40 um
+       from a pin of 12.7 fF.
+     - low
+     - The tile pin ECO moves such a buffer beside the pin (F19).
+     - Tile clock pins of top-18's final database, one session at SS (runs/top-18.rst)

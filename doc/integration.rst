@@ -8,8 +8,10 @@ and M9. These notes are for the chip team that instances it. Ports and
 registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
 Unless stated otherwise, figures come from the routed tile of run tile-12 and
-the routed top of run top-16, which is built on tile-12's views. The tile is
-signed off and the top is not: its open items are listed in the README.
+the routed top of run top-18, which is built on tile-12's views. Both levels
+end SIGNOFF PASS in their sign-off runs. The project's own flat timing of the
+whole block misses by a few picoseconds on four endpoints (see "What was run"
+and the README's pending list).
 
 Views
 -----
@@ -59,9 +61,13 @@ Notes on the views:
 * The arcs of ``scan_in[7:0]`` and ``scan_out[7:0]`` pass through the tiles
   and rest on the tile's timing model, so they are estimates.
 
-We read the views back once: the top's netlist with its SS parasitics, its
-functional constraints and the tile's SS model give the same worst slack at
-SS as sign-off (setup +11.3 ps, hold +11.8 ps at SS, top-16).
+The sessions that wrote the top's models read, with the clock pins
+undriven, setup +13.7 ps and hold +12.8 ps at SS, setup +153.0 ps and hold
++17.2 ps at TT, and setup +216.1 ps and hold +8.4 ps at FF (top-18). At SS
+and FF these equal the top's sign-off (+13.7 ps setup at SS, +8.4 ps hold at
+FF). The read-back of the written views in a fresh session was made on
+top-16 (setup +11.3 ps, hold +11.8 ps at SS, equal to its sign-off) and was
+not repeated on top-18.
 
 Floorplan and pins
 ------------------
@@ -140,24 +146,26 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
 its own launching and capturing registers at the block's mean. The figures
 below are measured from an undriven clock pin, as the models are written.
 Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
-arrival later by that buffer's delay (clk at SS: 637.5 ps).
+arrival later by that buffer's delay (mean at SS: clk 632.1 ps, hclk
+295.7 ps, top-18 sign-off).
 
 =======  ===========  ==============================  ===========  ==============================
 corner   clk mean     clk port registers (278),       hclk mean    hclk port registers (94),
                       mean, earliest to latest                     mean, earliest to latest
 =======  ===========  ==============================  ===========  ==============================
-SS       623.6 ps     651.0, 592.9 to 750.0 ps        278.6 ps     280.9, 259.8 to 285.9 ps
-TT       473.1 ps     494.7, 446.8 to 582.9 ps        221.6 ps     223.2, 207.8 to 227.2 ps
-FF       388.1 ps     405.6, 364.7 to 487.4 ps        190.1 ps     191.3, 179.2 to 194.7 ps
+SS       617.9 ps     613.5, 584.0 to 646.7 ps        278.1 ps     280.6, 258.2 to 286.2 ps
+TT       468.8 ps     466.1, 448.0 to 499.9 ps        221.2 ps     223.0, 206.5 to 227.3 ps
+FF       384.5 ps     382.5, 363.8 to 423.0 ps        189.7 ps     191.1, 178.0 to 194.6 ps
 =======  ===========  ==============================  ===========  ==============================
 
-(top-16, sessions of ``make views``.) Seen from the clock pin at SS, a
-current word must therefore reach its pins 623.6 + 450 = 1073.6 ps after its
-launching edge reaches the clock pin, and a result is valid at its pins
-623.6 + 600 = 1223.6 ps after its launching edge. The port registers of ``clk`` should lie
-within 50 ps of the mean at every corner. In top-16 they reach 126.4 ps at SS at sign-off (the current-word
-registers behind the sequencer's word gate come late), which is an open
-sign-off item.
+(top-18, sessions of ``make views`` on commit ca9c94e.) Seen from the
+clock pin at SS, a current word must therefore reach its pins
+617.9 + 450 = 1067.9 ps after its launching edge reaches the clock pin, and
+a result is valid at its pins 617.9 + 600 = 1217.9 ps after its launching
+edge. The port registers of ``clk`` lie within 50 ps of the mean at every
+corner: at top-18's sign-off the farthest is 33.8 ps before it at SS
+(``u_sequencer.word_q[38]``), and 31.1 and 38.5 ps after it at TT and FF
+(``u_sequencer.word_q[53]``). Those of ``hclk`` lie within 19.9 ps.
 
 Resets
 ------
@@ -210,7 +218,7 @@ chains   clock   contents                           flops   output
 11       hclk    AHB-Lite port flops                106     not inverted
 =======  ======  =================================  ======  ==================
 
-(Lengths from the scan shift simulation of top-16.) The ASAP7 scan flop has only an
+(Lengths from the scan shift simulation of top-18 in release 1.0.) The ASAP7 scan flop has only an
 inverting output, so data inverts at every flop, and the last column gives
 the sense of a whole chain.
 
@@ -234,23 +242,25 @@ under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
 figure                      limit        measured                           run
 ==========================  ===========  =================================  =========
 IR drop in a tile           0.5%         0.09% (VDD)                        tile-12
-IR drop in the top          1.5%         1.38% VDD                          top-16
-power at TT, workload test               85.3 mW in all                     top-16
+IR drop in the top          1.5%         1.379% VDD, 0.797% VSS             top-18
+power at TT, workload test               85.13 mW in all                    top-18
 tile power at TT                         2.715 mW each                      tile-12
 ==========================  ===========  =================================  =========
 
 The power comes from the bench's sustained workload at TT. Of the top's
-84.8 mW, 76.2 mW is in the tiles and SRAMs. It rests on stated figures (2.8 mW
+85.13 mW, 76.20 mW is in the tiles and SRAMs. It rests on stated figures (2.8 mW
 a tile, the tile's own figure rounded up, and the specification's 2.5 mW an
 SRAM) and on the SRAM's typical model, so it is an estimate, and so are the
-IR-drop figures of the top. The top's own logic takes the other 8.6 mW.
+IR-drop figures of the top. The top's own logic takes the other 8.93 mW
+(clock 4.49 mW, registers 1.50 mW, logic 2.93 mW; top-18 sign-off).
 
 Performance
 -----------
 
 The bench's workload test measures a substep of 147 cycles (limit 150) and a
-step of six substeps of 888 cycles (limit 1000) at the ports, in the top-16
-sign-off run on commit 035cbb8.
+step of six substeps of 888 cycles (limit 1000) at the ports
+(``FIGURE substep_cycles`` and ``step_cycles``), in the top-18 sign-off run
+on commit ca9c94e; the RTL is that of every run since commit e0a068f.
 
 Slice placement script
 ----------------------
@@ -304,19 +314,24 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
-* ``make views`` on the databases of tile-12 and top-16, with the flow stages
-  taken as they stood: every view of both levels was built, in 3.6 minutes and
-  1.7 GB at most. A second run kept every stage.
-* The read-back of the views described above, and the keep-out check with
-  its failing case.
-* The slice check on tile-12, again on the routed tile.
+* ``SIGNOFF_RELEASE=1 make signoff`` in a clean working tree of commit
+  b3dcbaf (release 1.0), with the build folder of tile-12 and top-18: every
+  flow stage kept its output, ``signoff run --release`` ended SIGNOFF PASS
+  on both levels, ``make views`` built every view of both levels (its
+  stages found their inputs unchanged from the ``make views`` run of
+  commit ca9c94e, which took a few minutes on two threads), and every own
+  check passed except flat timing.
+* The keep-out check with its failing case, and the slice check on
+  tile-12, again on the routed tile.
+* The read-back of the views described above, on top-16.
 
 What was not run:
 
-* ``make views`` from a clean checkout. It rebuilds both levels, which takes
-  hours. Its order of stages was checked with ``make -n``.
-* No chip-level tool has placed ``fse_top`` from these views, and the timing
-  models were not compared with flat timing of the whole block, which misses
-  its hold target in top-16 (the README lists it).
+* ``make views`` or ``make signoff`` from an empty build folder. They
+  rebuild both levels, which takes hours.
+* No chip-level tool has placed ``fse_top`` from these views. The top's
+  timing models were not compared with flat timing of the whole block,
+  which misses by 27.5 ps of setup into ring 3 and 1.1 ps of hold inside
+  ring 11 in release 1.0 (the README lists it).
 * The hand-off GDS was not checked beyond the top's sign-off run, whose DRC
   covered 387 of the die's 1,935 windows. The SRAM cells in it are empty.

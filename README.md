@@ -9,35 +9,43 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-17](runs/fse_top_route.png)
+![Routed top, run top-18](runs/fse_top_route.png)
 
 ![Routed tile, run tile-12](runs/fse_tile_route.png)
 
-**Status: the tile is signed off; the top is not.** The tile's whole
-`signoff` run on the current limits ends SIGNOFF PASS with 27 checks
-(tile-12's layout, run again for top-16 at commit 035cbb8): setup +7.4 ps
-and hold +2.1 ps at sign-off. The top (run top-17: top-16's routed
-database with the two ECO stages of commit 3983cc4, sign-off at 4d4e79e)
-routes with no marker, and its whole `signoff` run ends SIGNOFF OPEN with
-28 checks passed: setup +12.7 ps, hold +6.2 ps at FF, every pin within its
-slew limit, clock slew 59.2 ps at TT, LVS, DRC, IR drop, power,
-gate-level simulation, the bench and its mutants among them. It stays
-open on one class, clocks: nine current-word port registers lie 106.1 ps
-after the mean clock arrival at SS, against 50 ps, because the ECO that
-took the word gate's surplus delay buffers out of its path moved its clock
-pin onto a 100 um leaf net that the router then laid again with more wire
-(design review F14, F16). Flat timing passes setup (+12.7 ps) and misses
-hold by 4.9 ps inside ring 6's tile, whose clock pin sees 149 ps of slew
-at TT from the top. Both misses stand in `signoff/pending` with their
-figures and causes, and `runs/top-17.rst` gives the attempts. Top-18,
-with the tree stage that measures each gate delay buffer and gives the
-word gate none, and an ECO that also buffers slow tile clock pins, is
-routed with no marker: on its extraction setup is +14.1 ps and every port
-register lies within 38.4 ps of the mean at every corner, before any ECO.
-Its ECO routes and sign-off have not run (`runs/top-18.rst`). The
-tile's `signoff run --release` on commit c18985a ends SIGNOFF PASS with 28
-checks. No `make signoff` from a clean checkout and no release run of the
-top have been made, so release 1.0 is not made.
+**Status: both levels are signed off; the project's own flat timing of the
+whole block misses on four endpoints.** The tile (tile-12) ends SIGNOFF
+PASS with 27 checks in its recorded run and 28 in its release run: setup
++7.4 ps and hold +2.1 ps at FF. The top (run top-18, flow of commit
+891e612) routes with no marker and its recorded `signoff` run on commit
+ca9c94e ends SIGNOFF PASS with 29 checks: setup +13.7 ps at SS, hold
++8.4 ps at FF, the port registers of `clk` within 38.5 ps of the mean
+clock arrival at every corner (limit 50), clock slew 57.6 ps at TT (limit
+60), every pin within 320 ps, IR drop 1.379%, 85.13 mW at TT, DRC, LVS,
+gate-level simulation, the bench and its mutants among them.
+`runs/top-18.rst` gives the run and the checks before sign-off.
+
+Flat timing (`scripts/flat_timing.sh`, both netlists with their own
+parasitics) misses: setup -27.5 ps at SS on `u_regs.cfg_addr[2]` into the
+configuration registers of rings 2 and 3, and hold -1.1 ps at FF inside
+rings 11 and 2 (release 1.0's flat timing on the sign-off runs'
+parasitics; the flow's final extraction of top-18 gave the same). Both
+come from where the tile's timing view and the flat netlist part ways: the
+view's input constraints are single values measured with a BUFx4 driving
+the pin, while the configuration
+broadcast reaches the tile pins with up to 235 ps of slew; and the tile's
+own sign-off drives its clock with a BUFx4, while the top delivers up to
+74 ps of clock slew at FF to some tile clock pins. The miss stands in
+`signoff/pending` with its figures.
+
+**Release 1.0 is made from commit b3dcbaf** (`runs/release-1.0.rst`).
+`SIGNOFF_RELEASE=1 make signoff`, in a clean working tree of that commit
+with the build folder of the runs above (every flow stage kept), ended
+SIGNOFF PASS on `fse_tile` (28 checks) and on `fse_top` (30 checks) under
+the release bars, built the hand-off views, and passed every own check
+but one: flat timing missed as above (`signoff: 1 missed: flat-timing`).
+Its figures are the release's. A third ECO at the tile pins, aimed at the
+flat-timing misses, came after the release (`runs/top-19.rst`).
 
 The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
 freeze"), after it was reopened for the top's tile read stage and stator
@@ -56,33 +64,33 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | tile static IR drop | 0.5% | 0.09% (VDD), fed at the tile's M5 pins | tile-12 layout, sign-off at 035cbb8 |
 | tile power, TT, workload test | | 2.716 mW | tile-12 layout, sign-off at 035cbb8 |
 | tile die area | at most 8,470 um2 | 8,468.2 um2 (130.14 x 65.07 um), 37,484 cells | tile-12 |
-| top setup at 1.0 GHz, sign-off | WNS >= 0 | +12.7 ps | top-17 sign-off, 4d4e79e |
-| top hold, sign-off, FF | >= 0 | +6.2 ps at FF, +16.0 ps at TT | top-17 sign-off |
-| top pin slew | 320 ps | passes at every corner (top-16: 17 spine pins up to 374.8 ps) | top-17 sign-off |
-| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 106.1 ps at SS, 9 of 274 over (word gate) / 59.2 ps | top-17 sign-off |
-| top detailed route | no marker | none | top-17 (both ECO routes: 4 markers after the first, none after the second) |
-| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-17 sign-off |
-| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-17 sign-off |
-| top static IR drop, VDD | 1.5% of the 2% | 1.38%, fed at 55 VDD and 110 VSS points | top-17 sign-off |
-| top power, TT, workload test | | 85.3 mW, tiles and SRAMs from their stated figures (an estimate) | top-17 sign-off |
-| top die area | at most 187,600 um2 | 187,528.1 um2 | top-17 sign-off |
-| flat timing, setup SS / hold FF | >= 0 | +12.7 ps / -4.9 ps (inside ring 6's tile) | `scripts/flat_timing.sh` on top-17 |
-| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` on top-17 |
-| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,940 (6,541 flops and clock gates) | top-17 |
-| placed cells in all | about 432,000 | 512,748 (12 x 37,484 + 62,940) | tile-12, top-17 |
-| substep time | at most 150 cycles | 147 cycles | bench `workload` in the top-17 sign-off, 4d4e79e |
-| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in the top-17 sign-off, 4d4e79e |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | +13.7 ps | top-18 sign-off, ca9c94e |
+| top hold, sign-off, FF | >= 0 | +8.4 ps at FF, +17.2 ps at TT | top-18 sign-off |
+| top pin slew | 320 ps | 290.8 ps worst (ring 4's `cfg_wdata[7]`, SS) | top-18 sign-off |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 33.8 / 31.1 / 38.5 ps at SS / TT / FF, 0 of 274 over / 57.6 ps | top-18 sign-off |
+| top detailed route | no marker | none | top-18 (3 markers after the first ECO route, none after the second) |
+| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-18 sign-off |
+| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-18 sign-off |
+| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.379% / 0.797%, fed at 55 VDD and 110 VSS points | top-18 sign-off |
+| top power, TT, workload test | | 85.13 mW, tiles and SRAMs from their stated figures (an estimate) | top-18 sign-off |
+| top die area | at most 187,600 um2 | 187,528.1 um2 | top-18 sign-off |
+| flat timing, setup SS / hold FF | >= 0 | -27.5 ps (into ring 3's configuration registers) / -1.1 ps (inside ring 11's tile) | `scripts/flat_timing.sh` in release 1.0, b3dcbaf |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` in release 1.0 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,011 (6,541 flops and clock gates) | top-18 |
+| placed cells in all | about 432,000 | 511,819 (12 x 37,484 + 62,011) | tile-12, top-18 |
+| substep time | at most 150 cycles | 147 cycles | bench `workload` in the top-18 sign-off, ca9c94e |
+| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in the top-18 sign-off, ca9c94e |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
-| SLVT share, tile / top's own logic | at most 25% | 5.4% / 3.4% | tile-12, top-17 (`scripts/slvt_share.py` on the routed netlists) |
-| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 (the survivor proof was cut short, see the weaknesses) | top-17 sign-off |
+| SLVT share, tile / top's own logic | at most 25% | 5.4% / 1.7% | release 1.0 (`scripts/slvt_share.py` on the routed netlists of tile-12 and top-18) |
+| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-18 sign-off |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
 | bench coverage, lines / branches | 90% | passes in both sign-off runs | sign-off at 035cbb8 |
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` on top-17 |
+| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` in release 1.0 |
 
-The top's whole `signoff` run (top-17, with `--record`) ran every check in
+The top's whole `signoff` run (top-18, with `--record`) ran every check in
 both modes. Every miss stands in `signoff/pending` with its figure, and the
 other misses of the project's own checks stand there too. In func the
 top's scan inputs are not timed for setup: `scripts/check_scan_paths.py`
@@ -124,12 +132,20 @@ Listed weaknesses:
   later than the ECO's estimate (design review F16); the ECO now moves
   clock pins only between nets of 20 um or less, and its clock and slew
   buffers still put pins on long nets.
-- The top delivers up to 149 ps of clock slew at TT to the tiles' clock
-  pins (ring 6; 157 ps at SS), and flat timing reads hold inside that tile
-  4.9 ps short. The tile's own sign-off used a sharper clock.
-- In top-17's sign-off the mutants check passed, but its proof that the
-  survivors differ at no used output ended early (its yosys process was
-  stopped with a stray synthesis run), so that proof was not made.
+- The top delivers up to 86 ps of clock slew at SS (74 ps at FF) to the
+  tiles' 12.7 fF clock pins (top-18), and flat timing reads hold inside
+  rings 11 and 2 up to 1.1 ps short. The tile's own sign-off drives its
+  clock with a BUFx4 (design review F19). The first ECO's buffers for
+  slow tile clock pins stand halfway to the driver, 25 to 40 um from the
+  pin, and left 58 to 71 ps there (F20).
+- The tile's timing view gives each input one setup and one hold value,
+  measured with a BUFx4 at the pin. The configuration broadcast and some
+  sweep inputs reach the tile pins with 200 to 290 ps of slew, and flat
+  timing reads setup into ring 3 27.5 ps worse than the top's timing
+  through the view (F18).
+- Nine of the current word's 64 registers stand 120 um south of the rest
+  (F17). The port registers fit within 38.5 ps of the mean, and those
+  nine are the latest at TT and FF.
 - DRC at the top runs on the windows that the sign-off command draws, not
   on the whole die.
 
@@ -174,9 +190,11 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   1 um of its site after routing; both are hand-off items
   (`doc/integration.rst`).
 - `make signoff` rebuilds both levels to GDS, runs `signoff` on each
-  level and then every check of the project's own listed below, and fails
-  when any of them misses (`scripts/signoff.sh`). It takes hours, so it
-  runs outside CI.
+  level with `--record` and then every check of the project's own listed
+  below, and fails when any of them misses (`scripts/signoff.sh`).
+  `SIGNOFF_RELEASE=1 make signoff` runs `signoff --release` instead, which
+  compares the figures with the record that the first run wrote. From an
+  empty build folder it takes hours, so it runs outside CI.
 - `signoff run signoff/fse_tile.toml` and `signoff run
   signoff/fse_top.toml` are the sign-off runs; `scripts/scan_shift.sh`
   (`--level top` for the top's twelve chains), `scripts/check_scan_paths.py`,
