@@ -61,3 +61,5 @@ top-18,top,grt,-7.9,-52.7,-1.3,0,,8302.2,61858,c2fb6f2
 top-18,top,route,14.1,0,-4.1,0,0,,,c2fb6f2
 top-18,top,eco,14.1,0,8.1,0,,,,c2fb6f2
 top-18,top,final,13.7,0,8.4,0,0,8317.1,62011,891e612
+top-18,top,signoff,13.7,0,8.4,0,0,8317.1,62011,ca9c94e
+release-1.0,top,signoff,13.7,0,8.4,0,0,8317.1,62011,b3dcbaf
