@@ -38,3 +38,41 @@ ones keep their old wires until the route, so their figures are not new.
 Setup fell from 13.7 to 7.2 ps at SS when ring 3's clock pin took its new
 buffer, still over the ECO's 5 ps setup margin. The SLVT swaps keep the
 cells' outlines and pins, so their wires stay.
+
+Route and final stage
+---------------------
+
+The route (``5_11_eco_tile_route``, twelve threads) ran iterations 0 to 4
+(1,393, 515, 509, 1, 0 markers) and left none. The final stage reads, with
+the flow's constraints::
+
+    cells 62037, SLVT 1,235 (2.0%), cell area 8,319.7 um2
+    setup_wns_slow_ps 7.2, hold_wns_slow_ps 15.9
+    setup_wns_fast_ps 219.2, hold_wns_fast_ps 9.1
+
+Checks on the final database, one session a corner, functional
+constraints:
+
+=======  ==========================  =====================  ===============  =============
+corner   worst port register         clock pins over 60 ps  pins over 320    setup / hold
+=======  ==========================  =====================  ===============  =============
+SS       +31.8 ps (u_regs.hold)      1 (60.1 ps)            0                +7.2 / +15.9
+TT       +32.6 ps (word_q[53])       0 (57.6 ps worst)      0                +151.8 / +19.7
+FF       +39.4 ps (word_q[53])       0 (57.5 ps worst)      0                +223.9 / +9.1
+=======  ==========================  =====================  ===============  =============
+
+The tiles' clock pins now read 29.1 to 33.8 ps at SS, ring 10 45.7 ps (it
+was under the 50 ps threshold and kept its leaf net); top-18 had 32.5 to
+86.1 ps.
+
+Flat timing (``scripts/flat_timing.sh`` on the flow's final netlist and
+extraction with tile-12's sign-off netlist and parasitics) passes::
+
+    flat_timing: setup_wns_slow_ps=7.2 hold_wns_fast_ps=1.5
+    flat_timing: PASS
+
+The worst setup path is now the top's own (``u_sums.stage2_first_q`` into
+``u_sums.psi_sum_q[171]``, +7.2 ps, as in the top's timing); the worst hold
+path lies inside ring 10 (``u_lookup.nu_s8_q[9]`` into the scan input of
+``update_valid_q[8]``, +1.5 ps), the tile whose clock pin kept 45.7 ps.
+The routed picture is ``runs/top-19/fse_top_route.png``.
