@@ -291,7 +291,7 @@ runs are named by their ``+test`` argument.
      - The tile pin ECO stage (``flow/top/eco_tile.tcl``) makes the buffers and inverters that drive a tile
        input over 200 ps at SS SLVT. The lasting fix is a tile view whose input constraints follow the input
        slew, or a top that holds tile inputs near the view's slew.
-     - ``scripts/flat_timing.sh`` on top-18 (runs/top-18.rst)
+     - ``scripts/flat_timing.sh`` on top-18 (runs/top-18.rst), and on top-19, which passes (runs/top-19.rst)
    * - F19
      - Flat timing of top-18 missed hold by 1.1 and 0.6 ps at FF inside rings 11 and 2, on scan inputs of
        ``update_valid_q[8]``, which the tile's own sign-off passes (+2.1 ps). The tile is signed off with a BUFx4
@@ -300,7 +300,7 @@ runs are named by their ``+test`` argument.
      - medium
      - The tile pin ECO gives every tile clk pin over 50 ps at SS its driver 3 um beside it. The lasting fix is a
        tile signed off with the clock slew that the top delivers, and the hold margin that flat timing needs.
-     - ``scripts/flat_timing.sh`` on top-18 (runs/top-18.rst)
+     - ``scripts/flat_timing.sh`` on top-18 (runs/top-18.rst), and on top-19, which passes (runs/top-19.rst)
    * - F20
      - The first ECO put each slow tile clk pin's buffer halfway to the pin's driver. Its estimate gave 28 ps
        at the pin, but after the route rings 0, 5 and 6 read 58 to 71 ps at SS: the buffers stood 25 to 40 um

@@ -15,16 +15,16 @@ fse_tile,timed_endpoints,16312
 fse_tile,wire_length_um,175750
 fse_top,bench_step_cycles,888
 fse_top,bench_substep_cycles,147
-fse_top,cell_area_um2,8317.06
+fse_top,cell_area_um2,8319.67
 fse_top,core_area_um2,178836
 fse_top,die_area_um2,187528
 fse_top,excepted_endpoints,408
 fse_top,exceptions,23
-fse_top,hold_slack_ns,0.008428
+fse_top,hold_slack_ns,0.009129
 fse_top,max_delays_ns,3.5
 fse_top,period_ns,1
-fse_top,power_mw,85.1275
-fse_top,setup_slack_ns,0.013656
+fse_top,power_mw,85.1585
+fse_top,setup_slack_ns,0.007155
 fse_top,synth_cells,36842
 fse_top,timed_endpoints,34336
-fse_top,wire_length_um,971565
+fse_top,wire_length_um,971602

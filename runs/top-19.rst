@@ -76,3 +76,22 @@ The worst setup path is now the top's own (``u_sums.stage2_first_q`` into
 path lies inside ring 10 (``u_lookup.nu_s8_q[9]`` into the scan input of
 ``update_valid_q[8]``, +1.5 ps), the tile whose clock pin kept 45.7 ps.
 The routed picture is ``runs/top-19/fse_top_route.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/fse_top.toml --record -j 12`` on commit 6ed70fb ends
+(``runs/top-19/signoff_summary.txt``)::
+
+    SIGNOFF PASS fse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+setup +7.2 ps at SS, hold +9.1 ps at FF, 85.16 mW at TT; it wrote the
+record in ``runs/signoff.csv``. Flat timing on its parasitics and those
+of the tile's release run (``runs/top-19/flat_timing.txt``)::
+
+    flat_timing: setup_wns_slow_ps=7.2 hold_wns_fast_ps=1.5
+    flat_timing: PASS
+
+Not made on top-19: ``make signoff`` with the own checks (scan shift,
+floorplan and the rest ran on top-18 in release 1.0, not on this
+database), ``make views`` and a release run. Release 1.0 stays on top-18.

@@ -44,8 +44,18 @@ with the build folder of the runs above (every flow stage kept), ended
 SIGNOFF PASS on `fse_tile` (28 checks) and on `fse_top` (30 checks) under
 the release bars, built the hand-off views, and passed every own check
 but one: flat timing missed as above (`signoff: 1 missed: flat-timing`).
-Its figures are the release's. A third ECO at the tile pins, aimed at the
-flat-timing misses, came after the release (`runs/top-19.rst`).
+Its figures are the release's.
+
+After the release, a third ECO at the tile pins (top-19, flow of commit
+3740173) gave every slow tile clock pin its driver beside the pin and made
+the drivers of slow tile inputs SLVT. Routed with no marker, its flat
+timing on the flow's extraction passes (setup +7.2 ps, hold +1.5 ps), with
+the port registers within 39.4 ps of the mean and clock slew 57.6 ps at TT.
+Its own `signoff` run (on commit 6ed70fb, with `--record`) ends SIGNOFF
+PASS with 29 checks (setup +7.2 ps at SS, hold +9.1 ps at FF), and flat
+timing on that run's parasitics passes too. No `make signoff` and no
+release run have been made on top-19, so release 1.0 stays on top-18
+(`runs/top-19.rst`).
 
 The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
 freeze"), after it was reopened for the top's tile read stage and stator
@@ -164,9 +174,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test and the top's synthesis. In a
-  fresh clone of commit 595fc43 with an empty HOME, `.ci/run` passed 15
-  checks and failed none, in about 12 minutes at low priority beside a
-  twelve-thread detailed route.
+  fresh clone of commit 6ed70fb with an empty HOME, `.ci/run` passed 15
+  checks and failed none, in 6.1 minutes at low priority beside the
+  top's flat timing and three timing sessions.
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
