@@ -13,8 +13,10 @@ sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 
 ![Routed tile, run tile-12](runs/fse_tile_route.png)
 
-**Status: both levels are signed off; the project's own flat timing of the
-whole block misses on four endpoints.** The tile (tile-12) ends SIGNOFF
+**Status: both levels are signed off, and release 1.0 is made on top-18,
+where the project's own flat timing misses on four endpoints. Top-19,
+after the release, is signed off and passes flat timing, but is not
+released.** The tile (tile-12) ends SIGNOFF
 PASS with 27 checks in its recorded run and 28 in its release run: setup
 +7.4 ps and hold +2.1 ps at FF. The top (run top-18, flow of commit
 891e612) routes with no marker and its recorded `signoff` run on commit
