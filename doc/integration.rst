@@ -8,10 +8,9 @@ and M9. These notes are for the chip team that instances it. Ports and
 registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
 Unless stated otherwise, figures come from the routed tile of run tile-12 and
-the routed top of run top-18, which is built on tile-12's views. Both levels
-end SIGNOFF PASS in their sign-off runs. The project's own flat timing of the
-whole block misses by a few picoseconds on four endpoints (see "What was run"
-and the README's pending list).
+the routed top of run top-19, which is built on tile-12's views. Both levels
+end SIGNOFF PASS in their sign-off runs, and the project's own flat timing
+of the whole block passes (setup +7.2 ps at SS, hold +1.5 ps at FF).
 
 Views
 -----
@@ -62,12 +61,12 @@ Notes on the views:
   and rest on the tile's timing model, so they are estimates.
 
 The sessions that wrote the top's models read, with the clock pins
-undriven, setup +13.7 ps and hold +12.8 ps at SS, setup +153.0 ps and hold
-+17.2 ps at TT, and setup +216.1 ps and hold +8.4 ps at FF (top-18). At SS
-and FF these equal the top's sign-off (+13.7 ps setup at SS, +8.4 ps hold at
+undriven, setup +7.2 ps and hold +15.9 ps at SS, setup +152.3 ps and hold
++19.7 ps at TT, and setup +217.2 ps and hold +9.1 ps at FF (top-19). At SS
+and FF these equal the top's sign-off (+7.2 ps setup at SS, +9.1 ps hold at
 FF). The read-back of the written views in a fresh session was made on
 top-16 (setup +11.3 ps, hold +11.8 ps at SS, equal to its sign-off) and was
-not repeated on top-18.
+not repeated on top-18 or top-19.
 
 Floorplan and pins
 ------------------
@@ -146,26 +145,26 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
 its own launching and capturing registers at the block's mean. The figures
 below are measured from an undriven clock pin, as the models are written.
 Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
-arrival later by that buffer's delay (mean at SS: clk 632.1 ps, hclk
-295.7 ps, top-18 sign-off).
+arrival later by that buffer's delay (mean at SS: clk 629.7 ps, hclk
+296.3 ps, top-19 sign-off).
 
 =======  ===========  ==============================  ===========  ==============================
 corner   clk mean     clk port registers (278),       hclk mean    hclk port registers (94),
                       mean, earliest to latest                     mean, earliest to latest
 =======  ===========  ==============================  ===========  ==============================
-SS       617.9 ps     613.5, 584.0 to 646.7 ps        278.1 ps     280.6, 258.2 to 286.2 ps
-TT       468.8 ps     466.1, 448.0 to 499.9 ps        221.2 ps     223.0, 206.5 to 227.3 ps
-FF       384.5 ps     382.5, 363.8 to 423.0 ps        189.7 ps     191.1, 178.0 to 194.6 ps
+SS       615.5 ps     612.6, 584.4 to 647.3 ps        278.8 ps     281.2, 259.1 to 286.5 ps
+TT       467.7 ps     465.8, 446.9 to 500.3 ps        221.9 ps     223.7, 207.3 to 227.7 ps
+FF       384.0 ps     382.4, 364.0 to 423.3 ps        190.4 ps     191.8, 178.8 to 195.1 ps
 =======  ===========  ==============================  ===========  ==============================
 
-(top-18, sessions of ``make views`` on commit ca9c94e.) Seen from the
-clock pin at SS, a current word must therefore reach its pins
-617.9 + 450 = 1067.9 ps after its launching edge reaches the clock pin, and
-a result is valid at its pins 617.9 + 600 = 1217.9 ps after its launching
+(top-19, sessions of ``make views`` in ``make signoff`` on commit 46297fc.)
+Seen from the clock pin at SS, a current word must therefore reach its pins
+615.5 + 450 = 1065.5 ps after its launching edge reaches the clock pin, and
+a result is valid at its pins 615.5 + 600 = 1215.5 ps after its launching
 edge. The port registers of ``clk`` lie within 50 ps of the mean at every
-corner: at top-18's sign-off the farthest is 33.8 ps before it at SS
-(``u_sequencer.word_q[38]``), and 31.1 and 38.5 ps after it at TT and FF
-(``u_sequencer.word_q[53]``). Those of ``hclk`` lie within 19.9 ps.
+corner: at top-19's sign-off the farthest is 31.8 ps after it at SS
+(``u_regs.hold``), and 32.6 and 39.4 ps after it at TT and FF
+(``u_sequencer.word_q[53]``). Those of ``hclk`` lie within 19.7 ps.
 
 Resets
 ------
@@ -218,7 +217,7 @@ chains   clock   contents                           flops   output
 11       hclk    AHB-Lite port flops                106     not inverted
 =======  ======  =================================  ======  ==================
 
-(Lengths from the scan shift simulation of top-18 in release 1.0.) The ASAP7 scan flop has only an
+(Lengths from the scan shift simulation of top-19 in ``make signoff``.) The ASAP7 scan flop has only an
 inverting output, so data inverts at every flop, and the last column gives
 the sense of a whole chain.
 
@@ -242,25 +241,25 @@ under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
 figure                      limit        measured                           run
 ==========================  ===========  =================================  =========
 IR drop in a tile           0.5%         0.09% (VDD)                        tile-12
-IR drop in the top          1.5%         1.379% VDD, 0.797% VSS             top-18
-power at TT, workload test               85.13 mW in all                    top-18
+IR drop in the top          1.5%         1.379% VDD, 0.797% VSS             top-19
+power at TT, workload test               85.16 mW in all                    top-19
 tile power at TT                         2.715 mW each                      tile-12
 ==========================  ===========  =================================  =========
 
 The power comes from the bench's sustained workload at TT. Of the top's
-85.13 mW, 76.20 mW is in the tiles and SRAMs. It rests on stated figures (2.8 mW
+85.16 mW, 76.20 mW is in the tiles and SRAMs. It rests on stated figures (2.8 mW
 a tile, the tile's own figure rounded up, and the specification's 2.5 mW an
 SRAM) and on the SRAM's typical model, so it is an estimate, and so are the
-IR-drop figures of the top. The top's own logic takes the other 8.93 mW
-(clock 4.49 mW, registers 1.50 mW, logic 2.93 mW; top-18 sign-off).
+IR-drop figures of the top. The top's own logic takes the other 8.95 mW
+(clock 4.51 mW, registers 1.50 mW, logic 2.94 mW; top-19 sign-off).
 
 Performance
 -----------
 
 The bench's workload test measures a substep of 147 cycles (limit 150) and a
 step of six substeps of 888 cycles (limit 1000) at the ports
-(``FIGURE substep_cycles`` and ``step_cycles``), in the top-18 sign-off run
-on commit ca9c94e; the RTL is that of every run since commit e0a068f.
+(``FIGURE substep_cycles`` and ``step_cycles``), in the top-19 sign-off run
+of ``make signoff`` on commit 46297fc; the RTL is that of every run since commit e0a068f.
 
 Slice placement script
 ----------------------
@@ -314,13 +313,16 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
+* ``make signoff`` on commit 46297fc with the views naming run top-19,
+  with the build folder of tile-12 and top-19: every flow stage kept its
+  output, ``signoff run`` ended SIGNOFF PASS on both levels, ``make views``
+  built every view of both levels, and every own check passed, flat timing
+  among them.
 * ``SIGNOFF_RELEASE=1 make signoff`` in a clean working tree of commit
   b3dcbaf (release 1.0), with the build folder of tile-12 and top-18: every
   flow stage kept its output, ``signoff run --release`` ended SIGNOFF PASS
-  on both levels, ``make views`` built every view of both levels (its
-  stages found their inputs unchanged from the ``make views`` run of
-  commit ca9c94e, which took a few minutes on two threads), and every own
-  check passed except flat timing.
+  on both levels, ``make views`` built every view of both levels, and every
+  own check passed except flat timing, which top-19 mends.
 * The keep-out check with its failing case, and the slice check on
   tile-12, again on the routed tile.
 * The read-back of the views described above, on top-16.
@@ -329,9 +331,7 @@ What was not run:
 
 * ``make views`` or ``make signoff`` from an empty build folder. They
   rebuild both levels, which takes hours.
-* No chip-level tool has placed ``fse_top`` from these views. The top's
-  timing models were not compared with flat timing of the whole block,
-  which misses by 27.5 ps of setup into ring 3 and 1.1 ps of hold inside
-  ring 11 in release 1.0 (the README lists it).
+* No chip-level tool has placed ``fse_top`` from these views, and the top's
+  timing models were not compared with flat timing of the whole block.
 * The hand-off GDS was not checked beyond the top's sign-off run, whose DRC
   covered 387 of the die's 1,935 windows. The SRAM cells in it are empty.

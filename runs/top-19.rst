@@ -92,6 +92,19 @@ of the tile's release run (``runs/top-19/flat_timing.txt``)::
     flat_timing: setup_wns_slow_ps=7.2 hold_wns_fast_ps=1.5
     flat_timing: PASS
 
-Not made on top-19: ``make signoff`` with the own checks (scan shift,
-floorplan and the rest ran on top-18 in release 1.0, not on this
-database), ``make views`` and a release run. Release 1.0 stays on top-18.
+``make signoff``
+----------------
+
+``make signoff`` on commit 46297fc, with the views naming run top-19
+(dfe2b13), kept every flow stage of tile-12 and top-19 and ended
+(``runs/top-19/make_signoff.txt``)::
+
+    SIGNOFF PASS fse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: every level signed off and every own check passed
+
+The top's figures equal those of its first sign-off run above, and the
+record in ``runs/signoff.csv`` came out unchanged. Flat timing read setup
++7.2 ps and hold +1.5 ps again, and the scan shift simulation passed all
+twelve chains of the top and the tile's four. No release run has been
+made on top-19; release 1.0 stays on top-18.

@@ -9,55 +9,39 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-18](runs/fse_top_route.png)
+![Routed top, run top-19](runs/fse_top_route.png)
 
 ![Routed tile, run tile-12](runs/fse_tile_route.png)
 
-**Status: both levels are signed off, and release 1.0 is made on top-18,
-where the project's own flat timing misses on four endpoints. Top-19,
-after the release, is signed off and passes flat timing, but is not
-released.** The tile (tile-12) ends SIGNOFF
-PASS with 27 checks in its recorded run and 28 in its release run: setup
-+7.4 ps and hold +2.1 ps at FF. The top (run top-18, flow of commit
-891e612) routes with no marker and its recorded `signoff` run on commit
-ca9c94e ends SIGNOFF PASS with 29 checks: setup +13.7 ps at SS, hold
-+8.4 ps at FF, the port registers of `clk` within 38.5 ps of the mean
-clock arrival at every corner (limit 50), clock slew 57.6 ps at TT (limit
-60), every pin within 320 ps, IR drop 1.379%, 85.13 mW at TT, DRC, LVS,
-gate-level simulation, the bench and its mutants among them.
-`runs/top-18.rst` gives the run and the checks before sign-off.
+**Status: both levels are signed off, and every check of the project's
+own passes on top-19.** `make signoff` on commit 46297fc (with the views
+naming run top-19, committed as dfe2b13), with the build folder of
+tile-12 and top-19, kept every flow stage, ended SIGNOFF PASS on
+`fse_tile` (27 checks) and on `fse_top` (29 checks), built the hand-off
+views, and passed flat timing, scan shift, floorplan, slices, four-state,
+latency and SLVT share (`runs/top-19/make_signoff.txt`).
 
-Flat timing (`scripts/flat_timing.sh`, both netlists with their own
-parasitics) misses: setup -27.5 ps at SS on `u_regs.cfg_addr[2]` into the
-configuration registers of rings 2 and 3, and hold -1.1 ps at FF inside
-rings 11 and 2 (release 1.0's flat timing on the sign-off runs'
-parasitics; the flow's final extraction of top-18 gave the same). Both
-come from where the tile's timing view and the flat netlist part ways: the
-view's input constraints are single values measured with a BUFx4 driving
-the pin, while the configuration
-broadcast reaches the tile pins with up to 235 ps of slew; and the tile's
-own sign-off drives its clock with a BUFx4, while the top delivers up to
-74 ps of clock slew at FF to some tile clock pins. The miss stands in
-`signoff/pending` with its figures.
+The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
+top (run top-19, flow of commit 3740173) routes with no marker: setup
++7.2 ps at SS, hold +9.1 ps at FF, the port registers of `clk` within
+39.4 ps of the mean clock arrival at every corner (limit 50), clock slew
+57.6 ps at TT (limit 60), every pin within 320 ps, IR drop 1.379%,
+85.16 mW at TT, DRC, LVS, gate-level simulation, the bench and its mutants
+among them. Flat timing (`scripts/flat_timing.sh`, both netlists with
+their own parasitics) reads setup +7.2 ps at SS and hold +1.5 ps at FF.
+`runs/top-19.rst` gives the run.
 
-**Release 1.0 is made from commit b3dcbaf** (`runs/release-1.0.rst`).
-`SIGNOFF_RELEASE=1 make signoff`, in a clean working tree of that commit
-with the build folder of the runs above (every flow stage kept), ended
-SIGNOFF PASS on `fse_tile` (28 checks) and on `fse_top` (30 checks) under
-the release bars, built the hand-off views, and passed every own check
-but one: flat timing missed as above (`signoff: 1 missed: flat-timing`).
-Its figures are the release's.
+Top-19 is top-18 with a third ECO at the tile pins: every tile clock pin
+over 50 ps of slew at SS got its driver beside the pin, and the drivers of
+slow tile inputs became SLVT. That removed top-18's flat-timing misses
+(setup -27.5 ps into ring 3's configuration registers, hold -1.1 ps inside
+ring 11), which came from where the tile's timing view and the flat
+netlist part ways (design review F18 to F20).
 
-After the release, a third ECO at the tile pins (top-19, flow of commit
-3740173) gave every slow tile clock pin its driver beside the pin and made
-the drivers of slow tile inputs SLVT. Routed with no marker, its flat
-timing on the flow's extraction passes (setup +7.2 ps, hold +1.5 ps), with
-the port registers within 39.4 ps of the mean and clock slew 57.6 ps at TT.
-Its own `signoff` run (on commit 6ed70fb, with `--record`) ends SIGNOFF
-PASS with 29 checks (setup +7.2 ps at SS, hold +9.1 ps at FF), and flat
-timing on that run's parasitics passes too. No `make signoff` and no
-release run have been made on top-19, so release 1.0 stays on top-18
-(`runs/top-19.rst`).
+**Release 1.0 is made from commit b3dcbaf on top-18**
+(`runs/release-1.0.rst`). Under the release bars it ended SIGNOFF PASS on
+both levels and passed every own check but flat timing, which missed as
+above. No release run has been made on top-19.
 
 The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
 freeze"), after it was reopened for the top's tile read stage and stator
@@ -76,38 +60,37 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | tile static IR drop | 0.5% | 0.09% (VDD), fed at the tile's M5 pins | tile-12 layout, sign-off at 035cbb8 |
 | tile power, TT, workload test | | 2.716 mW | tile-12 layout, sign-off at 035cbb8 |
 | tile die area | at most 8,470 um2 | 8,468.2 um2 (130.14 x 65.07 um), 37,484 cells | tile-12 |
-| top setup at 1.0 GHz, sign-off | WNS >= 0 | +13.7 ps | top-18 sign-off, ca9c94e |
-| top hold, sign-off, FF | >= 0 | +8.4 ps at FF, +17.2 ps at TT | top-18 sign-off |
-| top pin slew | 320 ps | 290.8 ps worst (ring 4's `cfg_wdata[7]`, SS) | top-18 sign-off |
-| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 33.8 / 31.1 / 38.5 ps at SS / TT / FF, 0 of 274 over / 57.6 ps | top-18 sign-off |
-| top detailed route | no marker | none | top-18 (3 markers after the first ECO route, none after the second) |
-| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-18 sign-off |
-| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-18 sign-off |
-| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.379% / 0.797%, fed at 55 VDD and 110 VSS points | top-18 sign-off |
-| top power, TT, workload test | | 85.13 mW, tiles and SRAMs from their stated figures (an estimate) | top-18 sign-off |
-| top die area | at most 187,600 um2 | 187,528.1 um2 | top-18 sign-off |
-| flat timing, setup SS / hold FF | >= 0 | -27.5 ps (into ring 3's configuration registers) / -1.1 ps (inside ring 11's tile) | `scripts/flat_timing.sh` in release 1.0, b3dcbaf |
-| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` in release 1.0 |
-| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,011 (6,541 flops and clock gates) | top-18 |
-| placed cells in all | about 432,000 | 511,819 (12 x 37,484 + 62,011) | tile-12, top-18 |
-| substep time | at most 150 cycles | 147 cycles | bench `workload` in the top-18 sign-off, ca9c94e |
-| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in the top-18 sign-off, ca9c94e |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | +7.2 ps | top-19 in `make signoff`, 46297fc |
+| top hold, sign-off, FF | >= 0 | +9.1 ps at FF, +19.7 ps at TT | top-19 in `make signoff` |
+| top pin slew | 320 ps | 299.1 ps worst (ring 4's `cfg_wdata[7]`, SS) | top-19 in `make signoff` |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 31.8 / 32.6 / 39.4 ps at SS / TT / FF, 0 of 274 over / 57.6 ps | top-19 in `make signoff` |
+| top detailed route | no marker | none | top-19 (3 markers after the first ECO route, none after the second and third) |
+| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-19 in `make signoff` |
+| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-19 in `make signoff` |
+| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.379% / 0.797%, fed at 55 VDD and 110 VSS points | top-19 in `make signoff` |
+| top power, TT, workload test | | 85.16 mW, tiles and SRAMs from their stated figures (an estimate) | top-19 in `make signoff` |
+| top die area | at most 187,600 um2 | 187,528.1 um2 | top-19 in `make signoff` |
+| flat timing, setup SS / hold FF | >= 0 | +7.2 ps (the top's own `u_sums` path) / +1.5 ps (inside ring 10's tile) | `scripts/flat_timing.sh` in `make signoff` on top-19 |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,080 to 2,084 on 8 to 10, 106 on 11 | `scripts/scan_shift.sh --level top` in `make signoff` on top-19 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,842 / 62,037 (6,541 flops and clock gates) | top-19 |
+| placed cells in all | about 432,000 | 511,845 (12 x 37,484 + 62,037) | tile-12, top-19 |
+| substep time | at most 150 cycles | 147 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
+| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
-| SLVT share, tile / top's own logic | at most 25% | 5.4% / 1.7% | release 1.0 (`scripts/slvt_share.py` on the routed netlists of tile-12 and top-18) |
-| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-18 sign-off |
+| SLVT share, tile / top's own logic | at most 25% | 5.4% / 2.0% | `scripts/slvt_share.py` on the routed netlists of tile-12 and top-19 in `make signoff` |
+| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-19 in `make signoff` |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
 | bench coverage, lines / branches | 90% | passes in both sign-off runs | sign-off at 035cbb8 |
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` in release 1.0 |
+| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` in `make signoff` on top-19 |
 
-The top's whole `signoff` run (top-18, with `--record`) ran every check in
-both modes. Every miss stands in `signoff/pending` with its figure, and the
-other misses of the project's own checks stand there too. In func the
-top's scan inputs are not timed for setup: `scripts/check_scan_paths.py`
-proves on both netlists that they reach only scan-in pins of flops enabled
-by `scan_en`.
+The top's whole `signoff` run (top-19, with `--record`) ran every check in
+both modes, and `signoff/pending` holds no row. In func the top's scan
+inputs are not timed for setup: `scripts/check_scan_paths.py` proves on
+both netlists that they reach only scan-in pins of flops enabled by
+`scan_en`.
 
 Listed weaknesses:
 
@@ -144,17 +127,16 @@ Listed weaknesses:
   later than the ECO's estimate (design review F16); the ECO now moves
   clock pins only between nets of 20 um or less, and its clock and slew
   buffers still put pins on long nets.
-- The top delivers up to 86 ps of clock slew at SS (74 ps at FF) to the
-  tiles' 12.7 fF clock pins (top-18), and flat timing reads hold inside
-  rings 11 and 2 up to 1.1 ps short. The tile's own sign-off drives its
-  clock with a BUFx4 (design review F19). The first ECO's buffers for
-  slow tile clock pins stand halfway to the driver, 25 to 40 um from the
-  pin, and left 58 to 71 ps there (F20).
-- The tile's timing view gives each input one setup and one hold value,
-  measured with a BUFx4 at the pin. The configuration broadcast and some
-  sweep inputs reach the tile pins with 200 to 290 ps of slew, and flat
-  timing reads setup into ring 3 27.5 ps worse than the top's timing
-  through the view (F18).
+- The tile is signed off with a BUFx4 driving its 12.7 fF clock pin and
+  with one setup and one hold value for each input, measured with a BUFx4
+  at the pin (design review F18 and F19). Top-18 delivered up to 86 ps of
+  clock slew at SS to some tile clock pins and up to 237 ps of slew to some
+  tile inputs, and flat timing missed by 27.5 ps (setup) and 1.1 ps (hold).
+  Top-19's tile pin ECO holds the clock pins at 29 to 46 ps and makes the
+  slow inputs' drivers SLVT, and flat timing passes, with the least hold
+  margin (+1.5 ps) inside ring 10, whose clock pin reads 45.7 ps. The
+  lasting fix, a tile view whose constraints follow the pin slews, is not
+  made.
 - Nine of the current word's 64 registers stand 120 um south of the rest
   (F17). The port registers fit within 38.5 ps of the mean, and those
   nine are the latest at TT and FF.
@@ -187,10 +169,12 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   the content of its inputs changes. `build/` may be a link to a cache
   folder. Both levels end with SLVT swaps on the routed database
   (`flow/common/vt_swap.tcl`), which keep the routed wires. The top then
-  runs two ECOs, each with its incremental route: clock, slew and hold
+  runs three ECOs, each with its incremental route: clock, slew and hold
   edits measured on the routed extraction (`make top-eco`,
-  `flow/top/eco.tcl`), and hold again on the extraction of that route
-  (`make top-eco-hold`, `flow/top/eco_hold.tcl`).
+  `flow/top/eco.tcl`), hold again on the extraction of that route
+  (`make top-eco-hold`, `flow/top/eco_hold.tcl`), and the tiles' clock and
+  input pins on the extraction of the hold ECO's route (`make
+  top-eco-tile`, `flow/top/eco_tile.tcl`).
 - `make views` builds the hand-off views of both levels into
   `build/views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
   SPEF, SDC by mode), reusing the flow's databases where their inputs are
