@@ -138,7 +138,7 @@ Listed weaknesses:
   lasting fix, a tile view whose constraints follow the pin slews, is not
   made.
 - Nine of the current word's 64 registers stand 120 um south of the rest
-  (F17). The port registers fit within 38.5 ps of the mean, and those
+  (F17). The port registers fit within 39.4 ps of the mean, and those
   nine are the latest at TT and FF.
 - DRC at the top runs on the windows that the sign-off command draws, not
   on the whole die.
