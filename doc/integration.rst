@@ -313,6 +313,11 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
+* ``SIGNOFF_RELEASE=1 make signoff`` in a fresh clone of commit dfe2b13
+  with an empty build folder (release 1.1): both levels were rebuilt from
+  the RTL with the netlists and extractions of tile-12 and top-19,
+  ``signoff run --release`` ended SIGNOFF PASS on both levels, ``make
+  views`` built every view of both levels, and every own check passed.
 * ``make signoff`` on commit 46297fc with the views naming run top-19,
   with the build folder of tile-12 and top-19: every flow stage kept its
   output, ``signoff run`` ended SIGNOFF PASS on both levels, ``make views``
@@ -329,8 +334,6 @@ What was run
 
 What was not run:
 
-* ``make views`` or ``make signoff`` from an empty build folder. They
-  rebuild both levels, which takes hours.
 * No chip-level tool has placed ``fse_top`` from these views, and the top's
   timing models were not compared with flat timing of the whole block.
 * The hand-off GDS was not checked beyond the top's sign-off run, whose DRC

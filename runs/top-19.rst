@@ -106,5 +106,5 @@ of the tile's release run (``runs/top-19/flat_timing.txt``)::
 The top's figures equal those of its first sign-off run above, and the
 record in ``runs/signoff.csv`` came out unchanged. Flat timing read setup
 +7.2 ps and hold +1.5 ps again, and the scan shift simulation passed all
-twelve chains of the top and the tile's four. No release run has been
-made on top-19; release 1.0 stays on top-18.
+twelve chains of the top and the tile's four. Release 1.1 rebuilt this
+design from an empty build folder (``runs/release-1.1.rst``).

@@ -13,13 +13,15 @@ sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 
 ![Routed tile, run tile-12](runs/fse_tile_route.png)
 
-**Status: both levels are signed off, and every check of the project's
-own passes on top-19.** `make signoff` on commit 46297fc (with the views
-naming run top-19, committed as dfe2b13), with the build folder of
-tile-12 and top-19, kept every flow stage, ended SIGNOFF PASS on
-`fse_tile` (27 checks) and on `fse_top` (29 checks), built the hand-off
-views, and passed flat timing, scan shift, floorplan, slices, four-state,
-latency and SLVT share (`runs/top-19/make_signoff.txt`).
+**Status: release 1.1, made from an empty build folder on commit
+dfe2b13, and both levels are signed off.** `SIGNOFF_RELEASE=1 make
+signoff` in a fresh clone with an empty build folder rebuilt both levels
+from the RTL in 4 h 42 min, reproducing runs tile-12 and top-19 (equal
+netlists and extractions), and ended SIGNOFF PASS on `fse_tile` (28
+checks) and on `fse_top` (30 checks) under the release bars. It built the
+hand-off views and passed every check of the project's own: flat timing,
+scan shift, floorplan, slices, four-state, latency and SLVT share
+(`runs/release-1.1.rst`). Nothing stands open in `signoff/pending`.
 
 The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
 top (run top-19, flow of commit 3740173) routes with no marker: setup
@@ -38,10 +40,9 @@ slow tile inputs became SLVT. That removed top-18's flat-timing misses
 ring 11), which came from where the tile's timing view and the flat
 netlist part ways (design review F18 to F20).
 
-**Release 1.0 is made from commit b3dcbaf on top-18**
-(`runs/release-1.0.rst`). Under the release bars it ended SIGNOFF PASS on
-both levels and passed every own check but flat timing, which missed as
-above. No release run has been made on top-19.
+Release 1.0 (commit b3dcbaf, top-18, `runs/release-1.0.rst`) passed
+sign-off on both levels but missed the project's flat timing as above;
+release 1.1 replaces it.
 
 The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
 freeze"), after it was reopened for the top's tile read stage and stator
@@ -158,9 +159,10 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test and the top's synthesis. In a
-  fresh clone of commit 6ed70fb with an empty HOME, `.ci/run` passed 15
-  checks and failed none, in 6.1 minutes at low priority beside the
-  top's flat timing and three timing sessions.
+  fresh clone of commit 1d05bb7 with an empty HOME, `.ci/run` passed 15
+  checks and failed none, in 26.4 minutes at low priority beside the
+  release run's 14-thread sign-off of the top; on commit 6ed70fb, beside
+  lighter jobs, it took 6.1 minutes.
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
