@@ -1,7 +1,7 @@
 tile-01: first synthesis of the tile and its outline
 ====================================================
 
-We synthesized the committed tile RTL flat with the settings that met
+The committed tile RTL was synthesized flat with the settings that met
 1 GHz on ASAP7 at this size: no adder map, ``-noabc`` for the coarse
 pass, LVT then SLVT, worst-case libraries. Flops were mapped to DFFHQN
 with DFFHQx4 barred, and every one of them found its SDFH twin in the

@@ -1,8 +1,8 @@
 tile-05: strap pitch for the tile's drop limit
 ==============================================
 
-The tile may drop at most 0.5% of its supply, fed over its M5 straps. We
-ran a static analysis on the placed tile of tile-04, with power from
+The tile may drop at most 0.5% of its supply, fed over its M5 straps. A
+static analysis ran on the placed tile of tile-04, with power from
 propagated activity (0.2 on the inputs) at the slow corner, 109 mW. That
 activity is pessimistic: the carry-save trees get activities well over one
 toggle a cycle, and the worst cell drew 108 uW, 34 times the mean. The

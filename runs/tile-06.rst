@@ -35,7 +35,7 @@ buffer tree, the enable gate and the gate's setup of 54 ps.
 Fix
 ---
 
-We tried three changes against the same placement:
+Three changes were tried against the same placement:
 
 * a hold margin of 5 ps, the most that flat timing at the top is
   expected to lose against the tile alone;
@@ -67,7 +67,7 @@ so all of them stay inside the 50 ps that the port registers are allowed.
 
 The remaining misses are the ``rst_n`` paths into the clock gates (worst
 -26.7 ps at ``g_stage_gate[1]``) and a few hold-buffered data inputs (worst
--16.1 ps). We left both to the repair after global routing.
+-16.1 ps). Both were left to the repair after global routing.
 
 The stage took 2.1 minutes on 8 threads. The slack is from placement
 parasitics, so it is an estimate.

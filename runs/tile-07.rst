@@ -42,6 +42,6 @@ cells                           \-           37,528
 
 The 51 remaining setup misses are the ``rst_n`` paths into the clock
 gates' enables (worst ``g_stage_gate[1]``, -21.5 ps). check_antennas found
-no violation, since the ASAP7 technology LEF has no antenna rules. We
-started detailed routing from this database, expecting setup to gain on
+no violation, since the ASAP7 technology LEF has no antenna rules. Detailed
+routing started from this database, in the expectation that setup would gain on
 extracted wires. The stage took 9.7 minutes, 3.5 of them in pin access.

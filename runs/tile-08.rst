@@ -2,7 +2,7 @@ tile-08: detailed routing stalled beside the input pins
 ======================================================
 
 Detailed routing of the global routes of tile-07 ran for 4.4 hours on a
-shared machine before we stopped it. The first four iterations, over the
+busy machine before it was stopped. The first four iterations, over the
 whole tile, took most of the time and brought the markers from 8,319 to
 683. After that the count fell slowly and then stayed::
 

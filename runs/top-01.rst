@@ -1,7 +1,7 @@
 top-01: first placement of the top
 ==================================
 
-We ran the top flow through placement on a working copy of the top RTL,
+The top flow ran through placement on a working copy of the top RTL,
 before it was committed, with a stand-in tile abstract of the planned
 outline (118.8 x 59.4 um, pins on the east edge, an ideal-clock timing
 model). The run was meant to shake out the flow, and it found four faults

@@ -2,7 +2,7 @@ top-02: the twelve-ring top placed
 ==================================
 
 This is the first run on the committed top RTL, built with twelve rings.
-The tile flow had no abstract yet, so we wrote one from its placed
+The tile flow had no abstract yet, so one was written from its placed
 database (130.14 x 65.07 um, pins on the east edge on M4, supplies on M5)
 and timing views at the slow, typical and fast corners. Those views have an
 ideal clock inside the tile, so the boundary paths carry no tile clock

@@ -1,8 +1,8 @@
 top-04: strap pitches for the top's drop limit
 ==============================================
 
-The top may drop 1.5% of its supply (10.5 mV at 0.7 V). We estimated the
-static drop on the placed top of top-03 with OpenROAD's own analysis
+The top may drop 1.5% of its supply (10.5 mV at 0.7 V). The
+static drop was estimated on the placed top of top-03 with OpenROAD's own analysis
 (analyze_power_grid), rebuilding only the grid in the session. The loads
 were assumptions, not signoff's figures:
 

@@ -2,8 +2,8 @@ top-05: registered register reads and mesh commands
 ====================================================
 
 After top-03 the RTL registers the read data of ``fse_regs`` and the decoded
-mesh command one cycle before use, which were the two misses of top-03. We
-ran the flow again on that RTL, a working copy not yet committed at the
+mesh command one cycle before use, which were the two misses of top-03. The
+flow ran again on that RTL, a working copy not yet committed at the
 time, with the power grid of top-04 and the same tile views written from
 the tile flow's placed database (ideal clock inside the tile).
 

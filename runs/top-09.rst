@@ -1,7 +1,7 @@
 top-09: first global route of the top, stopped
 ==============================================
 
-We started global routing on the clock-tree database of top-08, with the
+Global routing started on the clock-tree database of top-08, with the
 stage ``flow/top/global_route.tcl``: signals on M2 to M7, clocks on M4 to
 M7, and a 20% capacity reduction on every layer on top of the straps.
 
@@ -15,7 +15,7 @@ minutes each::
     [INFO GRT-0101] Running extra iterations to remove overflow.
     [INFO GRT-0102] Start extra iteration ITERATIONS/50
 
-We stopped the run in the ninth iteration, after 19 min, at the end of
+The run was stopped in the ninth iteration, after 19 min, at the end of
 the session's machine time, so neither the overflow figure nor the
 congestion map was written. The router reports nothing until the extra
 iterations end, so the stage now caps them at 10
