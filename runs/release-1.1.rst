@@ -53,3 +53,7 @@ CI on commit 1d05bb7 (``.ci/run`` in a fresh clone with an empty HOME)
 passed 15 checks and failed none in 26.4 minutes, at low priority beside
 this run's sign-off of the top on 14 threads; alone it had taken 6.1
 minutes on commit 6ed70fb.
+
+CI on commit 90ece81, run alone (``.ci/run`` in a fresh clone with an
+empty HOME and no other job on the machine), passed 15 checks and failed
+none in 6.5 minutes (387 s).
