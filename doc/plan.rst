@@ -58,13 +58,13 @@ by 20 is formed from shifts by four and two and the time step is a power of
 two. The 24-bit potential and the single rounding follow the width study of the
 same section (Figures 4.24 and 4.25). There, a fixed-point state needed at least
 18 bits for 10% accuracy, and the error stopped falling beyond about 32 bits
-because the derivative was formed at full width and rounded only once. The design
-keeps 24 bits for A, which leaves a margin of 6 bits over that floor, and round once.
+because the derivative was formed at full width and rounded only once. We keep
+24 bits for A, which leaves a margin of 6 bits over that floor, and round once.
 
 A two-term constant is configured as two bytes. Each byte is a term:
 bit 7 enables it, bit 6 negates it and bits 3:0 give a right shift sh. The
 constant's value is the sum of its enabled terms, each +-2^-sh. In integers
-the design uses ``cint = sum(+-2^(15-sh))``, the constant scaled by 2^15.
+we use ``cint = sum(+-2^(15-sh))``, the constant scaled by 2^15.
 
 Cell update
 ~~~~~~~~~~~
@@ -165,7 +165,7 @@ Size and ring count
 
 The requirements estimate 26,000 cells per tile and 16,000 for the top's own
 logic, 432,000 placed cells in all at 16 rings, and let the ring count lie
-between 12 and 16 with the substep time unchanged. The count was set from the first
+between 12 and 16 with the substep time unchanged. We set it from the first
 synthesis of each level.
 
 ======================  ==========  =========  ===========================
@@ -181,8 +181,8 @@ torque term and the two field squares) come to about 2,900 full adders, and
 every tile carries all of them, because one hardened tile serves every ring.
 The top's own logic is held mostly in the banks' pipeline registers and the
 sums. With about 37,000 placed cells per tile, 12 rings give about 480,000
-cells in all, 14 rings about 555,000 and 16 rings about 630,000. The design
-therefore builds RINGS = 12, the count nearest 432,000, and the total stays about 11%
+cells in all, 14 rings about 555,000 and 16 rings about 630,000. We therefore
+build RINGS = 12, the count nearest 432,000, and the total stays about 11%
 over the estimate. No function was cut or padded to reach a size.
 
 With 12 rings the floorplan has two columns of six tiles. Rings 0 to 5 are
