@@ -233,6 +233,7 @@ TOP_ECO_SLEW_BUFFER    := BUFx6f_ASAP7_75t_L
 TOP_ECO_REPEATER_REACH := 150
 TOP_ECO_DRT_END_ITER   := 5
 TOP_TILE_LIB_TYP       ?= build/tile/fse_tile_typ.lib
+TOP_ECO_TCL            := flow/top/eco_common.tcl flow/top/reports.tcl
 TOP_ECO_VARS = CORNERS='slow typ fast' \
 	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(abspath $(TOP_TILE_LIB_TYP))' \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
@@ -244,12 +245,12 @@ TOP_ECO_VARS = CORNERS='slow typ fast' \
 	TOP_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) TOP_ECO_REPEATER_REACH=$(TOP_ECO_REPEATER_REACH)
 
 top-eco: top-swap
-	$(TOP_STAGE) 5_4_eco --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl flow/top/reports.tcl \
+	$(TOP_STAGE) 5_4_eco --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl $(TOP_ECO_TCL) \
 		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_4_eco_placed.odb -- \
 		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS)
 	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_5_eco.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route TOP_ECO_ROUTE_FROM=5_4_eco_placed TOP_ECO_ROUTE_STEM=5_5 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # HOLD ECO ON THE FIRST ECO'S ROUTE
@@ -263,14 +264,14 @@ TOP_ECO2_DRT_END_ITER := 20
 top-eco-hold: top-eco
 	$(TOP_STAGE) 5_6_eco_extract --inputs $(TOP_BUILD)/5_5_eco.odb flow/top/eco_extract.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_6_eco.spef -- \
-		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
-	$(TOP_STAGE) 5_7_eco_hold --inputs $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_6_eco.spef flow/top/eco_hold.tcl flow/top/reports.tcl \
+		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract TOP_ECO_EXTRACT_FROM=5_5_eco TOP_ECO_EXTRACT_TO=5_6_eco
+	$(TOP_STAGE) 5_7_eco_hold --inputs $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_6_eco.spef flow/top/eco_hold.tcl $(TOP_ECO_TCL) \
 		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_7_eco_placed.odb -- \
 		$(TOP_RUN)/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold $(TOP_ECO_VARS)
-	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb flow/top/eco_hold_route.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_8_eco.odb -- \
-		$(TOP_RUN)/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route \
-		TOP_ECO2_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route TOP_ECO_ROUTE_FROM=5_7_eco_placed TOP_ECO_ROUTE_STEM=5_8 \
+		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # TILE PIN ECO ON THE HOLD ECO'S ROUTE
 # Flat timing of top-18 missed where the tile's view and the flat netlist
@@ -285,18 +286,18 @@ TOP_ECO3_TILE_INPUT_SLEW := 200
 TOP_ECO3_TILE_SIDE       := 3
 
 top-eco-tile: top-eco-hold
-	$(TOP_STAGE) 5_9_eco_extract --inputs $(TOP_BUILD)/5_8_eco.odb flow/top/eco_tile_extract.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_9_eco_extract --inputs $(TOP_BUILD)/5_8_eco.odb flow/top/eco_extract.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_9_eco.spef -- \
-		$(TOP_RUN)/eco_tile_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_extract
-	$(TOP_STAGE) 5_10_eco_tile --inputs $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/5_9_eco.spef flow/top/eco_tile.tcl flow/top/reports.tcl \
+		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_extract TOP_ECO_EXTRACT_FROM=5_8_eco TOP_ECO_EXTRACT_TO=5_9_eco
+	$(TOP_STAGE) 5_10_eco_tile --inputs $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/5_9_eco.spef flow/top/eco_tile.tcl $(TOP_ECO_TCL) \
 		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_10_eco_placed.odb -- \
 		$(TOP_RUN)/eco_tile.tcl RUN_LOG_NAME_STEM=5_10_eco_tile $(TOP_ECO_VARS) \
 		TOP_ECO3_TILE_CLOCK_SLEW=$(TOP_ECO3_TILE_CLOCK_SLEW) TOP_ECO3_TILE_INPUT_SLEW=$(TOP_ECO3_TILE_INPUT_SLEW) \
 		TOP_ECO3_TILE_SIDE=$(TOP_ECO3_TILE_SIDE)
-	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb flow/top/eco_tile_route.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_11_eco.odb -- \
-		$(TOP_RUN)/eco_tile_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route \
-		TOP_ECO2_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route TOP_ECO_ROUTE_FROM=5_10_eco_placed TOP_ECO_ROUTE_STEM=5_11 \
+		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 top-final: top-eco-tile
 	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_11_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
