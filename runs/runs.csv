@@ -66,3 +66,4 @@ release-1.0,top,signoff,13.7,0,8.4,0,0,8317.1,62011,b3dcbaf
 top-19,top,signoff,7.2,0,9.1,0,0,8319.7,62037,6ed70fb
 top-19,top,make-signoff,7.2,0,9.1,0,0,8319.7,62037,46297fc
 release-1.1,top,signoff,7.2,0,9.1,0,0,8319.7,62037,dfe2b13
+top-19,top,make-signoff,7.2,0,9.1,0,0,8319.7,62037,c195be8

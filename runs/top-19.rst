@@ -108,3 +108,47 @@ record in ``runs/signoff.csv`` came out unchanged. Flat timing read setup
 +7.2 ps and hold +1.5 ps again, and the scan shift simulation passed all
 twelve chains of the top and the tile's four. Release 1.1 rebuilt this
 design from an empty build folder (``runs/release-1.1.rst``).
+
+Rerun of the ECO chain on shared procedures
+-------------------------------------------
+
+The three ECO stages of the top had been written as three files that
+repeated each other's procedures, and each ECO route and extraction had its
+own copy of one script. They now share ``flow/top/eco_common.tcl`` (opening
+with parasitics, the state before the edits, buffer insertion and removal,
+clock arrivals, port registers, hold repair, placement of new cells and
+reroute), and every ECO route and extraction runs one parameterized script
+(``flow/top/eco_route.tcl``, ``flow/top/eco_extract.tcl``). Their commands
+and order did not change. The ECO logs lose two lines that were printed
+twice.
+
+``make signoff`` then ran on commit c195be8 with top-19's build folder. The
+stages up to the SLVT swaps were kept, and every ECO stage and ECO route
+ran again, since their scripts changed:
+
+==========================  ===========  ========================================
+stage                       time         output against top-19's
+==========================  ===========  ========================================
+5_4_eco                     1.4 min      database equal byte for byte
+5_5_eco_route (12 threads)  46.8 min     database equal byte for byte
+5_6_eco_extract             0.5 min      SPEF equal below its header
+5_7_eco_hold                1.2 min      database equal byte for byte
+5_8_eco_hold_route          45.1 min     database equal byte for byte
+5_9_eco_extract             0.5 min      SPEF equal below its header
+5_10_eco_tile               1.3 min      database equal byte for byte
+5_11_eco_tile_route         43.9 min     database equal byte for byte
+==========================  ===========  ========================================
+
+The final stage and the GDS therefore kept their stamps, and the sign-off
+runs read top-19's final database again.
+
+The run took 194 min on 14 sign-off threads and ended as before
+(``runs/top-19/make_signoff_eco_common.txt``)::
+
+    SIGNOFF PASS fse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat_timing: setup_wns_slow_ps=7.2 hold_wns_fast_ps=1.5
+    signoff: every level signed off and every own check passed
+
+The views and every own check passed. The figures are top-19's, since the
+databases are the same.

@@ -176,7 +176,11 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   `flow/top/eco.tcl`), hold again on the extraction of that route
   (`make top-eco-hold`, `flow/top/eco_hold.tcl`), and the tiles' clock and
   input pins on the extraction of the hold ECO's route (`make
-  top-eco-tile`, `flow/top/eco_tile.tcl`).
+  top-eco-tile`, `flow/top/eco_tile.tcl`). The three share their
+  procedures (`flow/top/eco_common.tcl`), and their routes and extractions
+  run one script each. `make signoff` on commit c195be8 reran the whole
+  ECO chain with these scripts and wrote databases equal byte for byte to
+  top-19's, then signed off both levels again (`runs/top-19.rst`).
 - `make views` builds the hand-off views of both levels into
   `build/views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
   SPEF, SDC by mode), reusing the flow's databases where their inputs are
