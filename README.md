@@ -159,9 +159,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test and the top's synthesis. In a
-  fresh clone of commit 90ece81 with an empty HOME and no other job on
-  the machine, `.ci/run` passed 15 checks and failed none in 6.5 minutes
-  (387 s). On commit 1d05bb7, at low priority beside the release run's
+  fresh clone of commit 5ccfe97 with an empty HOME and no other job on
+  the machine, `.ci/run` passed 15 checks and failed none in 6.6 minutes
+  (394 s). On commit 1d05bb7, at low priority beside the release run's
   14-thread sign-off of the top, it took 26.4 minutes.
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
