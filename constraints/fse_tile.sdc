@@ -48,15 +48,20 @@ set_load 10 [all_outputs]
 # Mean clock arrival at the tile's registers less the mean at the top's own
 # registers, in ps (positive: the tile's registers are clocked later). Every
 # placement must lie inside it at both corners, after the top's tree and
-# after routing. On the placement estimate the top's tile branch, which
-# carries more wire than its register tree, put the tiles about 15 ps later
-# at FF than at SS (top-20). Extracted after detailed routing, both scale
-# alike, the FF offset about the SS offset over 1.5 (top-22: ring 0 at
-# +47.5 ps at SS and +31.5 ps at FF), so the window is centred at both.
+# after routing. The first ECO places the tiles on the routed extraction
+# with delay stages ahead of the top's register tree, and a stage, made of
+# cells, moves the tiles about 1.7 times as much at SS as at FF. After that
+# balance the tiles came 14 ps later against the top at FF than at SS on
+# top-22's routed database and 21 ps later on top-23's (-19.9 to -3.1 ps at
+# SS, +1.4 to +18.7 ps at FF), so windows centred at 0 ps at both corners
+# cannot both be met, and the FF window sits 15 ps higher. The SS window
+# stays centred, because the tile's sweep inputs set its setup (5.9 ps in
+# tile15, the outputs 58.9 ps or more), and an earlier tile at SS would
+# take that setup.
 set offset_ss_min -15
 set offset_ss_max 15
-set offset_ff_min -15
-set offset_ff_max 15
+set offset_ff_min 0
+set offset_ff_max 30
 
 # TOP'S PART OF EACH PATH
 set top_setup_part [expr {$mode eq "shift" ? 1000 : 650}] ;# flop, spine wire and setup at SS, from the top's mean
