@@ -329,9 +329,10 @@ top-eco: top-swap
 	$(TOP_STAGE) 5_4_eco --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl $(TOP_ECO_TCL) \
 		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_4_eco_placed.odb -- \
 		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS)
-	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_5_eco.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route TOP_ECO_ROUTE_FROM=5_4_eco_placed TOP_ECO_ROUTE_STEM=5_5 \
+		bash flow/top/eco_route.sh $(TOP_BUILD)/reports/5_5_no_access.txt \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_5_no_access.txt TOP_ECO_ROUTE_FROM=5_4_eco_placed TOP_ECO_ROUTE_STEM=5_5 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # HOLD ECO ON THE FIRST ECO'S ROUTE
@@ -349,9 +350,10 @@ top-eco-hold: top-eco
 	$(TOP_STAGE) 5_7_eco_hold --inputs $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_6_eco.spef flow/top/eco_hold.tcl $(TOP_ECO_TCL) \
 		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_7_eco_placed.odb -- \
 		$(TOP_RUN)/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold $(TOP_ECO_VARS)
-	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_8_eco.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route TOP_ECO_ROUTE_FROM=5_7_eco_placed TOP_ECO_ROUTE_STEM=5_8 \
+		bash flow/top/eco_route.sh $(TOP_BUILD)/reports/5_8_no_access.txt \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_8_no_access.txt TOP_ECO_ROUTE_FROM=5_7_eco_placed TOP_ECO_ROUTE_STEM=5_8 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # TILE PIN ECO ON THE HOLD ECO'S ROUTE
@@ -375,9 +377,10 @@ top-eco-tile: top-eco-hold
 		$(TOP_RUN)/eco_tile.tcl RUN_LOG_NAME_STEM=5_10_eco_tile $(TOP_ECO_VARS) \
 		TOP_ECO3_TILE_CLOCK_SLEW=$(TOP_ECO3_TILE_CLOCK_SLEW) TOP_ECO3_TILE_INPUT_SLEW=$(TOP_ECO3_TILE_INPUT_SLEW) \
 		TOP_ECO3_TILE_SIDE=$(TOP_ECO3_TILE_SIDE)
-	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb flow/top/eco_route.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_11_eco.odb -- \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route TOP_ECO_ROUTE_FROM=5_10_eco_placed TOP_ECO_ROUTE_STEM=5_11 \
+		bash flow/top/eco_route.sh $(TOP_BUILD)/reports/5_11_no_access.txt \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_11_no_access.txt TOP_ECO_ROUTE_FROM=5_10_eco_placed TOP_ECO_ROUTE_STEM=5_11 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 top-final: top-eco-tile

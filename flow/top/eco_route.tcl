@@ -19,9 +19,32 @@ set reports $::env(TOP_BUILD)/reports
 # In incremental mode the router analyses pin access for nets without wires
 # only. When a later iteration rips up an untouched net, a pin of it can
 # lack an access point, and the route stops with DRT-1231 (top-23's first
-# ECO route, twice on u_ahb_port.req_wdata[20]$_DFF_P_/SE, whose neighbours
-# had not changed). The pin is then read from this stage's log, its net
-# loses its wires, and the route runs again, at most three times.
+# ECO route, on u_ahb_port.req_wdata[20]$_DFF_P_/SE, whose stored access
+# point was present and whose neighbours had not changed). The stopped
+# session lists the pin in TOP_ECO_NO_ACCESS and fails, and
+# flow/top/eco_route.sh starts a new one from the ECO's database, which
+# takes the wires off the nets of the listed pins before it routes. A
+# router run again inside the stopped session began from its half-routed
+# state and did not converge (top-23: 1,134 markers left after six
+# iterations).
+set listed {}
+set list_file $::env(TOP_ECO_NO_ACCESS)
+if {[file exists $list_file]} {
+  set in [open $list_file]
+  set listed [split [string trim [read $in]] \n]
+  close $in
+}
+foreach pin $listed {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_route: listed pin $pin is not in the database"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco_route: $pin lacked access in an earlier session; net [[$iterm getNet] getName] is routed again"
+}
 proc access_failures {} {
   set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   set pins {}
@@ -36,35 +59,23 @@ proc access_failures {} {
 }
 if {[design_is_routed]} {
   puts "eco_route: every net keeps its wires after stage $stem, so nothing is routed"
-} else {
-  set cleared {}
-  for {set attempt 0} {1} {incr attempt} {
-    set failed [catch {detailed_route -output_drc $reports/${stem}_eco_drc.rpt -verbose 1 \
-      -droute_end_iter $::env(TOP_ECO_DRT_END_ITER)} message]
-    if {!$failed} break
-    after 2000
-    set pins {}
-    foreach pin [access_failures] {
-      if {$pin ni $cleared && $pin ni $pins} {
-        lappend pins $pin
-      }
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= 3 || [llength $pins] == 0} {
-      error "eco_route: $message, pins without access: [access_failures]"
-    }
-    foreach pin $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco_route: DRT-1231 on $pin, which the database does not have"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend cleared $pin
-      puts "eco_route: $pin has no access point; net [[$iterm getNet] getName] routed again"
+} elseif {[catch {detailed_route -output_drc $reports/${stem}_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(TOP_ECO_DRT_END_ITER)} message]} {
+  after 2000
+  set new {}
+  foreach pin [access_failures] {
+    if {$pin ni $listed && $pin ni $new} {
+      lappend new $pin
     }
   }
+  if {[string match *DRT-1231* $message] && [llength $new]} {
+    set out [open $list_file a]
+    foreach pin $new {
+      puts $out $pin
+    }
+    close $out
+  }
+  error "eco_route: $message, new pins without access: $new"
 }
 if {![design_is_routed]} {
   error "eco_route: unrouted nets remain after stage $stem"
