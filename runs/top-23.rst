@@ -212,8 +212,7 @@ pins from the stage's log after DRT-1231, destroys their nets' wires and
 routes again, at most three times. On top-23 the retry destroyed the wires
 of the pin's net (``net9577``) and routed again in the same session; the
 second route passed the point of the first failure (its third iteration)
-without DRT-1231, and was still running when this record was written, so
-the ECO route's result and the later ECO stages are not recorded.
+without DRT-1231; its end is below.
 
 Boundary against flat timing
 ----------------------------
@@ -248,3 +247,22 @@ reads the SDC the same way, so its port paths carry that shift as well.
 The script was also seen to pass at a limit of 100 ps and to fail with the
 fast view given as the slow one. The comparison is open (row
 ``boundary-compare`` in ``signoff/pending``).
+
+The first ECO route's end
+-------------------------
+
+The session with the retry (``runs/top-23/top-23_5_5_eco_route.txt``,
+102.2 min on twelve threads, peak 40.6 GB) stopped with DRT-1231 on the
+same pin in its third iteration, destroyed the wires of ``net9577`` and
+routed again from the state that the stopped route had left. That second
+route ran its six iterations without DRT-1231 but did not converge:
+4,218, 2,279, 2,242, 1,142, 1,134 and 1,134 markers, 923 of the 1,134
+left being M1 and M2 spacing to the rails at the pins of the register
+tree's BUFx12 buffers. Top-18's first ECO route, uninterrupted, went
+3,413, 1,154, 1,117, 6, 5, 3. The nets at those markers had the wires of
+the original route up to the ECO's database and were ripped up by the ECO
+route itself. The retry inside the stopped session is replaced by a new
+session from the ECO's database that takes the listed pin's net off before
+routing (``flow/top/eco_route.sh``, ``runs/top-24.rst``). Top-23 was
+stopped there: its views and windows are superseded, so its later ECO
+stages, final stage and sign-off were not run.
