@@ -51,7 +51,7 @@ def pin_layers(lef):
 
 
 def read_facts(path):
-    facts = {"mean": {}, "ports": {}, "macro_ports": {}, "early_shift": {}}
+    facts = {"mean": {}, "ports": {}, "macro_ports": {}, "early_shift": {}, "check_shift": {}}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] in ("setup_ps", "hold_ps"):
@@ -64,6 +64,8 @@ def read_facts(path):
                                      "early_pin": early_pin, "late": float(late), "late_pin": late_pin}
         elif fields[0] == "macro_port":
             facts["macro_ports"][fields[1]] = fields[2:]
+        elif fields[0] == "check_shift_ps":
+            facts["check_shift"].setdefault(fields[1], {}).setdefault(fields[2], {})[fields[3]] = float(fields[4])
         elif fields[0] == "early_shift_ps":
             facts["early_shift"].setdefault(fields[1], {})[fields[2]] = float(fields[3])
     if not facts["mean"]:
@@ -157,6 +159,45 @@ def move_output_arcs(text, shifts):
     wanted = sum(len(edges) for edges in shifts.values())
     if moved != wanted:
         sys.exit(f"package: moved {moved} of {wanted} clock-to-output tables")
+    return "".join(lines), moved
+
+
+def move_check_arcs(text, shifts):
+    """Adds each input's derate share, by check and data edge, to its check tables."""
+    lines = text.splitlines(keepends=True)
+    pin = None
+    check = None
+    table = None
+    moved = 0
+    wanted = 0
+    for index, line in enumerate(lines):
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin, check, table = found.group(1), None, None
+            continue
+        if re.match(r"\s*timing\(\)", line):
+            check, table = None, None
+            continue
+        found = re.search(r"timing_type\s*:\s*(\S+);", line)
+        if found:
+            kind = found.group(1).split("_")[0]
+            check = {"setup": "setup", "recovery": "setup", "hold": "hold", "removal": "hold"}.get(kind)
+            continue
+        found = re.match(r"\s*(rise|fall)_constraint\(", line)
+        if found:
+            table = found.group(1)
+            continue
+        if check and table and "values(" in line:
+            wanted += 1
+            if pin not in shifts or check not in shifts[pin] or table not in shifts[pin][check]:
+                sys.exit(f"package: no derate share for the {check} {table} table of {pin}")
+            shift = shifts[pin][check][table]
+            lines[index] = re.sub(r'values\("([^"]*)"\)', lambda match: 'values("' + ",".join(
+                f"{float(value) + shift:.5f}" for value in match.group(1).split(",")) + '")', line)
+            table = None
+            moved += 1
+    if moved == 0:
+        sys.exit("package: no check table took its derate share")
     return "".join(lines), moved
 
 
@@ -297,6 +338,13 @@ that mean. The block's port registers lie around it as follows:
 {tile_note}
 {sram_note}""", "/*")
         model = set_insertion_delay(raw, means)
+        model, checks = move_check_arcs(model, corner_facts["check_shift"])
+        largest = max(shift for checks_of in corner_facts["check_shift"].values()
+                      for edges in checks_of.values() for shift in edges.values())
+        header = header[:-3] + comment(f"""
+The {checks} setup and hold tables carry the derates that flat timing puts
+on the block's path behind each input (up to {largest:.1f} ps), which a chip
+does not put on a model's check arcs.""", "/*")[3:]
         if corner == "FF":
             model, moved = move_output_arcs(model, corner_facts["early_shift"])
             largest = min(shift for edges in corner_facts["early_shift"].values() for shift in edges.values())

@@ -155,6 +155,48 @@ if {"liberty" in $write} {
     puts $facts [join [list macro_port $port {*}[dict keys $masters]] \t]
   }
 
+  # DERATES ON THE CHECKS
+  # write_timing_model leaves the SDC's derates out of every arc, and a chip
+  # derates cell and net delays but not the check arcs of a model, while
+  # flat timing derates the block's data path into each port register late
+  # and its clock early (setup), or the reverse (hold): the tile's views
+  # read 26 to 37 ps optimistic for setup at SS without them (tile15). For
+  # each input and data edge, the worst register check's arc, the data
+  # delay from the port less the capture clock's delay plus the flop's
+  # setup (or the reverse for hold), is taken with and without the derates,
+  # and package.py moves the check tables by the difference. The resets'
+  # bounded paths into their synchronizers count as checks with no clock.
+  proc check_values {} {
+    set values {}
+    foreach port [all_inputs -no_clocks] {
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 50 -endpoint_path_count 1] {
+            if {![$end is_check] && ![$end is_path_delay]} continue
+            if {[[$end pin] is_top_level_port]} continue
+            set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+            set clock [$end target_clk_delay]
+            set value [expr {$side eq "max" ? $delay - $clock + [$end margin] : $clock - $delay + [$end margin]}]
+            set key [list [get_full_name $port] [expr {$side eq "max" ? "setup" : "hold"}] $edge]
+            if {![dict exists $values $key] || $value > [dict get $values $key]} {
+              dict set values $key $value
+            }
+          }
+        }
+      }
+    }
+    return $values
+  }
+  set derated [check_values]
+  unset_timing_derate
+  set undated [check_values]
+  dict for {key value} $derated {
+    if {![dict exists $undated $key]} {
+      error "views: [join $key] has a register check with the derates and none without"
+    }
+    puts $facts [join [list check_shift_ps {*}$key [format %.5f [sta::time_sta_ui [expr {$value - [dict get $undated $key]}]]]] \t]
+  }
+
   # EARLY OUTPUT ARCS
   # write_timing_model gives each output one clock-to-output arc, from the
   # latest arrival. The chip checks hold with the fast model, so there each
