@@ -136,9 +136,9 @@ set early [dict get $model early $data_slow]
 # derates cell and net delays but not the check arcs. Flat, a path into the
 # tile takes the late derate on its data and the early one on the capture
 # clock inside the tile (setup), or the reverse (hold), so a view without
-# them read 26 to 37 ps optimistic for setup at SS (tile15, cfg_wdata[2]:
-# the setup arc is the data delay less the clock insertion plus the flop's
-# setup, -30.5 ps undated and +5.0 ps derated). Each check arc is moved by
+# them read up to 27 ps optimistic for setup at SS (tile14; tile15's
+# cfg_wdata[2]: the setup arc is the data delay less the clock insertion
+# plus the flop's setup, -30.5 ps undated and -7.5 ps derated). Each check arc is moved by
 # what the derates take from its input's worst path, per data edge and
 # slew point: the slack of that path with and without the derates, with
 # the input delay counted from the ideal clock edge (above), so that only

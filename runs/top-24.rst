@@ -1,0 +1,127 @@
+Top-24: tile views with the derates and the data slew, FF window of tile14
+==========================================================================
+
+Release 1.1 stays the release: no run of this record went through
+``make signoff``. Build folders (under the cache, none committed):
+``build/tile14`` (commit 141e6dd, the tile of the windows below),
+``build/tile14v`` (tile14's views written again by ``flow/tile/views.tcl``
+as of commit f471839) and ``build/top24`` (the top flow of commit eae6e93
+from synthesis, with ``build/tile14v``'s views). Six threads for the top's
+stages, twelve for its routes.
+
+Where the tile's views and flat timing part
+-------------------------------------------
+
+Top-23's record left the views up to 28 ps optimistic for setup into the
+tiles, with the cause not found. Timed in the tile alone (tile15, SS, the
+early case: 250 ps on the data pins, 35 ps on the clock), the setup arc of
+``cfg_wdata[2]`` is exactly the data delay from the pin less the clock's
+insertion at the capturing flop plus its setup: 205.26 - 255.72 + 19.94 =
+-30.52 ps, as written. ``write_timing_model`` leaves the SDC's derates out
+of every arc, and the top derates cell and net delays but no check arc.
+Flat, the tile's data path takes the late derate and its clock the early
+one: 0.05 x (205.26 + 255.72) = 23.0 ps of setup on that path, the arc
+-7.5 ps instead of -30.5 ps. Eleven inputs lose 26 to 37 ps of setup to
+the derates in the tile's own timing, of which about 12.6 ps is the
+derate on the reference register's latency that their port delays count
+from (``runs/top-24/tile15_derate_shares.txt``). Two more
+differences were found:
+
+- the data pins' slew. A check written at the bound (250 ps for setup, 2
+  ps for hold) reads the slowest or sharpest pin for every pin; on tile14
+  the same input's setup arc moves by 30 ps between 30 and 250 ps of slew;
+- the SS and TT views kept the SDC's 10 fF port load in every
+  clock-to-output arc besides the load axis (22 ps on ``tout_data[7]``).
+
+``flow/tile/views.tcl`` now writes each check as a table over the data
+pin's slew (2, 30, 80, 160 and 250 ps, one model a point), with the clock
+at its bound, moves each table value by the derates' share of its input's
+worst path at that slew (up to 27.1 ps at SS, 19.9 at TT, 15.8 at FF on
+tile14), and takes the port load off at every corner. The same omission
+was in the hand-off model of ``fse_top`` (``flow/views/timing.tcl``): its
+check tables now carry the shares too, 19.2 to 42.6 ps at SS and 13.5 to
+27.7 ps at FF on top-23's routed database.
+
+``scripts/boundary_compare.sh`` on top-22's routed database with tile14's
+netlist and extraction, old views against new
+(``runs/top-24/top-22_boundary_compare_views.txt``, 880 s, 5.9 GB):
+
+==========================================  ==================  ==================
+figure                                      SS setup            FF hold
+==========================================  ==================  ==================
+pins over 5 ps, old views                   3,168               1,110
+pins over 5 ps, new views                   789                 209
+inputs, flat less view, new views           -5.2 to +2.2 ps     +2.5 to +12.1 ps
+outputs, flat less view, new views          -14.6 to +12.0 ps   -5.4 to +13.5 ps
+==========================================  ==================  ==================
+
+Every data input now agrees within 5 ps at SS, where the views were 17 to
+28 ps optimistic, and within 4.6 ps at FF except the scan inputs fed by
+the next tile's scan output (+4.9 to +12.1 ps, the view pessimistic).
+What is left over 5 ps is the outputs at SS (``tout_data`` a median of
++5.0 ps, the view pessimistic; ``cfg_rdata`` from -14.6 to +12.0 ps),
+the tile-to-tile scan links at FF, and the scan ports timed to the top's
+ports (+52 to +58 ps at SS, -36 to -29 ps at FF), where flat timing
+counted the port budgets from a mean that takes in the tiles' registers.
+The clock pin's slew explains little of the outputs' part: at SS
+``tout_data[7]`` comes 4.2 ps later at 55 ps of clock slew than at 35 ps.
+The comparison stays open (``signoff/pending``).
+
+The offset windows
+------------------
+
+After the first ECO's balance the tiles came 14 ps later against the top's
+registers at FF than at SS on top-22's trial and 21 ps later on top-23
+(``runs/top-23.rst``), because each delay stage ahead of the register tree
+moves the tiles about 1.7 times as much at SS as at FF. Windows centred at
+0 ps at both corners cannot both be met; the FF window goes back to 0 to
++30 ps, which makes the tile's budgets tile14's. The SS window stays
+centred: the tile's sweep inputs set its setup (+5.9 ps in tile15, its
+outputs +58.9 ps or more), and a tile earlier at SS would take that setup.
+Tile14 was built from the tile flow of commit 141e6dd, whose files differ
+from today's only in the comment of that window, so tile14 stands for the
+tile of this flow; its views were written again from its database.
+Tile14: SIGNOFF PASS (28 checks), setup +6.1 ps, hold +3.1 ps, 38,077
+cells, 3,016 hold buffers, 817 of them on the sweep inputs (tile15: 608).
+
+The first ECO route and DRT-1231
+--------------------------------
+
+Top-23's first ECO route ended with 1,134 markers after a stop with
+DRT-1231 and a retry inside the stopped session (``runs/top-23.rst``).
+The retry began from the stopped route's half-routed state. It is replaced
+by a new session from the ECO's database (``flow/top/eco_route.sh``): the
+stopped session lists the pin, and the next one takes the wires off the
+pin's net before it routes, so that the router analyses the pin's access
+with the ECO's new nets. That pin had a stored access point, as had every
+pin of a net with wires in top-23's ECO database (430 pins without one,
+all on the ECO's own unrouted nets).
+
+A fresh check of top-23's routed database in a box of 35 x 140 um
+(``drt::check_drc``) reports the same 41 markers on the original route,
+on the ECO's database and on the ECO route's result, none of them the
+rail spacing that the ECO route itself reported there (95 markers). The
+sign-off's routing check judges the final database; its count on such a
+database has not been seen.
+
+Top-24
+------
+
+Top-24 is the top flow from synthesis with tile14's new views and the
+windows above.
+
+=================================================  ====================  ====================
+figure                                             top-23                top-24
+=================================================  ====================  ====================
+tiles at SS / FF, tree stage                       -12.7..-11.6 /        -9.1..-8.1 /
+                                                   +7.1..+7.9 ps         +9.3..+10.2 ps
+hold buffers at the tree stage                     341                   315
+hold buffers at global routing                     269                   237
+top's own cells, tree stage / global route         49,901 / 50,247       50,022 / 50,329
+setup at SS / hold at FF, global route             -1.3 / +2.7 ps        -4.2 / -6.4 ps
+tiles at SS / FF, global route                     (top-23 record)       -9.6..+3.2 /
+                                                                         -4.5..+8.2 ps
+=================================================  ====================  ====================
+
+The one hold miss at global routing is an SRAM's ``ce_in`` (-6.4 ps at
+FF), which the first ECO takes.
