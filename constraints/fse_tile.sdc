@@ -50,17 +50,18 @@ set_load 10 [all_outputs]
 # placement must lie inside it at both corners, after the top's tree and
 # after routing. The first ECO places the tiles on the routed extraction
 # with delay stages ahead of the top's register tree, and a stage, made of
-# cells, moves the tiles about 1.7 times as much at SS as at FF. After that
-# balance the tiles came 14 ps later against the top at FF than at SS on
-# top-22's routed database and 21 ps later on top-23's (-19.9 to -3.1 ps at
-# SS, +1.4 to +18.7 ps at FF), so windows centred at 0 ps at both corners
-# cannot both be met, and the FF window sits 15 ps higher. The SS window
-# stays centred, because the tile's sweep inputs set its setup (5.9 ps in
-# tile15, the outputs 58.9 ps or more), and an earlier tile at SS would
-# take that setup.
+# cells, moves the tiles about 1.7 times as much at SS as at FF, while the
+# routed tiles' FF offsets before it ranged from two thirds of the SS
+# offsets (top-22, top-24) to all of them (top-23). After the balance the
+# tiles came at -12.2 to +1.3 ps at SS and +0.9 to +16.2 ps at FF on
+# top-22's trial, -19.9 to -3.1 and +1.4 to +18.7 ps on top-23 and -6.7 to
+# +7.8 and -0.2 to +10.6 ps on top-24, so the FF window spans all three
+# with about 10 ps to spare at each end. The SS window stays centred, because the
+# tile's sweep inputs set its setup (5.9 ps in tile15, its outputs 58.9 ps
+# or more), and a tile earlier at SS would take that setup.
 set offset_ss_min -15
 set offset_ss_max 15
-set offset_ff_min 0
+set offset_ff_min -10
 set offset_ff_max 30
 
 # TOP'S PART OF EACH PATH
