@@ -67,6 +67,24 @@ The clock pin's slew explains little of the outputs' part: at SS
 ``tout_data[7]`` comes 4.2 ps later at 55 ps of clock slew than at 35 ps.
 The comparison stays open (``signoff/pending``).
 
+Two of the rest were read path by path on the same database (one session
+at SS each). The largest output difference, ring 10's ``cfg_rdata[18]``
+(-14.6 ps, the view optimistic), is a weak driver on a long wire: the
+tile's BUFx2 output buffer drives 34.8 fF, 173 ps of slew at its pin.
+Flat, the 94 ps of wire from the buffer to the read-back stage's
+AO221 leaves 310 ps of slew there; through the view, which hands the top
+one lumped load at the pin, the top's part of the wire takes 67 ps and
+leaves 251 ps, and the AO221 is 6 ps faster. The merged parasitics are
+not the cause: flat, the buffer sees the tile's wire and the top's
+together (34.71 fF). A Liberty arc cannot carry that resistance, so such
+a pin needs a stronger driver in the tile or a repeater beside it in the
+top; neither was done, and the pin has 455 ps of setup. The flat port
+reference of ``scripts/flat_reference.tcl`` placed the mean of the top's
+own registers at 560.2 ps at SS (the sign-off's sessions: 559.7 ps), at
+``g_bank[0].u_bank.read_cell[247]``, where the flat SDC's mean had been
+611.0 ps; ``scripts/boundary_compare.sh`` and ``scripts/flat_timing.sh``
+with it have not been run whole.
+
 The offset windows
 ------------------
 
@@ -125,3 +143,28 @@ tiles at SS / FF, global route                     (top-23 record)       -9.6..+
 
 The one hold miss at global routing is an SRAM's ``ce_in`` (-6.4 ps at
 FF), which the first ECO takes.
+
+Detailed routing took 65.1 min on twelve threads (peak 39.3 GB) and left
+no marker (15,931, 1,453, 43, 9, 9, 0). On its extraction setup was +23.2
+ps at SS and hold -4.8 ps at FF; no SLVT swap was needed.
+
+The first ECO (``runs/top-24/top-24_5_4_eco.txt``, 21.6 min)::
+
+    tiles before the balance: slow +34.7 to +53.0 ps, fast +22.6 to +35.4 ps (windows: slow -15 15, fast 0 30)
+    ecostage_711964 (BUFx4_ASAP7_75t_L) ahead of the register tree: ... slow +6.9 to +15.4 ps, fast +8.5 to +16.4 ps
+    ecostage_1411971 (BUFx3_ASAP7_75t_L) ahead of the register tree: ... slow -8.9 to -0.4 ps, fast -0.3 to +7.7 ps
+    tiles after the balance: slow -6.7 to +7.8 ps, fast -0.2 to +10.6 ps
+
+Before the balance the routed tiles came about two thirds as late at FF as
+at SS, as on top-22 and unlike top-23, so the stages that brought SS to
+its centre left FF near the bottom of its window: the lowest tile lies
+0.2 ps under tile14's FF window, on the ECO's own estimate. Over the three
+routed runs the tiles have come at FF from -0.2 to +18.7 ps after the
+balance, with a spread of 11 to 17 ps in each run. The FF window is now
+-10 to +30 ps (commit 7dec128), which spans them all with about 10 ps to
+spare, keeps tile14's minimum input delays and asks 10 ps more hold of
+the tile's outputs than tile14's window; it needs a tile rebuild, which
+this record did not run. The port registers ended within 46.0 ps of the
+mean (limit 50) after a tap for ``u_regs.cfg_we[6]``, 159 hold buffers
+took FF hold from -7.0 to +8.0 ps, and 209 cells new or moved left 400
+nets to route again.

@@ -108,10 +108,17 @@ proc loads_beyond {pin} {
 }
 
 # reference registers of the port budgets
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  puts "boundary: reference $key"
+if {[info exists ::flat_reference]} {
+  foreach key [lsort [array names ::flat_reference]] {
+    puts "boundary: reference $key,[lindex $::flat_reference($key) 0]"
+  }
+  puts "boundary: mean clk [format %.2f [lindex $::flat_reference(clk) 1]]"
+} else {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "boundary: reference $key"
+  }
+  puts "boundary: mean clk [format %.2f [mean_clock_arrival clk]]"
 }
-puts "boundary: mean clk [format %.2f [mean_clock_arrival clk]]"
 
 set rings [lsort -dictionary [lmap inst [get_cells -filter {ref_name == fse_tile} *] { get_full_name $inst }]]
 foreach ring $rings {
@@ -155,6 +162,18 @@ foreach ring $rings {
 puts "boundary: done"
 EOF
 
+# PORT REFERENCE
+# The flat sessions read the top's SDC with the port budgets counted from
+# the top's own registers (scripts/flat_reference.tcl), as the view
+# sessions count them, not from a mean that takes in the tiles' registers.
+flat_sdc=$work/fse_top_flat.sdc
+sed 's/\[at_mean_arrival /[flat_port_reference /g' "$constraints" > "$flat_sdc"
+if ! grep -q 'flat_port_reference' "$flat_sdc" || grep -q 'at_mean_arrival' "$flat_sdc"; then
+  echo "boundary_compare: $constraints calls at_mean_arrival nowhere, or in a form that this script does not replace" >&2
+  exit 1
+fi
+reference_tcl=$(pwd)/scripts/flat_reference.tcl
+
 # SESSIONS
 # The view and flat sessions of a corner run side by side.
 for corner in slow fast; do
@@ -195,7 +214,12 @@ for corner in slow fast; do
         echo "}"
       fi
       echo "set ::clock_tree_built 1"
-      echo "read_sdc $constraints"
+      if [[ $session == flat ]]; then
+        echo "source {$reference_tcl}"
+        echo "read_sdc {$flat_sdc}"
+      else
+        echo "read_sdc $constraints"
+      fi
       echo "set_propagated_clock [all_clocks]"
       echo "source {$work/boundary.tcl}"
       echo "exit"
@@ -228,8 +252,9 @@ echo "boundary_compare: sessions took $SECONDS s"
 # COMPARISON
 # A pin marked port is timed to or from a top-level port in one session at
 # least. Port budgets count from the register nearest the mean clock
-# arrival, and the flat mean takes in the tiles' own registers, so such a
-# pin also carries the difference between the two reference registers.
+# arrival at the top's own registers, which each session places for itself
+# (the flat one by scripts/flat_reference.tcl), so such a pin also carries
+# the difference between the two reference registers.
 failed=0
 if [[ -n ${PIN_TABLE:-} ]]; then
   echo "corner check ring pin direction view flat port" > "$PIN_TABLE"

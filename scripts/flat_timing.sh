@@ -27,6 +27,17 @@ slow_libs=$(ls "$platform"/lib/NLDM/*_SS_nldm_*.lib* | grep -E '_S?LVT_' | grep 
 fast_libs=$(ls "$platform"/lib/NLDM/*_FF_nldm_*.lib* | grep -E '_S?LVT_' | grep -v FAKE)
 sram_lib=$platform/lib/NLDM/fakeram7_64x256.lib
 
+# PORT REFERENCE
+# The flat sessions read the top's SDC with the port budgets counted from
+# the top's own registers (scripts/flat_reference.tcl), not from a mean
+# that takes in the tiles' registers.
+flat_sdc=$work/fse_top_flat.sdc
+sed 's/\[at_mean_arrival /[flat_port_reference /g' constraints/fse_top.sdc > "$flat_sdc"
+if ! grep -q 'flat_port_reference' "$flat_sdc" || grep -q 'at_mean_arrival' "$flat_sdc"; then
+  echo "flat_timing: the top's SDC calls at_mean_arrival nowhere, or in a form that this script does not replace" >&2
+  exit 1
+fi
+
 for corner in slow fast; do
   libs=$slow_libs
   check=max
@@ -51,7 +62,8 @@ for corner in slow fast; do
     echo "  read_spef -path [get_full_name \$inst] {$tile_run/parasitics/$spef}"
     echo "}"
     echo "set ::clock_tree_built 1"
-    echo "read_sdc constraints/fse_top.sdc"
+    echo "source scripts/flat_reference.tcl"
+    echo "read_sdc {$flat_sdc}"
     if [[ -n $period ]]; then
       echo "create_clock -name clk -period $period [get_ports clk]"
     fi
@@ -61,6 +73,10 @@ for corner in slow fast; do
     echo "exit"
   } > "$script"
   sta -no_init -exit "$script" | tee "$work/$corner.log"
+  if ! grep -q "^flat_port_reference: clk mean" "$work/$corner.log"; then
+    echo "flat_timing: the $corner session placed no port reference" >&2
+    exit 1
+  fi
 done
 
 # FIGURES
