@@ -25,18 +25,21 @@ scan shift, floorplan, slices, four-state, latency and SLVT share
 
 The flow on this branch is no longer release 1.1's and is not signed off:
 release 1.1 is rebuilt from commit dfe2b13. The work toward release 1.2
-(clock balance at the tile boundary, `runs/top-20.rst` and
-`runs/top-23.rst`) gives the tiles a clock branch of their own apart from
-the register tree, stitches the top's chains along the tree, rebuilds the
-tile with port budgets from a stated clock offset window (tile15: SIGNOFF
-PASS, 608 hold buffers on the sweep inputs against tile-12's 921), and
-sets the tiles' offset on the routed extraction in the first ECO, since
-neither the placement nor the global-route estimate places the clock to a
-few picoseconds. Run top-23 inserted 610 hold buffers before routing where
-release 1.1's flow inserted 11,974, and its own cells at global routing
-fell from 61,858 to 50,247. After routing and the first ECO its tiles lie
-up to 4.9 ps outside the offset windows, the row in `signoff/pending`;
-top-23 had not reached sign-off when this was written.
+(clock balance at the tile boundary, `runs/top-20.rst`, `runs/top-23.rst`
+and `runs/top-24.rst`) gives the tiles a clock branch of their own apart
+from the register tree, stitches the top's chains along the tree, gives
+the tile port budgets from stated clock offset windows, and sets the
+tiles' offset on the routed extraction in the first ECO. The tile's views
+now carry the SDC's derates in their check arcs, as tables over the data
+pin's slew: on top-22's routed database the tile pins where the top's
+timing and flat timing differ by more than 5 ps fell from 3,168 to 789 at
+SS and from 1,110 to 209 at FF. Run top-24 (tile14, the new views) placed
+315 hold buffers at the tree stage and 237 at global routing where release
+1.1's flow placed 11,974, routed clean, and after its first ECO's balance
+put the tiles at -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF; the FF
+window is now -10 to +30 ps, which needs a tile rebuild. Both rows of
+`signoff/pending` (offset windows, boundary agreement) are open, and no
+top of this work has reached sign-off.
 
 The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
 top (run top-19, flow of commit 3740173) routes with no marker: setup
