@@ -321,14 +321,15 @@ runs are named by their ``+test`` argument.
        (runs/top-20.rst). After detailed routing (runs/top-23.rst): top-22's tiles came 39 to 62 ps late at SS,
        because both estimates misplace the clock, so the first ECO now sets the offset on the extraction. On
        top-23 it reached -19.9 to -3.1 ps at SS and +1.4 to +18.7 ps at FF, outside both windows by up to
-       4.9 ps (open, ``signoff/pending``).
+       4.9 ps; on top-24 -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF, 0.2 ps under its FF window of 0 to
+       +30 ps (runs/top-24.rst). The FF window is now -10 to +30 ps, not yet built (open, ``signoff/pending``).
    * - B2
      - A trunk tuned to 0 ps at SS with buffers puts the north tile of a column about 31 ps late at FF, because
        its 53 ps of extra wire does not shrink with the corner as the buffers that pad the south taps do.
      - high
      - Each tap has the same wire and buffers, so the taps agree at every corner. The windows are stated for SS
-       and FF separately, now -15 to +15 ps at both (tile15). The tile's minimum delays come from the FF
-       window and its maximum delays from the SS window.
+       and FF separately, now -15 to +15 ps at SS and -10 to +30 ps at FF, from three routed runs. The
+       tile's minimum delays come from the FF window and its maximum delays from the SS window.
      - Per-tile rows at SS and FF (runs/top-20.rst, runs/top-23.rst). Routed, the FF offset was about two
        thirds of the SS offset on top-22 but equal to it on top-23, and the delay stages shift SS about 1.7
        times as much as FF, so both windows could not be met together on top-23. Flat hold at FF into
@@ -344,7 +345,11 @@ runs are named by their ``+test`` argument.
        ``set_max_transition`` on ports and designs only.
      - ``scripts/boundary_compare.sh``, pin by pin for all twelve rings at SS and FF, on top-22's routed
        database with tile14 (runs/top-23.rst): fails, with the views up to 28 ps optimistic for setup into
-       the tiles and 1,110 pins over 5 ps at FF (open). ``make signoff`` from an empty folder: not yet run.
+       the tiles and 1,110 pins over 5 ps at FF. The cause was the SDC's derates, which
+       ``write_timing_model`` leaves out of the check arcs, and checks written at the slew bounds alone; with
+       both in the views (tables over the data slew, runs/top-24.rst) 789 pins stay over 5 ps at SS and 209
+       at FF, every data input within 5 ps at SS, and the outputs' rest partly from a lumped load on weakly
+       driven long wires (open). ``make signoff`` from an empty folder: not yet run.
    * - B4
      - The plan expected the hold buffers after the tree to fall below 2,000, but in top-16 at most about 1,140
        of the 5,335 repaired endpoints are fed by tile outputs. Most of the rest are scan shift paths between
