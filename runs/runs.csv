@@ -76,3 +76,5 @@ tile-15,tile,signoff,5.9,0,2.4,,0,5121.2,37785,4464834
 top-22,top,route,22.7,0,1.4,0,0,7496.1,51528,7e78039
 top-23,top,grt,-1.3,-2.8,2.7,0,,7388.9,50247,4464834
 top-23,top,route,18.4,0,-16.5,0,0,,,4464834
+top-24,top,grt,-4.2,-40.7,-6.4,0,,7409.4,50329,eae6e93
+top-24,top,route,23.2,0,-4.8,0,0,,,eae6e93
