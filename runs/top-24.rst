@@ -82,8 +82,12 @@ top; neither was done, and the pin has 455 ps of setup. The flat port
 reference of ``scripts/flat_reference.tcl`` placed the mean of the top's
 own registers at 560.2 ps at SS (the sign-off's sessions: 559.7 ps), at
 ``g_bank[0].u_bank.read_cell[247]``, where the flat SDC's mean had been
-611.0 ps; ``scripts/boundary_compare.sh`` and ``scripts/flat_timing.sh``
-with it have not been run whole.
+611.0 ps (345.5 against 345.3 ps at FF). With it the comparison
+(``runs/top-24/top-22_boundary_compare_flat_reference.txt``, 781 s) has
+783 pins over 5 ps at SS and 193 at FF, and the port-timed scan pins
+agree within 4.9 ps; what is left is the outputs and the scan links
+above. ``scripts/flat_timing.sh`` with it has not been run on a signed-off
+top, and was seen to fail on an SDC without ``at_mean_arrival``.
 
 The offset windows
 ------------------
@@ -168,3 +172,15 @@ this record did not run. The port registers ended within 46.0 ps of the
 mean (limit 50) after a tap for ``u_regs.cfg_we[6]``, 159 hold buffers
 took FF hold from -7.0 to +8.0 ps, and 209 cells new or moved left 400
 nets to route again.
+
+The first ECO's route (``runs/top-24/top-24_5_5_eco_route.txt``, 55.1 min,
+peak 39.4 GB) met no pin without access and went 3,415, 1,168, 1,131, 8,
+1, 1 markers, as top-18's did; the one left is an M3 spacing to VDD, which
+the next route takes up. On its extraction FF hold was -0.0 ps against
++8.0 ps before the route, and the second ECO
+(``runs/top-24/top-24_5_7_eco_hold.txt``) put in 10 hold buffers (19 nets
+to route again). It also reports ``u_regs.cfg_we[5]``'s clock pin at
+97.6 ps of slew at SS, on a net that the first ECO left because a buffer
+would not narrow the port registers' spread; the TT limit is 60 ps, and
+no later stage repairs a register clock pin, so this is a likely sign-off
+miss of top-24.
