@@ -436,8 +436,12 @@ dict for {net_name loads} $slow_clock_pins {
   # from the spread in top-17, not the balancing target TOP_ECO_PORT_SKEW:
   # with that, top-18's ECO left u_regs.cfg_we[5] at 77.8 ps of clock slew
   # at SS, because the spread was 38.1 ps before and after its buffer.
+  # The spread is compared as the notes give it, to 0.1 ps: top-23's and
+  # top-24's ECOs left u_regs.cfg_we[5] at 101.2 and 97.6 ps of clock slew
+  # at SS, because its buffer moved the spread of 63.1 ps, set by another
+  # register, by less than that.
   set spread_after [spread_score [port_spread]]
-  if {$spread_after > max($spread_before, $::env(TOP_ECO_PORT_GUARD))} {
+  if {$spread_after > max($spread_before, $::env(TOP_ECO_PORT_GUARD)) + 0.1} {
     bypass_buffer $name
     destroy_buffer $name
     note [format "clock net %s: %.1f ps at %d registers, a buffer would take the port registers' spread from %.1f to %.1f ps: left" \
