@@ -181,7 +181,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   the machine, `.ci/run` passed 15 checks and failed none in 6.6 minutes
   (394 s). In a fresh clone of commit 4464834 with an empty HOME, at low
   priority beside the top's first ECO, it passed 15 and failed none in
-  11.2 minutes (671 s).
+  11.2 minutes (671 s); in a fresh clone of commit 97b59c4 with an empty
+  HOME, beside the top's second ECO route, 15 passed and none failed in
+  11.3 minutes (677 s).
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
