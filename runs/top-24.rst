@@ -184,3 +184,11 @@ to route again). It also reports ``u_regs.cfg_we[5]``'s clock pin at
 would not narrow the port registers' spread; the TT limit is 60 ps, and
 no later stage repairs a register clock pin, so this is a likely sign-off
 miss of top-24.
+
+The second ECO's route was killed by the kernel for want of memory 28
+minutes in (1 iteration, 674 then 672 markers), at 38.4 GB, while the CI
+run for this record (yosys and a tile placement, about 8 GB) ran beside
+it; running CI beside a top route breaks the project's own rule that
+nothing large runs beside the top's route. The route was started again
+alone from the second ECO's database (same stage command, the stamp of
+every earlier stage kept); its result is not in this record.
