@@ -47,6 +47,7 @@ check views make views
 
 # OWN CHECKS
 check flat-timing scripts/flat_timing.sh "$out/fse_top" "$out/fse_tile"
+check boundary-compare scripts/boundary_compare.sh "$out/fse_top" "$out/fse_tile" build/tile
 check scan-tile scripts/scan_shift.sh --level tile
 check scan-top scripts/scan_shift.sh --level top
 check slices python3 scripts/check_slices.py --odb build/tile/6_final.odb
