@@ -78,27 +78,12 @@ module fse_ahb_port #(
     .q   (clk_up_seen)
   );
 
-  always_ff @(posedge hclk) begin
-    if (!hresetn_sync) begin
-      host_reset_q <= 1'b1;
-      host_wait_q  <= 1'b1;
-    end else begin
-      if (host_reset_echo) begin
-        host_reset_q <= 1'b0;
-      end
-      if (!host_reset_q && !host_reset_echo && (clk_up_seen || !rst_seen_n)) begin
-        host_wait_q <= 1'b0;
-      end
-    end
-  end
-
-  assign port_reset = ~hresetn_sync | host_reset_q | host_wait_q;
-
   // TOGGLES
   logic request_q;
   logic request_seen;
   logic ack_q;
   logic ack_seen;
+  logic request_clear;
 
   fse_sync u_sync_request (
     .clk (clk),
@@ -111,6 +96,30 @@ module fse_ahb_port #(
     .d   (ack_q),
     .q   (ack_seen)
   );
+
+  // HCLK END RESET
+  // The request toggle is cleared only once the clk end has echoed the host
+  // reset, and the host reset is released only once the acknowledge, which
+  // the clk end copies from the toggle while in reset, is back at 0 too.
+  // Cleared as hresetn_sync falls, the toggle could reach the clk end ahead
+  // of the reset on its own synchronizer and be taken as a request.
+  assign request_clear = host_reset_q & host_reset_echo;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn_sync) begin
+      host_reset_q <= 1'b1;
+      host_wait_q  <= 1'b1;
+    end else begin
+      if (host_reset_echo && !request_q && !ack_seen) begin
+        host_reset_q <= 1'b0;
+      end
+      if (!host_reset_q && !host_reset_echo && (clk_up_seen || !rst_seen_n)) begin
+        host_wait_q <= 1'b0;
+      end
+    end
+  end
+
+  assign port_reset = ~hresetn_sync | host_reset_q | host_wait_q;
 
   // ADDRESS PHASE DECODE
   logic take;
@@ -268,16 +277,19 @@ module fse_ahb_port #(
       end
       hreadyout_q <= ~take & (take_history_q == 2'b00);
       hresp_q     <= 1'b0;
-      request_q   <= 1'b0;
     end else begin
       state_q     <= state_d;
       hreadyout_q <= hreadyout_d;
       hresp_q     <= hresp_d;
-      if (port_reset) begin
-        request_q <= 1'b0;
-      end else if (issue) begin
-        request_q <= ~request_q;
-      end
+    end
+  end
+
+  // No transfer is issued while the port is in reset.
+  always_ff @(posedge hclk) begin
+    if (request_clear) begin
+      request_q <= 1'b0;
+    end else if (issue) begin
+      request_q <= ~request_q;
     end
   end
 
