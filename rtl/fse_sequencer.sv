@@ -88,7 +88,11 @@ module fse_sequencer #(
   logic       last_substep;
   logic       sweep_end;
 
-  assign cur_ready    = rst_n & run & ~hold & ~step_active_q & ~init_active_q & ~res_valid_q & ~request_block;
+  // A mesh access keeps the stream stopped from its start strobe to its end,
+  // also when a port reset withdraws the request behind it, because a word
+  // taken in between would win over the strobe or sweep over the access.
+  assign cur_ready    = rst_n & run & ~hold & ~step_active_q & ~init_active_q & ~res_valid_q & ~request_block
+                      & ~mesh_start & ~mesh_active_q;
   assign transfer     = cur_valid & cur_ready;
   assign last_substep = (substep_q == substeps - 3'd1);
   assign sweep_end    = sweeping_q & (count_q == 8'(LAST_COUNT));
