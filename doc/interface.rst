@@ -56,8 +56,10 @@ is held until ``res_ready`` takes it.
 
 ``cur_ready`` is high only when all of these hold: ``rst_n`` has been released
 and synchronized, CTRL.RUN is set, CTRL.HOLD is clear, no step or INIT is in
-flight, no result is waiting (``res_valid`` is low) and no held register write
-or mesh-window access has reached the engine and is still pending. A current
+flight, no result is waiting (``res_valid`` is low), no held register write
+or mesh-window access has reached the engine and is still pending, and no
+mesh-window access that the engine has started is still running (also after
+``hresetn`` has dropped its request). A current
 word that arrives while a result waits is therefore taken only after the result
 has been taken, in a later cycle. A step takes at most 8 cycles more than
 SUBSTEPS x 147 from the transfer of its current word to ``res_valid``.
