@@ -211,6 +211,8 @@ def run_case(case):
     for address, data in case.setup:
         if engine.write(address, data) != fse.OKAY:
             raise fse.ModelError("%s: setup write %#06x answered ERROR" % (case.name, address))
+    if case.name == "host_reset":
+        return engine, run_host_reset(case, engine)
     results = []
     for index, word in enumerate(case.currents):
         results.append(engine.step(word))
@@ -410,6 +412,26 @@ def case_registers():
     return Case("registers", setup, currents)
 
 
+# The bench runs each row of this case from INIT: words 0 and 1 with hresetn
+# between them, or the mesh write and word 2. Results follow that order, and
+# the mesh is the one after word 2.
+def case_host_reset():
+    motor = Motor(substeps=2)
+    currents = sinusoidal_currents(3, 0x0456, INCREMENT, AMPLITUDE)
+    mid = [(mesh_address(0, 5, 0), 3 << 18)]
+    return Case("host_reset", motor.writes(), currents, mid=mid, mid_step=2)
+
+
+def run_host_reset(case, engine):
+    results = [engine.step(case.currents[0]), engine.step(case.currents[1])]
+    engine.write(fse.ADDR_CTRL, fse.CTRL_RUN | fse.CTRL_INIT)
+    for address, data in case.mid:
+        if engine.write(address, data) != fse.OKAY:
+            raise fse.ModelError("%s: mesh write %#06x answered ERROR" % (case.name, address))
+    results.append(engine.step(case.currents[2]))
+    return results
+
+
 def case_backpressure():
     motor = Motor()
     currents = sinusoidal_currents(8, 0x5A5A, INCREMENT, AMPLITUDE)
@@ -593,6 +615,7 @@ CASE_BUILDERS = [
     case_backpressure,
     case_stress,
     case_sums,
+    case_host_reset,
 ]
 
 
@@ -679,6 +702,14 @@ def case_checks(case, engine, results):
         require(failures, sums[0][:3] == [(1 << 31) - 1, -(1 << 31), 6172], "results miss their edges")
         require(failures, engine.nu[0][59] == 0xFFFF, "lookup not clamped at the top of the nu range")
         require(failures, 0 < sums[0][3] < (1 << 31) - 1, "torque result zero or saturated")
+    if case.name == "host_reset":
+        fresh = Case("fresh", case.setup[:-1], case.currents[1:2])
+        _, again = run_case(fresh)
+        require(failures, again[0] != results[1], "word 1 gives the same result on a mesh just cleared by INIT")
+        address, data = case.mid[0]
+        ring, sector, _ = engine._mesh_cell(address)
+        require(failures, engine.a[ring][sector] != fse.to_signed(data, fse.A_BITS),
+                "word 2 leaves the written cell as written")
     if case.name in ("config_hold", "stress"):
         held = Case(case.name, case.setup[:-1], case.currents)
         _, baseline = run_case(held)
