@@ -36,6 +36,7 @@
       "rtl/fse_gap_interpolator.sv",
       "rtl/fse_sums.sv",
       "rtl/fse_top.sv",
+      "sim/fse_sync_skew_pkg.sv",
       "tb/fse_top_tb.sv"
     ],
     "inc": [],

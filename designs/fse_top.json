@@ -47,6 +47,7 @@
   "bench": {
     "top": "fse_top_tb",
     "files": [
+      "sim/fse_sync_skew_pkg.sv",
       "tb/fse_top_tb.sv"
     ],
     "inc": [],
@@ -60,7 +61,7 @@
       "+test=wrap",
       "+test=torque_iron",
       "+test=negcurrent",
-      "+test=resets",
+      "+test=resets +host_reset",
       "+test=config_hold",
       "+test=saturate",
       "+test=registers",

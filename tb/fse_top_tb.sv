@@ -570,6 +570,7 @@ module fse_top_tb;
   int          hclk_count = 0;
   bit          ahb_checks = 1'b0;
   int          hreset_low_edges = 0;
+  int          port_accesses = 0;   // clk-domain accesses answered since hresetn was last asserted
 
   logic [31:0] rsp_rdata [0:RESPONSE_SLOTS-1];
   logic [1:0]  rsp_code  [0:RESPONSE_SLOTS-1];
@@ -600,6 +601,8 @@ module fse_top_tb;
     rsp_time[slot] = $realtime;
     if (cmd.addr == CTRL_ADDR && cmd.write && is_transfer(cmd))
       ctrl_writes_open--;
+    if (is_transfer(cmd) && cmd.addr != ID_ADDR && code != DROPPED)
+      port_accesses++;
     if (code == OKAY && cmd.write && is_transfer(cmd) && cmd.size == WORD) begin
       if (!(cmd.addr == SUBSTEPS_ADDR && (cmd.wdata[2:0] == 3'd0 || cmd.wdata[2:0] == 3'd7)))
         shadow_write(cmd.addr, cmd.wdata);
@@ -631,6 +634,7 @@ module fse_top_tb;
     hclk_count++;
     if (!hresetn) begin
       hreset_low_edges++;
+      port_accesses = 0;
       if ((ahb_checks || hreset_low_edges > 4) && hreadyout !== 1'b1)
         fail_cycle(20, "hreadyout low while hresetn is asserted");
       if (data_busy)
@@ -1557,6 +1561,204 @@ module fse_top_tb;
     batch_check();
   endtask
 
+  // HRESETN ALONE AFTER AN ACCESS
+  // With the skew model each synchronizer may pass a change one clk or hclk cycle late, as a first stage that
+  // resolves late would, so the clk end can see the request toggle fall before it sees the port's reset. Every
+  // row ends on an odd number of clk-domain accesses since hresetn, which leaves the toggle high when hresetn
+  // comes.
+  localparam int HOST_RESET_WATCH = 240;   // clk cycles watched from hresetn
+  localparam int STATUS_LIMIT = 200;       // hclk cycles allowed for the STATUS read after hresetn
+
+  task automatic pulse_hresetn();
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    hclk_wait(HRESETN_WIDTH);
+    #0.2;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic wait_cur_ready(input int limit, input string what);
+    int cycles;
+    cycles = 0;
+    while (cur_ready !== 1'b1) begin
+      clk_wait(1);
+      cycles++;
+      if (cycles > limit)
+        fatal($sformatf("cur_ready still low %0d cycles after %s", limit, what));
+    end
+  endtask
+
+  // One try of a row: INIT, the row's access and a step, then hresetn alone and the checks. A cut try of row 3
+  // asserts hresetn while the mesh read waits in its data phase, at an offset that steps through two hclk cycles
+  // from the edge that took its address phase.
+  task automatic host_reset_row(input int row, input bit cut, input int try_index);
+    string label;
+    int seq;
+    int read_seq;
+    int cycles;
+    int taken_base;
+    int low_cycles;
+    int word;
+    bit offered;
+    realtime offset;
+    logic [15:0] mesh_cell;
+    int cell_index;
+    logic [63:0] cell_word;
+    logic [31:0] expected [0:2];
+    logic [31:0] data;
+    logic [1:0] code;
+
+    label = $sformatf("row %0d try %0d", row, try_index);
+    if (cut)
+      label = $sformatf("row %0d cut try %0d", row, try_index);
+    mesh_cell = mid_words[0][47:32];
+    cell_index = int'((mesh_cell - MESH_BASE) >> 4);
+    word = row == 3 && !cut ? 1 : 0;
+
+    // the row's access, last of an odd number
+    if ((port_accesses + (row == 1 ? 1 : 2)) % 2 == 0)
+      expect_read(CTRL_ADDR, {30'h0, ctrl_shadow}, {"CTRL before ", label});
+    expect_write(CTRL_ADDR, 32'h5, "CTRL with RUN and INIT");
+    wait_cur_ready(INIT_CYCLES + 200, "CTRL with INIT");
+    if (row == 1)
+      run_steps(0, 0);
+    else if (row == 2) begin
+      expect_write(mesh_cell, mid_words[0][31:0], "MESH A");
+      run_steps(2, 2);
+    end
+    else if (!cut) begin
+      taken_base = n_taken;
+      ahb_push(make_cmd(mesh_cell, 1'b0, '0), seq);
+      cycles = 0;
+      while (cur_ready !== 1'b0) begin
+        clk_wait(1);
+        cycles++;
+        if (cycles > HUNG_WAITS)
+          fatal("cur_ready stayed high with a mesh read pending");
+      end
+      push_word(0, 0);
+      ahb_wait(seq);
+      if (rsp_code[seq % RESPONSE_SLOTS] != OKAY || rsp_rdata[seq % RESPONSE_SLOTS] !== 32'h0)
+        fail($sformatf("%s: mesh read met by a current word answered %s with %h, expected OKAY with 0", label,
+                       code_name(rsp_code[seq % RESPONSE_SLOTS]), rsp_rdata[seq % RESPONSE_SLOTS]));
+      wait_stream(2, taken_base + 1, LONGEST_STEP + 400, "the result of the step after the mesh read");
+    end
+    if (!cut) begin
+      if (port_accesses % 2 != 1)
+        fatal($sformatf("%s: %0d accesses since hresetn, expected an odd number", label, port_accesses));
+      clk_wait(20);
+    end
+    if (cur_ready !== 1'b1)
+      fail($sformatf("%s: cur_ready low before hresetn with RUN set and the engine idle", label));
+
+    // hresetn alone, a STATUS read in the first hclk cycle after it, and cur_ready watched throughout. In row 3
+    // a current word is offered as soon as cur_ready falls.
+    taken_base = n_taken;
+    low_cycles = 0;
+    offered = 1'b0;
+    read_seq = -1;
+    fork
+      begin
+        for (int c = 0; c < HOST_RESET_WATCH; c++) begin
+          @(posedge clk);
+          #0.1;
+          if (cur_ready !== 1'b1 && !in_flight && !result_waiting) begin
+            low_cycles++;
+            if (row == 3 && !offered) begin
+              push_word(word, 0);
+              offered = 1'b1;
+            end
+          end
+        end
+      end
+      begin
+        @(posedge hclk);
+        #0.3;
+        if (cut) begin
+          ahb_inject(make_cmd(mesh_cell, 1'b0, '0), read_seq);
+          offset = 0.5 * (try_index % 6);
+          $display("host_reset %s: hresetn %0.1f ns after the mesh read's address phase was taken", label, offset + 0.3);
+          @(posedge hclk);
+          #(0.3 + offset);
+        end
+        hresetn = 1'b0;
+        hclk_wait(HRESETN_WIDTH);
+        #0.2;
+        ahb_inject(make_cmd(STATUS_ADDR, 1'b0, '0), seq);
+        hresetn = 1'b1;
+        cycles = 0;
+        while (ahb_done <= seq) begin
+          hclk_wait(1);
+          cycles++;
+          if (cycles > STATUS_LIMIT)
+            fatal($sformatf("%s: STATUS read after hresetn alone not answered in %0d hclk cycles, the port hangs",
+                            label, STATUS_LIMIT));
+        end
+      end
+    join
+
+    // checks
+    data = rsp_rdata[seq % RESPONSE_SLOTS];
+    code = rsp_code[seq % RESPONSE_SLOTS];
+    if (code != OKAY || !(data === ST_IDLE || (offered && data === ST_STEP)))
+      fail($sformatf("%s: STATUS after hresetn alone reads %h (%s), expected IDLE%s", label, data, code_name(code),
+                     data[1] === 1'b1 ? ", and INIT runs" : ""));
+    if (low_cycles > 0 && !cut)
+      fail($sformatf("%s: cur_ready low for %0d cycles after hresetn alone with RUN set and nothing pending, so the engine took a request that no transfer made",
+                     label, low_cycles));
+    if (cut && rsp_code[read_seq % RESPONSE_SLOTS] == OKAY && rsp_rdata[read_seq % RESPONSE_SLOTS] !== 32'h0)
+      fail($sformatf("%s: mesh read cut by hresetn answered OKAY with %h, expected 0", label,
+                     rsp_rdata[read_seq % RESPONSE_SLOTS]));
+    if (row == 1) begin
+      expect_read(CTRL_ADDR, 32'h1, {"CTRL after hresetn alone in ", label});
+      run_steps(1, 1);
+    end
+    else if (row == 2) begin
+      cell_word = mesh_words[cell_index];
+      expected[0] = {{8{cell_word[23]}}, cell_word[23:0]};
+      expected[1] = {16'h0, cell_word[39:24]};
+      expected[2] = {{4{cell_word[63]}}, cell_word[63:52], {4{cell_word[51]}}, cell_word[51:40]};
+      for (int f = 0; f < 3; f++)
+        batch_read(mesh_cell + 16'(4 * f), expected[f],
+                   $sformatf("%s: field %0d of the cell written before the step, after hresetn alone", label, f));
+      batch_check();
+    end
+    else begin
+      if (!offered)
+        push_word(word, 0);
+      wait_stream(2, taken_base + 1, LONGEST_STEP + 400, "the result of the step after hresetn");
+    end
+  endtask
+
+  task automatic test_host_reset(input int seed, input int tries);
+    test_name = "host_reset";
+    load_case();
+    if (n_steps != 3 || n_mid != 1 || check_mesh == 0)
+      fatal("host_reset case needs three steps, one mesh write and the mesh");
+    run_setup();
+
+    // accesses counted from a reset without skew
+    pulse_hresetn();
+    expect_status(ST_IDLE, "after hresetn alone without skew");
+
+    fse_sync_skew::seed = seed;
+    fse_sync_skew::enable = seed != 0;
+    for (int row = 1; row <= 3; row++)
+      for (int i = 0; i < tries; i++)
+        host_reset_row(row, 1'b0, i);
+    $display("host_reset: rows 1 to 3 done, %0d tries each, %0d errors so far", tries, errors);
+    for (int i = 0; i < tries; i++)
+      host_reset_row(3, 1'b1, i);
+    fse_sync_skew::enable = 1'b0;
+    if (fse_sync_skew::changes == 0)
+      $display("host_reset: %0d tries a row, and no synchronizer drew a skew, so they ran on the synchronizers as written",
+               tries);
+    else
+      $display("host_reset: %0d tries a row, skew seed %0d, %0d of %0d synchronizer changes passed one cycle late",
+               tries, seed, fse_sync_skew::late, fse_sync_skew::changes);
+  endtask
+
   // Requests that meet a current word or a step, each step run on a mesh that INIT has just cleared, with zero
   // currents, so that every result is zero.
   task automatic test_meetings();
@@ -1987,6 +2189,8 @@ module fse_top_tb;
 
   // MAIN
   real watchdog_ns;
+  int skew_seed;
+  int tries;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2021,6 +2225,14 @@ module fse_top_tb;
       default: test_compare_only();
     endcase
     closing_checks();
+    if (test_name == "resets" && $test$plusargs("host_reset")) begin
+      if (!$value$plusargs("skew_seed=%d", skew_seed))
+        skew_seed = 1;
+      if (!$value$plusargs("tries=%d", tries))
+        tries = 2;
+      test_host_reset(skew_seed, tries);
+      closing_checks();
+    end
     if (test_name == "registers") begin
       test_meetings();
       closing_checks();
