@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-test bench bench-tile mutants early ci signoff clean
+.PHONY: all cases model-test bench bench-tile sync-skew mutants early ci signoff clean
 
 all: signoff
 
@@ -23,6 +23,9 @@ bench-tile:
 
 mutants:
 	$(SIGNOFF) run signoff/fse_top.toml --only mutants --out build/signoff/mutants-top
+
+sync-skew:
+	bash scripts/sync_skew.sh
 
 # PHYSICAL FLOW
 -include flow/tile.mk

@@ -37,6 +37,7 @@ bench_group() {
     run_check top-bench signoff_ok build/ci/top-bench.out \
         signoff run signoff/fse_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-bench
     run_check four-state scripts/four_state.sh
+    run_check sync-skew scripts/sync_skew.sh
     run_check latency scripts/latency.sh
     run_check latency-selftest scripts/latency.sh --self-test
     run_check slvt-selftest bash -c '! python3 scripts/slvt_share.py tests/cases/slvt/over_limit.v'
