@@ -37,9 +37,13 @@ SS and from 1,110 to 209 at FF. Run top-24 (tile14, the new views) placed
 315 hold buffers at the tree stage and 237 at global routing where release
 1.1's flow placed 11,974, routed clean, and after its first ECO's balance
 put the tiles at -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF; the FF
-window is now -10 to +30 ps, which needs a tile rebuild. Both rows of
-`signoff/pending` (offset windows, boundary agreement) are open, and no
-top of this work has reached sign-off.
+window is now -10 to +30 ps, which needs a tile rebuild. The rows of
+`signoff/pending` for the offset windows and the boundary agreement are
+open, and no top of this work has reached sign-off. The bench's resets run
+now asserts `hresetn` alone after each access that the register crossing
+can perform again, and `scripts/sync_skew.sh` repeats it with synchronizer
+skew. Both fail on this RTL and are listed in `signoff/pending`, with
+coverage and mutants, which need every run to pass.
 
 The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
 top (run top-19, flow of commit 3740173) routes with no marker: setup
@@ -96,6 +100,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | substep time | at most 150 cycles | 147 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
+| `hresetn` alone after an access, with synchronizer skew | nothing performed again, next access answered | fails: INIT and a MESH write performed again, the port hung | `scripts/sync_skew.sh` on f094c24 |
 | SLVT share, tile / top's own logic | at most 25% | 5.4% / 2.0% | `scripts/slvt_share.py` on the routed netlists of tile-12 and top-19 in `make signoff` |
 | bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-19 in `make signoff` |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
