@@ -647,7 +647,7 @@ def mutate_top(odb, block, mutation):
     elif mutation == "channel_cell":
         rotor = min((i for i in tiles if i.getOrient() == "R0"), key=lambda i: i.getBBox().yMin())
         inst = next(i for i in block.getInsts() if i.getMaster().getName().startswith("SDF"))
-        inst.setLocation(rotor.getBBox().xMax() - 10 * dbu, rotor.getBBox().yMax() + 2 * dbu)
+        inst.setLocation(rotor.getBBox().xMin() + 10 * dbu, rotor.getBBox().yMax() + 2 * dbu)
     elif mutation == "pin_east":
         bpin = block.findBTerm("res_data[5]").getBPins()[0]
         shape = bpin.getBoxes()[0]
@@ -691,7 +691,7 @@ def read_top_facts(odb_path, mutation=""):
         return json.loads(out.read_text())
 
 
-def top_columns(report, facts, settings):
+def top_columns(report, facts):
     tiles = {}
     for macro in facts["macros"]:
         if macro["master"] != "fse_tile":
@@ -733,16 +733,16 @@ def top_columns(report, facts, settings):
     width = tiles[0]["box"][2] - tiles[0]["box"][0]
     column_boxes = [[west, bottoms[0], west + width, bottoms[-1] + height],
                     [east - width, bottoms[0], east, bottoms[-1] + height]]
-    # The AHB-Lite output buffers stand over the first TOP_AHB_STRIP um of
-    # the west column's channels, beside their pins.
-    strip = float(settings.get("TOP_AHB_STRIP", "0"))
-    strips = [[west, bottoms[i] + height, west + strip, bottoms[i + 1]] for i in range(len(bottoms) - 1)]
-    inside = lambda box, area: (box[0] >= area[0] - 1e-3 and box[1] >= area[1] - 1e-3
-                                and box[2] <= area[2] + 1e-3 and box[3] <= area[3] + 1e-3)
-    intruders = [name for name, box in facts["cells"] if any(overlaps(box, c) for c in column_boxes)
-                 and not any(inside(box, area) for area in strips)]
-    report.check(not intruders, f"no cell in the tile columns or their channels but in the first {strip:g} um of "
-                 "the west column's channels" + (f"; inside: {len(intruders)}, such as {intruders[0]}" if intruders else ""))
+    intruders = [[name, box] for name, box in facts["cells"] if any(overlaps(box, c) for c in column_boxes)]
+    places = {}
+    for name, box in intruders:
+        side = "west" if overlaps(box, column_boxes[0]) else "east"
+        row = sum(1 for bottom in bottoms if box[1] >= bottom + height - 1e-3)
+        place = f"{side} channel {row - 1}-{row}" if 0 < row < rows and box[3] <= bottoms[row] + 1e-3 else f"{side} column"
+        places[place] = places.get(place, 0) + 1
+    report.check(not intruders, "no cell in the tile columns or their channels"
+                 + (f"; inside: {len(intruders)}, such as {intruders[0][0]}; "
+                    + ", ".join(f"{place} {count}" for place, count in sorted(places.items())) if intruders else ""))
     return {"tiles": tiles, "rows": rows, "bottoms": bottoms, "height": height, "spine": [west + width, east - width]}
 
 
@@ -946,7 +946,7 @@ def run_top(odb_path, settings_path, mutation=""):
         settings["MAX_ROUTING_LAYER"] = "M8"
     facts = read_top_facts(odb_path, mutation)
     report = Report()
-    columns = top_columns(report, facts, settings)
+    columns = top_columns(report, facts)
     if columns:
         top_srams(report, facts, columns)
         top_pins(report, facts, columns)
