@@ -225,9 +225,11 @@ runs are named by their ``+test`` argument.
      - The AHB-Lite read data leave from the west edge over about 140 um of M6 across a rotor tile with no place
        for a repeater: 390.6 ps of slew at SS in top-15, against 320 ps.
      - medium
-     - Rows over the west end of the channels nearest the output pins, found from the pins, take the output
-       buffers beside their pins.
-     - Sign-off electrical check of top-16: every AHB-Lite output passes; 17 spine pins are over, up to 374.8 ps
+     - Each output buffer (BUFx12f) stands at the spine's west edge level with its pin and is fixed, so that it
+       alone drives about 137 um of M6 straight west, and its net to the pin is dont_touch, so that hold and
+       slew repair cannot put a BUFx2 on that wire. Estimate at SS: 73 ps at the pin, 127 ps with the wire's
+       capacitance doubled for coupling. The channels stay plain.
+     - Floorplan check (no cell in a channel). Sign-off electrical check of the next top layout, not yet run
    * - F13
      - The stator scan chains left their column at ring 11's north tile, 400 um from the ``scan_out`` pins, and
        missed the output budget by 30.3 ps in flat timing.

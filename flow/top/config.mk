@@ -53,7 +53,6 @@ export TOP_SPINE        = 170.0
 export TOP_KEEPOUT      = 30.0
 export TOP_SRAM_HALO    = 2.0
 export TOP_SRAM_GAP     = 0.096
-export TOP_AHB_STRIP    = 30.0
 export TOP_PIN_PITCH    = 0.48
 export TOP_AHB_PITCH    = 1.28
 

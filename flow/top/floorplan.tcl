@@ -198,8 +198,7 @@ foreach column [list $core_west $spine_east] {
   for {set row 0} {$row < $tile_rows - 1} {incr row} {
     set y0 [expr {[row_bottom $row] + $tile_height}]
     set y1 [row_bottom [expr {$row + 1}]]
-    set channel_blockage($column,$row) \
-      [odb::dbBlockage_create $block [dbu $column] [dbu $y0] [dbu [expr {$column + $tile_width}]] [dbu $y1]]
+    odb::dbBlockage_create $block [dbu $column] [dbu $y0] [dbu [expr {$column + $tile_width}]] [dbu $y1]
   }
 }
 
@@ -280,52 +279,6 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "floorplan: %d pins on the south edge from x %.3f um, %d on the west edge" \
   [llength $south] [expr {$axis - ([llength $south] - 1) * $pitch / 2}] [llength $ahb]]
-
-# AHB-LITE OUTPUT REPEATERS
-# The AHB-Lite outputs leave from the west edge, about 140 um of M6 from the
-# spine across a rotor tile. Each channel of the west column nearest such a
-# pin gets rows over its first TOP_AHB_STRIP um, where the placement stage
-# puts the output buffers beside their pins. A hard blockage keeps global
-# placement out until then.
-set strip $::env(TOP_AHB_STRIP)
-set strip_rows {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![string match h* [$bterm getName]]} continue
-  set box [[$bterm getBPins] getBBox]
-  set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set nearest ""
-  for {set row 0} {$row < $tile_rows - 1} {incr row} {
-    set distance [expr {abs([row_bottom $row] + $tile_height - $pin_y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $row]
-    }
-  }
-  if {[lindex $nearest 1] ni $strip_rows} {
-    lappend strip_rows [lindex $nearest 1]
-  }
-}
-foreach row [lsort -integer $strip_rows] {
-  set y0 [expr {[row_bottom $row] + $tile_height}]
-  set y1 [row_bottom [expr {$row + 1}]]
-  odb::dbBlockage_destroy $channel_blockage($core_west,$row)
-  odb::dbBlockage_create $block [dbu [expr {$core_west + $strip}]] [dbu $y0] [dbu [expr {$core_west + $tile_width}]] [dbu $y1]
-  odb::dbBlockage_create $block [dbu $core_west] [dbu $y0] [dbu [expr {$core_west + $strip}]] [dbu $y1]
-  set created 0
-  foreach spine_row [$block getRows] {
-    set bounds [$spine_row getBBox]
-    if {[$bounds yMin] < [dbu $y0] || [$bounds yMax] > [dbu $y1]} continue
-    if {[$bounds xMin] < [dbu $spine_west]} continue
-    set sites [expr {int(floor($strip / $site_width))}]
-    odb::dbRow_create $block strip_${row}_$created [$spine_row getSite] [dbu $core_west] [$bounds yMin] \
-      [$spine_row getOrient] HORIZONTAL $sites [dbu $site_width]
-    incr created
-  }
-  if {$created == 0} {
-    error "floorplan: no rows fit in the channel above row $row"
-  }
-  puts [format "floorplan: %d rows of %.1f um for the AHB-Lite output buffers in the channel above west row %d" \
-    $created $strip $row]
-}
 
 # WELL TAPS
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \

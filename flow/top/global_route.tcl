@@ -18,7 +18,7 @@ foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENT) {
 # most of them ran along the channels between the tile rows on M2 to M4
 # (hrdata[3] 133 um on M2), whose resistance gave up to 586 ps of slew at
 # the pins. M2 to M5 are closed west of the spine, so that they cross the
-# tiles on M6, except over the rows of the output buffers beside the pins.
+# tiles on M6.
 set block [ord::get_db_block]
 set west 0
 foreach inst [$block getInsts] {
@@ -27,26 +27,8 @@ foreach inst [$block getInsts] {
   }
 }
 set west [expr {$west - [ord::microns_to_dbu 0.5]}]
-set open_boxes {}
-foreach row [$block getRows] {
-  if {[string match strip_* [$row getName]]} {
-    lappend open_boxes [$row getBBox]
-  }
-}
-set obstructions {}
-set y 0
-foreach box [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $open_boxes] {
-  if {[$box yMin] > $y} {
-    lappend obstructions [list 0 $y $west [$box yMin]]
-  }
-  lappend obstructions [list 0 [$box yMin] [$box xMin] [$box yMax]] [list [$box xMax] [$box yMin] $west [$box yMax]]
-  set y [$box yMax]
-}
-lappend obstructions [list 0 $y $west [[$block getDieArea] yMax]]
 foreach layer {M2 M3 M4 M5} {
-  foreach box $obstructions {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
-  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 $west [[$block getDieArea] yMax]
 }
 
 # GLOBAL ROUTE

@@ -86,9 +86,10 @@ report_worst_slack -max
 report_tns
 
 # PORT BUFFERS
-# The AHB-Lite outputs leave from the west edge, across a rotor tile, whose
-# outline has no rows: each is driven from the spine over about 140 um of
-# M6. Top-12's BUFx2 port buffers gave up to 586 ps of slew at the pins.
+# The AHB-Lite outputs leave from the west edge across a rotor tile, whose
+# outline and channels have no rows: each is driven from the spine over
+# about 140 um of M6. Top-12's BUFx2 port buffers gave up to 586 ps of slew
+# at the pins.
 buffer_ports -inputs -outputs
 set strong 0
 foreach inst [$block getInsts] {
@@ -101,50 +102,56 @@ foreach inst [$block getInsts] {
 }
 puts "place: $strong AHB-Lite output buffers set to $::env(TOP_PORT_BUFFER)"
 
-# The AHB-Lite output buffers move to the rows at the west end of the
-# channels, beside their pins, and the blockage that kept global placement
-# out of those rows goes.
-set strips {}
+# Each AHB-Lite output buffer stands at the west end of the spine row level
+# with its pin, so that it alone drives the wire straight west on M6. The
+# buffer is fixed and its net to the pin is dont_touch. Otherwise the gain
+# sizing of electrical repair shrinks it to a BUFx2, and hold repair puts a
+# BUFx2 of its own between it and the pin. The buffer itself is left free,
+# because hold repair stops with RSZ-3009 when a path's only load is a
+# dont_touch cell.
+set column_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fse_tile" && [$inst getOrient] eq "R0"} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set spine_rows {}
 foreach row [$block getRows] {
-  if {[string match strip_* [$row getName]]} {
-    lappend strips [$row getBBox]
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_east && [$box xMin] < $column_east + [ord::microns_to_dbu 5]} {
+    lappend spine_rows $box
   }
 }
-if {[llength $strips] == 0} {
-  error "place: the floorplan has no rows for the AHB-Lite output buffers"
+if {[llength $spine_rows] == 0} {
+  error "place: no spine rows beside the west column for the AHB-Lite output buffers"
 }
-set strip_west [tcl::mathfunc::min {*}[lmap box $strips {$box xMin}]]
-set strip_east [tcl::mathfunc::max {*}[lmap box $strips {$box xMax}]]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] == $strip_west && abs([$box xMax] - $strip_east) < [ord::microns_to_dbu 0.054]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-set moved 0
+set port_buffers {}
 foreach inst [$block getInsts] {
   if {![string match output* [$inst getName]]} continue
   set port [$block findBTerm [[[$inst findITerm Y] getNet] getName]]
   if {$port eq "NULL" || ![string match h* [$port getName]]} continue
   set pin_box [[$port getBPins] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest [lindex [lsort -integer -index 0 [lmap box $strips {
-    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] [$box yMin]
+  set nearest [lindex [lsort -integer -index 0 [lmap box $spine_rows {
+    list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] [$box xMin] [$box yMin]
   }]] 0]
-  $inst setLocation [expr {$strip_west + ($moved % 8) * ($strip_east - $strip_west) / 8}] [lindex $nearest 1]
+  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
   $inst setPlacementStatus PLACED
-  incr moved
+  lappend port_buffers $inst
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match output* [$inst getName]]} {
-    set box [$inst getBBox]
-    if {[$box xMin] >= $strip_west && [$box xMax] <= $strip_east} {
-      $inst setPlacementStatus FIRM
-    }
-  }
+set longest 0
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+  set net [[$inst findITerm Y] getNet]
+  $net setDoNotTouch 1
+  set box [$inst getBBox]
+  set pin_box [[[$net getBTerms] getBPins] getBBox]
+  set length [expr {[$box xMin] - [$pin_box xMax] + abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2}]
+  set longest [expr {max($longest, $length)}]
 }
-puts "place: $moved AHB-Lite output buffers moved beside their pins"
+puts [format "place: %d AHB-Lite output buffers at the spine's west edge, at most %.1f um from their pins" \
+  [llength $port_buffers] [ord::dbu_to_microns $longest]]
 
 # ELECTRICAL REPAIR
 # Gain-based buffering builds trees for the wide nets (scan_en reaches every
