@@ -104,11 +104,10 @@ puts "place: $strong AHB-Lite output buffers set to $::env(TOP_PORT_BUFFER)"
 
 # Each AHB-Lite output buffer stands at the west end of the spine row level
 # with its pin, so that it alone drives the wire straight west on M6. The
-# buffer is fixed and its net to the pin is dont_touch. Otherwise the gain
-# sizing of electrical repair shrinks it to a BUFx2, and hold repair puts a
-# BUFx2 of its own between it and the pin. The buffer itself is left free,
-# because hold repair stops with RSZ-3009 when a path's only load is a
-# dont_touch cell.
+# buffer is fixed and its net to the pin is dont_touch, so that electrical
+# repair keeps its size and no repair puts a smaller buffer between it and
+# the pin. The buffer itself is left free, because hold repair stops with
+# RSZ-3009 when a path's only load is a dont_touch cell.
 set column_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fse_tile" && [$inst getOrient] eq "R0"} {
