@@ -185,7 +185,8 @@ clocks running, so that each reset is also seen in the other domain.
   port's synchronized reset ends, and then performed.
 * Every ``clk``-domain access is answered with ERROR until the ``hclk`` end
   sees the ``clk`` end out of reset, so ``clk`` must run while either reset
-  is released. The ID register answers in one cycle throughout.
+  is released. The ID register answers in one cycle throughout, except a
+  transfer held after ``hresetn`` rises.
 
 Reads of a tile's configuration (TILE) take one ``clk`` cycle more than reads
 of other ``clk``-domain registers, because each tile column's read data is

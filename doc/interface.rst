@@ -50,16 +50,17 @@ A transfer takes place in a cycle in which valid and ready are both high.
 
 Each current word starts one step. The engine latches the angle, the three
 currents and the substep count SUBSTEPS from the word and its registers in the
-cycle of the transfer. It then runs SUBSTEPS substeps, takes the sums over the
+cycle of the transfer. ``cur_valid`` may fall and ``cur_data`` may change
+before the transfer. It then runs SUBSTEPS substeps, takes the sums over the
 last one and presents the result on ``res_data`` with ``res_valid``. The result
 is held until ``res_ready`` takes it.
 
-``cur_ready`` is high only when all of these hold: ``rst_n`` has been released
-and synchronized, CTRL.RUN is set, CTRL.HOLD is clear, no step or INIT is in
-flight, no result is waiting (``res_valid`` is low) and no held register write
-or mesh-window access has reached the engine and is still pending. A current
-word that arrives while a result waits is therefore taken only after the result
-has been taken, in a later cycle. A step takes at most 8 cycles more than
+``cur_ready`` is high exactly when all of these hold: ``rst_n`` has been
+released and synchronized, CTRL.RUN is set, CTRL.HOLD is clear, no step or INIT
+is in flight, no result is waiting (``res_valid`` is low) and no held register
+write or mesh-window access has reached the engine and is still pending. A
+current word that arrives while a result waits is therefore taken only after the
+result has been taken, in a later cycle. A step takes at most 8 cycles more than
 SUBSTEPS x 147 from the transfer of its current word to ``res_valid``.
 
 The engine sees ``rst_n`` through a two-flop synchronizer, so the reset takes
@@ -76,8 +77,9 @@ The slave accepts 32-bit transfers (``hsize`` = 3'b010) of type NONSEQ or SEQ.
 Other sizes and unmapped addresses are answered with the two-cycle ERROR
 response. IDLE and BUSY transfers get a zero-wait OKAY. Writes to read-only
 registers are ignored and answered OKAY. The ID register lives in the ``hclk``
-domain and answers in one cycle. Every other register lives in the ``clk``
-domain and is reached over the register crossing, with wait states.
+domain and answers in one cycle, except a transfer held after ``hresetn``
+rises. Every other register lives in the ``clk`` domain and is reached over
+the register crossing, with wait states.
 
 Every ``clk``-domain access is answered with ERROR while the ``hclk`` end of the
 crossing sees the ``clk`` end in reset, which includes the first cycles after
@@ -109,20 +111,26 @@ address          name             kind  reset     contents
 0x001C           SLOT_RINGS       RW    0         bit r set: ring r is a slot ring
 0x0020           PSI_SHIFT        RW    0         bits 5:0, flux-linkage result shift
 0x0024           TORQUE_SHIFT     RW    0         bits 5:0, torque result shift
-0x0028           STEP_COUNT       RO    0         steps completed, wraps at 2^32
+0x0028           STEP_COUNT       RO    0         steps whose result has been presented,
+                                                  wraps at 2^32
 0x0400-0x05FC    WINDING[s]       RW    0         bits 1:0, phase of sector s: 0 none, 1 a,
                                                   2 b, 3 c; s = (address - 0x400) / 4
 0x2000-0x3FFC    TILE[r][a]       RW    see       tile r, configuration word a:
-                                        below     address 0x2000 + 0x200 r + 4 a
+                                        below     address 0x2000 + 0x200 r + 4 a,
+                                                  r < RINGS; a larger r is answered with
+                                                  ERROR
 0x4000-0x41FC    BCAST[a]         WO    \-        configuration word a of every tile;
                                                   a read is answered with ERROR
 0x8000-0xFFFC    MESH[r][s][f]    RW    none      cell (r, s), field f:
                                                   address 0x8000 + 16 (128 r + s) + 4 f
 ===============  ===============  ====  ========  ==========================================
 
+Unused bits of every register read 0 and are ignored on writes, except in
+SUBSTEPS.
+
 STATUS.IDLE is set when no step or INIT is in flight. HOLD_ACTIVE is set when
-CTRL.HOLD is set and no step is in flight. STEP_ACTIVE is set while a step is
-in flight.
+CTRL.HOLD is set and no step is in flight. RESULT_WAITING is set while
+``res_valid`` is high. STEP_ACTIVE is set while a step is in flight.
 
 CTRL.RUN lets the engine take current words. CTRL.HOLD stops it from taking the
 next one: the step in flight finishes and its result is presented, and no step
@@ -132,8 +140,8 @@ HOLD, so that no step runs on a partly written configuration. Writing 1 to
 CTRL.INIT starts INIT, which writes A = 0, Br = Bt = 0 and nu = NU_INIT into
 every cell of every ring in 128 cycles. CTRL.INIT reads 1 while INIT runs.
 
-SUBSTEPS takes values 1 to 6. A write of any other value is answered with
-ERROR and leaves the register unchanged.
+SUBSTEPS takes values 1 to 6. A write of any other 32-bit value is answered
+with ERROR and leaves the register unchanged.
 
 SUBSTEP_CYCLES counts from the first read of a substep to the cycle after its
 last write, 147 for every substep. STEP_CYCLES counts from the cycle after the
@@ -157,9 +165,10 @@ set.
 ===============================  ===========================================  ==============
 request                          outcome                                      bench run
 ===============================  ===========================================  ==============
-held write while a step or INIT  held in wait states and performed when the   ``config_hold``,
-is in flight                     step or INIT has ended. The step in flight   ``stress``
-                                 runs on the old values.
+held write while a step or INIT  held in wait states and performed in the     ``config_hold``,
+is in flight                     cycle in which the step's result is          ``stress``
+                                 presented, or once INIT has ended. The step
+                                 in flight runs on the old values.
 held write while no step or      performed at once, also with CTRL.HOLD set   ``config_hold``,
 INIT is in flight                or a result waiting                          ``registers``
 CTRL write without INIT during   performed at once. The step finishes and     ``config_hold``,
@@ -203,8 +212,9 @@ INIT
 or an access in its wait states  yet. ``hreadyout`` is high while
                                  ``hresetn`` is asserted.
 transfer in the first cycle      captured, held with ``hreadyout`` low until  ``resets``
-after ``hresetn`` rises          the port's synchronized reset ends, then
-                                 performed
+after ``hresetn`` rises          the port's synchronized reset ends, at most
+                                 11 ``hclk`` cycles after ``hresetn`` rises
+                                 (an ID read too), then performed
 ``rst_n`` and ``hresetn``        both ends are reset, as at power-on          every run
 together
 ``test_mode`` high while         every clock gate is open, so every register  ``registers``

@@ -345,6 +345,8 @@ Clocks, resets and test
 
 ``clk`` (1.0 GHz) clocks the engine and ``hclk`` (400 MHz) the AHB-Lite port.
 They are asynchronous to each other. In the ``shift`` mode both run at 200 MHz.
+``hclk`` may stop while no AHB-Lite transfer is in progress, and ``clk`` while
+no step, INIT or ``clk``-domain access is in progress.
 
 Each reset input passes through its own two-flop synchronizer and is then used
 synchronously, because the ASAP7 scan flops have no asynchronous reset. The
