@@ -78,6 +78,28 @@ module fse_ahb_port #(
     .q   (clk_up_seen)
   );
 
+  // COMPUTE RESET TRACKING
+  // clk_up_seen can still show the clk end up for several hclk cycles after
+  // rst_n falls, longer than a minimum-width reset lasts. Once rst_n has been
+  // seen asserted, the clk end therefore counts as up again only after
+  // clk_up_seen has been seen low and is high with rst_n seen released.
+  logic rst_noted_q;  // rst_n seen, clk end not yet seen in reset
+  logic clk_down_q;   // clk end seen in reset, not yet seen up again
+  logic clk_up;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn_sync || !clk_up_seen) begin
+      rst_noted_q <= 1'b0;
+      clk_down_q  <= 1'b1;
+    end else if (!rst_seen_n) begin
+      rst_noted_q <= ~clk_down_q;
+    end else begin
+      clk_down_q  <= 1'b0;
+    end
+  end
+
+  assign clk_up = clk_up_seen & rst_seen_n & ~rst_noted_q & ~clk_down_q;
+
   // TOGGLES
   logic request_q;
   logic request_seen;
@@ -206,7 +228,7 @@ module fse_ahb_port #(
       end
       STATE_ISSUE: begin
         load_wdata = 1'b1;
-        if (!clk_up_seen) begin
+        if (!clk_up) begin
           state_d = STATE_ERROR;
           hresp_d = 1'b1;
         end else if (ack_seen == request_q) begin
@@ -386,8 +408,20 @@ module fse_ahb_port #(
   logic capture_clk;
   logic response_clk;
   logic response_load;
+  logic [1:0] release_q;
 
-  assign clk_end_reset = ~rst_sync_n | host_reset_seen;
+  // The clk end leaves a compute reset two cycles after the engine, because a
+  // request issued just before the hclk end saw rst_n fall can arrive that
+  // late after a minimum-width reset and must still meet the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      release_q <= 2'b00;
+    end else begin
+      release_q <= {release_q[0], 1'b1};
+    end
+  end
+
+  assign clk_end_reset = ~release_q[1] | host_reset_seen;
   assign new_request   = ~clk_end_reset & ~pending_q & (request_seen != ack_q);
   assign response_load = pending_q & resp_done;
 
