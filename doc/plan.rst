@@ -390,9 +390,9 @@ RTL freeze
 The RTL was first frozen at commit dd8c62d and reopened twice, for the
 tile's reset register and for the top's tile read and stator scan order
 (below), and frozen again at commit e0a068f. It is open again for the top's
-register crossing reset and mesh start (commits 48f4526 and 04ca4cd). The
-tile's RTL is unchanged since 3090cdc. Its last changes each answer a report
-of a layout or sign-off run:
+register crossing's resets and the mesh start (commits 48f4526, 04ca4cd and
+7fb5506). The tile's RTL is unchanged since 3090cdc. Its last changes each
+answer a report of a layout or sign-off run:
 
 * The sequencer's word and step clock gates open on ``cur_ready``, which
   comes from registers only, and their registers take ``cur_valid`` as a
