@@ -55,6 +55,7 @@ check floorplan-tile python3 scripts/check_floorplan.py --level tile --odb build
 check floorplan-top python3 scripts/check_floorplan.py --level top --odb build/top/6_final.odb
 check floorplan-top-selftest python3 scripts/check_floorplan.py --level top --self-test --odb build/top/6_final.odb
 check four-state scripts/four_state.sh
+check sync-skew scripts/sync_skew.sh
 check latency scripts/latency.sh
 check slvt-tile python3 scripts/slvt_share.py build/tile/6_final.v
 check slvt-top python3 scripts/slvt_share.py build/top/6_final.v
