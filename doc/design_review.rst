@@ -8,7 +8,8 @@ cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
 the route and sign-off of top-15, F14 and F15 from top-16, F16 and F17 from top-17, and F18 to F20
 from top-18. A review of the plan for clock balance at the tile boundary
-added the cases marked B. Each row gives the failing case, the fix now in
+added the cases marked B, and a review of the register crossing after
+release 1.1 the cases marked C. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -374,3 +375,22 @@ runs are named by their ``+test`` argument.
      - Loss per endpoint on top-22 and top-23 (runs/top-23.rst). On top-23 the lower margin left 150 endpoints
        for the first ECO (165 buffers), while 1,138 fewer went in before routing (610 against top-22's
        1,748). Whether the second and third ECO stages still change anything: see top-23's record.
+   * - C1
+     - ``hresetn`` alone cleared the request toggle on the edge that raised the host reset. The two reach the
+       ``clk`` end through separate synchronizers, so with one a cycle late the ``clk`` end took the toggle's
+       fall as a request and performed the last access again (INIT, a MESH write), or a MESH read's start
+       strobe lost to a current word and the register block waited for the mesh access for good.
+     - high
+     - The toggle is cleared only after the ``clk`` end has echoed the host reset, and the host reset ends only
+       once the acknowledge is back at 0. ``cur_ready`` stays low from a mesh access's start strobe to its end.
+     - ``resets`` with ``+host_reset``, and ``scripts/sync_skew.sh``, which runs it with every synchronizer able
+       to pass a change a cycle late; both fail on the RTL before the fix
+   * - C2
+     - After ``rst_n`` alone at its minimum width of 8 ``clk`` cycles, the port decided ERROR from the ``clk``
+       end's up flag alone, which can still read up about 11.5 ns after ``rst_n`` falls. An access in the first
+       ``hclk`` cycles after the rise, or one issued just before the port saw the fall, was then performed.
+     - high
+     - The port answers ERROR from the synchronized ``rst_n`` until it has seen the up flag fall and rise again,
+       and the crossing's ``clk`` end leaves the reset two cycles after the engine.
+     - ``scripts/sync_skew.sh``, ``rst_n`` rows (minimum width, accesses on the first edges after the fall and
+       the rise)
