@@ -280,6 +280,7 @@ runs are named by their ``+test`` argument.
        at y = 197 to 218 um and nine (``word_q[48]`` to ``word_q[56]``) at y = 80 to 83 um, about 120 um south,
        behind two wire buffers of the 100 um clock-wire split; those nine arrive 45 to 79 ps after the rest at
        SS.
+     - medium
      - Without the word gate's delay buffers (F14) the spread fits: top-18 signs off with the word's registers
        from -33.8 ps (``word_q[38]``, SS) to +38.5 ps (``word_q[53]``, FF) of the mean. The nine registers still
        stand apart, and they are the latest port registers at TT and FF, so they are the first to go if the
