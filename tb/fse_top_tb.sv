@@ -416,8 +416,9 @@ module fse_top_tb;
       reset_low_edges++;
       release_edges = 0;
       // The engine sees rst_n through its two-flop synchronizer, so the streams may still move in the first two
-      // cycles of the reset.
-      if ((stream_checks && reset_low_edges > 2) || reset_low_edges > 8) begin
+      // cycles of the reset, and in a third while the skew model is drawing.
+      if ((stream_checks && reset_low_edges > (fse_sync_skew::enable && fse_sync_skew::changes > 0 ? 3 : 2))
+          || reset_low_edges > 8) begin
         if (cur_ready !== 1'b0)
           fail_cycle(0, "cur_ready high while rst_n is asserted");
         if (res_valid !== 1'b0)
@@ -1731,7 +1732,128 @@ module fse_top_tb;
     end
   endtask
 
-  task automatic test_host_reset(input int seed, input int tries);
+  // RST_N ALONE AROUND AN ACCESS
+  // A try asserts rst_n alone at a phase against hclk that steps by 0.25 ns, for 8 to 12 clk cycles, with one
+  // clk-domain access (a STATUS read or a CTRL write) whose address phase falls on the 1st, 2nd or 3rd hclk edge
+  // after rst_n falls or rises. The twelve kinds of try take turns, and each pass of them moves every kind to
+  // another phase and width.
+  localparam real HCLK_NS = 2.5;
+  localparam int RST_N_UP_LIMIT = 40;            // hclk cycles from rst_n rising to an answered STATUS read
+  localparam logic [31:0] PROBE_CTRL = 32'h2;    // HOLD, so that a performed write is seen
+
+  // An access taken after rst_n falls meets the reset in its wait states, and one taken after it rises before
+  // the hclk end can have seen the release must be answered ERROR too. The release passes the rst_n
+  // synchronizer on the second clk edge and the crossing's synchronizer on the second hclk edge after that, so
+  // an access from that hclk edge on may be performed, and it must then leave the right effect.
+  task automatic rst_n_try(input int try_index, inout int free_okay, inout int up_cycles);
+    int kind;
+    int pass;
+    int width;
+    real phase;
+    bit rising;
+    int edge_count;
+    bit write;
+    bit must_fail;
+    string label;
+    int seq;
+    int cycles;
+    realtime rise_time;
+    realtime release_time;
+    realtime address_time;
+    logic [1:0] code;
+    logic [1:0] status_code;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] ctrl_expected;
+    string access;
+
+    kind = try_index % 12;
+    pass = try_index / 12;
+    rising = kind >= 6;
+    write = (kind / 3) % 2 == 1;
+    edge_count = kind % 3 + 1;
+    width = RST_N_WIDTH + (pass + kind) % 7 - 2;
+    if (width < RST_N_WIDTH)
+      width = RST_N_WIDTH;
+    phase = 0.1 + 0.25 * ((pass + 3 * kind) % 10);
+    access = "STATUS read";
+    if (write)
+      access = "CTRL write";
+    label = $sformatf("rst_n try %0d (%0d cycles at %0.2f ns after hclk, %s on hclk edge %0d after rst_n %s)",
+                      try_index, width, phase, access, edge_count, rising ? "rises" : "falls");
+
+    @(posedge hclk);
+    fork
+      begin
+        #(phase);
+        rst_n = 1'b0;
+        #(width * period_ns);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        repeat (2) @(posedge clk);
+        repeat (2) @(posedge hclk);
+        release_time = $realtime;
+      end
+      begin
+        if (rising)
+          @(posedge rst_n);
+        else
+          @(negedge rst_n);
+        if (edge_count > 1) begin
+          repeat (edge_count - 1) @(posedge hclk);
+          #0.3;
+        end
+        ahb_inject(make_cmd(write ? CTRL_ADDR : STATUS_ADDR, write, PROBE_CTRL), seq);
+        @(posedge hclk);
+        address_time = $realtime;
+      end
+    join
+    ahb_wait(seq);
+    code = rsp_code[seq % RESPONSE_SLOTS];
+    must_fail = !rising || address_time < release_time;
+    if (must_fail && code == OKAY && !write)
+      fail($sformatf("%s: answered OKAY with %h, expected ERROR", label, rsp_rdata[seq % RESPONSE_SLOTS]));
+    else if (must_fail && code != ERROR)
+      fail($sformatf("%s: answered %s, expected ERROR", label, code_name(code)));
+    if (!must_fail && code == OKAY)
+      free_okay++;
+
+    // clk end up again, and the access's effect
+    ctrl_expected = write && code == OKAY && !must_fail ? PROBE_CTRL : 32'h0;
+    status_code = ERROR;
+    while (status_code != OKAY && $realtime - rise_time < HCLK_NS * RST_N_UP_LIMIT)
+      read_reg(STATUS_ADDR, data, status_code);
+    cycles = int'(($realtime - rise_time) / HCLK_NS);
+    if (status_code != OKAY || cycles > RST_N_UP_LIMIT) begin
+      fail($sformatf("%s: no STATUS read answered OKAY within %0d hclk cycles after rst_n rose", label,
+                     RST_N_UP_LIMIT));
+      return;
+    end
+    if (cycles > up_cycles)
+      up_cycles = cycles;
+    status = data;
+    read_reg(CTRL_ADDR, data, code);
+    if (code != OKAY)
+      fail($sformatf("%s: CTRL read answered %s once the clk end is up", label, code_name(code)));
+    else if (data !== ctrl_expected)
+      fail($sformatf("%s: CTRL reads %h once the clk end is up, expected %h", label, data, ctrl_expected));
+    else if (status !== (ST_IDLE | (data[1] ? ST_HOLD : 32'h0)))
+      fail($sformatf("%s: STATUS reads %h once the clk end is up, with CTRL %h", label, status, data));
+  endtask
+
+  task automatic test_rst_n_alone(input int tries);
+    int free_okay;
+    int up_cycles;
+    free_okay = 0;
+    up_cycles = 0;
+    for (int i = 0; i < tries; i++)
+      rst_n_try(i, free_okay, up_cycles);
+    $display("rst_n alone: %0d tries, %0d errors so far", tries, errors);
+    $display("rst_n alone: %0d accesses after rst_n rose answered OKAY where either answer is allowed", free_okay);
+    $display("rst_n alone: STATUS answered OKAY at most %0d hclk cycles after rst_n rose", up_cycles);
+  endtask
+
+  task automatic test_host_reset(input int seed, input int tries, input int rst_n_tries);
     test_name = "host_reset";
     load_case();
     if (n_steps != 3 || n_mid != 1 || check_mesh == 0)
@@ -1750,6 +1872,7 @@ module fse_top_tb;
     $display("host_reset: rows 1 to 3 done, %0d tries each, %0d errors so far", tries, errors);
     for (int i = 0; i < tries; i++)
       host_reset_row(3, 1'b1, i);
+    test_rst_n_alone(rst_n_tries);
     fse_sync_skew::enable = 1'b0;
     if (fse_sync_skew::changes == 0)
       $display("host_reset: %0d tries a row, and no synchronizer drew a skew, so they ran on the synchronizers as written",
@@ -2191,6 +2314,7 @@ module fse_top_tb;
   real watchdog_ns;
   int skew_seed;
   int tries;
+  int rst_n_tries;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2230,7 +2354,9 @@ module fse_top_tb;
         skew_seed = 1;
       if (!$value$plusargs("tries=%d", tries))
         tries = 2;
-      test_host_reset(skew_seed, tries);
+      if (!$value$plusargs("rst_n_tries=%d", rst_n_tries))
+        rst_n_tries = 24;
+      test_host_reset(skew_seed, tries, rst_n_tries);
       closing_checks();
     end
     if (test_name == "registers") begin
