@@ -29,5 +29,5 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     $files tb/fse_top_tb.sv >"$out/build.log" 2>&1 \
     || { tail -n 20 "$out/build.log"; echo "sync_skew: the bench did not build"; exit 1; }
 
-"$out/obj/bench" +test=resets +host_reset +skew_seed="$seed" +tries=12 +period_ns=1 | tee "$out/resets.log"
+"$out/obj/bench" +test=resets +host_reset +skew_seed="$seed" +tries=12 +rst_n_tries=840 +period_ns=1 | tee "$out/resets.log"
 grep -q "^BENCH PASS" "$out/resets.log" && ! grep -q "BENCH FAIL" "$out/resets.log"
