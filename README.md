@@ -100,7 +100,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | substep time | at most 150 cycles | 147 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
-| `hresetn` alone after an access, with synchronizer skew | nothing performed again, next access answered | fails: INIT and a MESH write performed again, the port hung | `scripts/sync_skew.sh` on f094c24 |
+| `hresetn` or `rst_n` alone around an access, with synchronizer skew | nothing performed again or late, an access taken during `rst_n` or before its release can be seen answered ERROR, next access answered | passes: 12 tries of each `hresetn` row and 840 `rst_n` tries, 4,871 of 9,686 synchronizer changes one cycle late | `scripts/sync_skew.sh` on ff07271 |
 | SLVT share, tile / top's own logic | at most 25% | 5.4% / 2.0% | `scripts/slvt_share.py` on the routed netlists of tile-12 and top-19 in `make signoff` |
 | bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-19 in `make signoff` |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
