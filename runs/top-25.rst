@@ -1,0 +1,97 @@
+Top-25: make signoff from an empty build folder
+===============================================
+
+``make signoff`` on commit f094c24 from an empty build folder, started at
+12:21 UTC: the tile on eight threads (run tile-16), the top's stages on
+six and its routes on twelve (run top-25), then ``signoff`` on both levels
+with ``--record`` and every own check of ``scripts/signoff.sh``, which now
+includes the boundary comparison. Nothing else large ran beside the top's
+routes; RTL-level bench runs of other work (two threads, under 3 GB) ran
+beside the ECO stages and the routes.
+
+Tile-16
+-------
+
+The tile flow with the FF offset window of -10 to +30 ps (commit 7dec128)
+took 52 min from synthesis to its views. Its final report equals tile14's
+in every figure: 38,077 cells, 5,142.5 um2 of cells, setup +12.1 ps at SS
+and hold +3.1 ps at FF. The wider window lowers only the minimum delays of
+the budgets on the tile's outputs, which the tile's hold repair had met
+already, so no cell changed. The views differ from tile14's in those
+budgets only.
+
+Layout of the top
+-----------------
+
+Up to global routing top-25 equals top-24 (same tile netlist, views and
+flow): the tiles at -9.1 to -8.1 ps at SS and +9.3 to +10.2 ps at FF after
+the tree, 315 and 237 hold buffers, setup -4.2 ps and hold -6.4 ps (an
+SRAM's ``ce_in``) at global routing.
+
+===========================================  ===========================================
+stage                                        top-25
+===========================================  ===========================================
+detailed route                               60.4 min, peak 40.3 GB; markers 15,931,
+                                             2,106, 1,453, 43, 9, 9, 0
+extracted                                    setup +23.2 ps (SS), hold -4.8 ps (FF);
+                                             no SLVT swap needed
+first ECO (21 min)                           tiles after the balance -6.7..+7.8 ps SS,
+                                             -0.2..+10.6 ps FF; 7 clock nets and 46
+                                             data nets buffered; 159 hold buffers;
+                                             210 cells, 402 nets to route
+first ECO route                              49.3 min, peak 39.1 GB; markers 3,457,
+                                             1,167, 1,130, 8, 1, 1
+extracted                                    setup +23.2 ps, hold -0.1 ps; port
+                                             registers within 46.6 ps; no register
+                                             clock pin over 64.5 ps, no data pin over
+                                             320 ps
+second ECO                                   10 hold buffers, 19 nets to route
+second ECO route                             47.0 min, peak 39.4 GB; markers 668, 647,
+                                             652, 1, 0
+third ECO (tile pins)                        no tile clock pin over 50 ps; drivers of
+                                             slow tile inputs made SLVT, no net changed
+third ECO route                              42.4 min, peak 39.2 GB; markers 772, 535,
+                                             532, 0
+final                                        50,549 cells, 7,429.2 um2; setup +23.2
+                                             ps SS, hold +8.1 ps FF; tiles -7.5..+7.2
+                                             ps SS, -0.3..+10.1 ps FF
+===========================================  ===========================================
+
+The layout ended at 17:50 UTC, 5 h 29 min after the start, about an hour
+later than planned because each of the three ECO routes took 42 to 49 min.
+
+- The first ECO now keeps the register clock-slew buffer on the net of
+  ``u_regs.cfg_we[5]`` (97.6 ps at SS, top-24), since it moves the port
+  registers' spread by less than 0.1 ps (commit 97b59c4). After it no
+  register clock pin was over 64.5 ps at SS.
+- All twelve tiles lie inside both windows on the final database (SS -15
+  to +15 ps, FF -10 to +30 ps), the first routed run to do so. The tile
+  built for the wider FF window is the same tile, so the window row of the
+  pending list can close once the sign-off of this database passes.
+- The third ECO changed no net, only cell masters (SLVT), but its route
+  still took 42.4 min, because a master swap makes the router check the
+  swapped cells' pins again. Design review B5 expected an ECO route to be
+  skipped when its ECO changed no net; a swap counts as a change.
+- The first ECO buffered 46 data nets for slew, among them 34 tile outputs
+  (``tout_data`` and ``cfg_rdata`` of rings 0, 1, 5, 6, 10 and 11) with a
+  buffer beside the tile's pin. Those are the outputs where the boundary
+  comparison of top-22 found the view's lumped load furthest from flat
+  timing.
+
+Floorplan check of this branch's successor
+------------------------------------------
+
+The floorplan check restored after this run (no cell in a channel between
+tiles) fails on top-25's final database: 278 cells in the west channels
+between rings 5 and 4 (148) and rings 4 and 3 (130), of which 34 are the
+AHB-Lite output buffers, 56 input buffers, 4 other buffers and 184 tap,
+decap and filler cells in the rows that ``flow/top/floorplan.tcl`` of
+f094c24 opens there. The check of f094c24 itself accepts them.
+
+Sign-off
+--------
+
+The sign-off part of the run (``signoff`` on the tile and the top, the
+hand-off views, flat timing, the boundary comparison and the other own
+checks) started at 17:52 UTC and had not ended when this record was
+written; its result is not in this record.

@@ -23,27 +23,40 @@ hand-off views and passed every check of the project's own: flat timing,
 scan shift, floorplan, slices, four-state, latency and SLVT share
 (`runs/release-1.1.rst`).
 
-The flow on this branch is no longer release 1.1's and is not signed off:
-release 1.1 is rebuilt from commit dfe2b13. The work toward release 1.2
-(clock balance at the tile boundary, `runs/top-20.rst`, `runs/top-23.rst`
-and `runs/top-24.rst`) gives the tiles a clock branch of their own apart
-from the register tree, stitches the top's chains along the tree, gives
-the tile port budgets from stated clock offset windows, and sets the
-tiles' offset on the routed extraction in the first ECO. The tile's views
-now carry the SDC's derates in their check arcs, as tables over the data
-pin's slew: on top-22's routed database the tile pins where the top's
-timing and flat timing differ by more than 5 ps fell from 3,168 to 789 at
-SS and from 1,110 to 209 at FF. Run top-24 (tile14, the new views) placed
-315 hold buffers at the tree stage and 237 at global routing where release
-1.1's flow placed 11,974, routed clean, and after its first ECO's balance
-put the tiles at -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF; the FF
-window is now -10 to +30 ps, which needs a tile rebuild. The rows of
-`signoff/pending` for the offset windows and the boundary agreement are
-open, and no top of this work has reached sign-off. The bench's resets run
-now asserts `hresetn` alone after each access that the register crossing
-can perform again, and `scripts/sync_skew.sh` repeats it with synchronizer
-skew. Both fail on this RTL and are listed in `signoff/pending`, with
-coverage and mutants, which need every run to pass.
+The RTL and flow on this branch are no longer release 1.1's and are not
+signed off: release 1.1 is rebuilt from commit dfe2b13.
+
+The work toward release 1.2 (clock balance at the tile boundary,
+`runs/top-20.rst` to `runs/top-25.rst`) gives the tiles a clock branch of
+their own apart from the register tree, stitches the top's chains along
+the tree, gives the tile port budgets from stated clock offset windows,
+sets the tiles' offset on the routed extraction in the first ECO, and
+writes the tile's views with the SDC's derates in their check arcs, as
+tables over the data pin's slew. `make signoff` from an empty build folder
+on commit f094c24 (runs tile-16 and top-25, `runs/top-25.rst`) placed 315
+hold buffers at the top's tree stage and 237 at global routing where
+release 1.1's flow placed 11,974, routed clean with three ECOs, and put
+the tiles at -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF after the
+first ECO's balance, inside both windows. Its sign-off runs had not ended
+when this status was written; the record gives what they reached. The
+boundary agreement stays open in `signoff/pending`.
+
+Since then the top's RTL has been opened again for the register crossing
+(design review C1 and C2). `hresetn` alone could perform the last
+`clk`-domain access again, or hang the port, when the request toggle's
+clear and the host reset passed their synchronizers a cycle apart; a
+mesh access's start could lose to a current word; and after `rst_n` alone
+at its minimum width an access could be performed instead of answered
+with ERROR. The bench's resets run and `scripts/sync_skew.sh` (the same
+run with every synchronizer able to pass a change a cycle late) pass on
+this RTL and fail on the RTL before the mend. The top's floorplan now
+keeps every channel between tiles free of cells, with the AHB-Lite output
+buffers at the spine's west edge (design review F12), and the floorplan
+check again fails any cell in a channel. The top of this RTL and floorplan
+has not been laid out, so its synthesis, equivalence, crossings,
+gate-level simulation and layout checks have not run; the last layout
+(top-25) has 278 cells in two channels and fails the restored check
+(`signoff/pending`).
 
 The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
 top (run top-19, flow of commit 3740173) routes with no marker: setup
@@ -66,9 +79,9 @@ Release 1.0 (commit b3dcbaf, top-18, `runs/release-1.0.rst`) passed
 sign-off on both levels but missed the project's flat timing as above;
 release 1.1 replaces it.
 
-The RTL is frozen at commit e0a068f (`doc/plan.rst`, section "RTL
-freeze"), after it was reopened for the top's tile read stage and stator
-scan order. The tile's RTL is unchanged since 3090cdc.
+The RTL was frozen at commit e0a068f and is open again for the top's
+register crossing (`doc/plan.rst`, section "RTL freeze"). The tile's RTL
+is unchanged since 3090cdc.
 
 ## Targets and results
 
@@ -100,7 +113,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | substep time | at most 150 cycles | 147 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload` in `make signoff` on top-19, 46297fc |
 | read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh` on 035cbb8 |
-| `hresetn` or `rst_n` alone around an access, with synchronizer skew | nothing performed again or late, an access taken during `rst_n` or before its release can be seen answered ERROR, next access answered | passes: 12 tries of each `hresetn` row and 840 `rst_n` tries, 4,871 of 9,686 synchronizer changes one cycle late | `scripts/sync_skew.sh` on ff07271 |
+| `hresetn` or `rst_n` alone around an access, with synchronizer skew | nothing performed again, an access during `rst_n` and in the first cycle after it answered ERROR, the next access answered | passes: 12 tries of each `hresetn` row and 840 `rst_n` tries, 4,871 of 9,686 synchronizer changes one cycle late; fails on the RTL before the mend | `scripts/sync_skew.sh` on ff07271 |
 | SLVT share, tile / top's own logic | at most 25% | 5.4% / 2.0% | `scripts/slvt_share.py` on the routed netlists of tile-12 and top-19 in `make signoff` |
 | bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-19 in `make signoff` |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile sign-off at 035cbb8 |
@@ -108,10 +121,10 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top | pass | passes, and its self-test (13 of 13 damaged copies fail as they should) | `scripts/check_floorplan.py` in `make signoff` on top-19 |
+| floorplan, top: no cell in the channels between tiles | pass | fails: 278 cells in the west channels between rings 5 and 4 (148) and rings 4 and 3 (130): 34 AHB-Lite output buffers, 56 input buffers, 4 other buffers and 184 tap, decap and filler cells in rows opened there; the flow of this branch opens no such rows, not yet laid out | `scripts/check_floorplan.py` of this branch on top-25's final database |
 
 The top's whole `signoff` run (top-19, with `--record`) ran every check in
-both modes, and `signoff/pending` holds no row. In func the top's scan
+both modes, and `signoff/pending` held no row at release 1.1. In func the top's scan
 inputs are not timed for setup: `scripts/check_scan_paths.py` proves on
 both netlists that they reach only scan-in pins of flops enabled by
 `scan_en`.
