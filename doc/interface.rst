@@ -215,7 +215,7 @@ or an access in its wait states  yet. ``hreadyout`` is high while
                                  ``hresetn`` is asserted.
 transfer in the first cycle      captured, held with ``hreadyout`` low until  ``resets``
 after ``hresetn`` rises          the port's synchronized reset ends, at most
-                                 11 ``hclk`` cycles after ``hresetn`` rises
+                                 16 ``hclk`` cycles after ``hresetn`` rises
                                  (an ID read too), then performed
 ``rst_n`` and ``hresetn``        both ends are reset, as at power-on          every run
 together
