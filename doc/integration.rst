@@ -175,8 +175,9 @@ two-flop synchronizers inside. ``rst_n`` must be held low for at least 8
 clocks running, so that each reset is also seen in the other domain.
 
 * ``rst_n`` alone resets the engine. The streams accept nothing while it is
-  asserted and for the synchronizer's cycles after it rises, and a current
-  word or AHB-Lite access in the first cycle after it rises is not taken or is
+  asserted and for the synchronizer's cycles after it rises. A current word in
+  the first cycle after it rises is not taken, and an AHB-Lite access whose
+  address phase is sampled at the first ``hclk`` edge after ``rst_n`` rises is
   answered with ERROR. The mesh is undefined afterwards, and software runs
   INIT.
 * ``hresetn`` alone resets the AHB-Lite port and both ends of the register

@@ -205,9 +205,12 @@ ID read                          answered in one cycle, also while the        ``
 ``rst_n`` during INIT            INIT is abandoned. The mesh is undefined     ``resets``
                                  until INIT is run again.
 ``rst_n`` with a result waiting  the result is lost                           ``resets``
-current word or AHB-Lite access  the word is not taken (RUN is clear after    ``resets``
-in the first cycle after         the reset), and the access is answered
-``rst_n`` rises                  with ERROR
+current word in the first cycle  the word is not taken (RUN is clear after    ``resets``
+after ``rst_n`` rises, or an     the reset), and the access is answered
+AHB-Lite access whose address    with ERROR
+phase is sampled at the first
+``hclk`` edge after ``rst_n``
+rises
 ``hresetn`` during a step or     the engine runs on, and the streams go on    ``resets``
 INIT
 ``hresetn`` during a held write  dropped if the engine has not performed it   ``resets``
