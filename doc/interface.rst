@@ -205,9 +205,12 @@ ID read                          answered in one cycle, also while the        ``
 ``rst_n`` during INIT            INIT is abandoned. The mesh is undefined     ``resets``
                                  until INIT is run again.
 ``rst_n`` with a result waiting  the result is lost                           ``resets``
-current word or AHB-Lite access  the word is not taken (RUN is clear after    ``resets``
-in the first cycle after         the reset), and the access is answered
-``rst_n`` rises                  with ERROR
+current word in the first cycle  the word is not taken (RUN is clear after    ``resets``
+after ``rst_n`` rises, or an     the reset), and the access is answered
+AHB-Lite access whose address    with ERROR
+phase is sampled at the first
+``hclk`` edge after ``rst_n``
+rises
 ``hresetn`` during a step or     the engine runs on, and the streams go on    ``resets``
 INIT
 ``hresetn`` during a held write  dropped if the engine has not performed it   ``resets``
@@ -215,7 +218,7 @@ or an access in its wait states  yet. ``hreadyout`` is high while
                                  ``hresetn`` is asserted.
 transfer in the first cycle      captured, held with ``hreadyout`` low until  ``resets``
 after ``hresetn`` rises          the port's synchronized reset ends, at most
-                                 11 ``hclk`` cycles after ``hresetn`` rises
+                                 16 ``hclk`` cycles after ``hresetn`` rises
                                  (an ID read too), then performed
 ``rst_n`` and ``hresetn``        both ends are reset, as at power-on          every run
 together
