@@ -178,7 +178,7 @@ clocks running, so that each reset is also seen in the other domain.
   asserted and for the synchronizer's cycles after it rises. A current word in
   the first cycle after it rises is not taken, and an AHB-Lite access whose
   address phase is sampled at the first ``hclk`` edge after ``rst_n`` rises is
-  answered with ERROR. The mesh is undefined afterwards, and software runs
+  answered with ERROR unless it is an ID read. The mesh is undefined afterwards, and software runs
   INIT.
 * ``hresetn`` alone resets the AHB-Lite port and both ends of the register
   crossing. The engine and the streams run on. A transfer in the first cycle

@@ -207,7 +207,7 @@ ID read                          answered in one cycle, also while the        ``
 ``rst_n`` with a result waiting  the result is lost                           ``resets``
 current word in the first cycle  the word is not taken (RUN is clear after    ``resets``
 after ``rst_n`` rises, or an     the reset), and the access is answered
-AHB-Lite access whose address    with ERROR
+AHB-Lite access whose address    with ERROR unless it is an ID read
 phase is sampled at the first
 ``hclk`` edge after ``rst_n``
 rises
