@@ -78,15 +78,22 @@ later than planned because each of the three ECO routes took 42 to 49 min.
   comparison of top-22 found the view's lumped load furthest from flat
   timing.
 
-Floorplan check of this branch's successor
-------------------------------------------
+The routed top is ``runs/top-25/fse_top_route.png`` and the tile
+``runs/top-25/fse_tile_route_tile-16.png``; the tiles' final offsets are in
+``runs/top-25/top-25_6_final_tiles.txt``. The two short strips at the west
+ends of the channels between rings 3, 4 and 5 are the rows for the AHB-Lite
+output buffers.
+
+The restored floorplan check
+----------------------------
 
 The floorplan check restored after this run (no cell in a channel between
 tiles) fails on top-25's final database: 278 cells in the west channels
 between rings 5 and 4 (148) and rings 4 and 3 (130), of which 34 are the
 AHB-Lite output buffers, 56 input buffers, 4 other buffers and 184 tap,
 decap and filler cells in the rows that ``flow/top/floorplan.tcl`` of
-f094c24 opens there. The check of f094c24 itself accepts them.
+f094c24 opens there (``runs/top-25/top-25_check_floorplan_restored.txt``).
+The check of f094c24 itself accepts them.
 
 Sign-off
 --------
