@@ -468,7 +468,7 @@ detailed_placement
 check_placement -verbose
 
 # CHECKS
-global_connect
+top_global_connect
 
 # REPORTS
 estimate_parasitics -placement

@@ -32,6 +32,6 @@ if {![design_is_routed]} {
 # unbroken along each row.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-global_connect
+top_global_connect
 
 write_db $::env(TOP_BUILD)/5_route.odb

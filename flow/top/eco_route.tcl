@@ -85,5 +85,5 @@ if {![design_is_routed]} {
 check_antennas -report_file $reports/${stem}_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-global_connect
+top_global_connect
 write_db $::env(TOP_BUILD)/${stem}_eco.odb

@@ -3,7 +3,7 @@ source $::env(TOP_ROOT)/flow/top/reports.tcl
 set ::clock_tree_built 1
 top_open $::env(TOP_BUILD)/5_11_eco.odb
 set_propagated_clock [all_clocks]
-global_connect
+top_global_connect
 
 # NAMES
 # A net named like an instance stops Yosys from reading the netlist: the

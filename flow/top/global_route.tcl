@@ -87,7 +87,7 @@ check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.log
 
 # CHECKS
-global_connect
+top_global_connect
 
 # REPORTS
 estimate_parasitics -global_routing

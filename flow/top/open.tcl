@@ -15,3 +15,22 @@ proc top_open {odb} {
 proc top_write {stem} {
   write_db $::env(TOP_BUILD)/$stem.odb
 }
+
+# SUPPLY CONNECTIONS
+# global_connect skips dont_touch cells (ODB-0383), and the tile branch and
+# the clock delay stages are dont_touch from the tree stage on, so their
+# supply pins were on no net in top-25's sign-off (72 pins). The mark is
+# lifted around the connection.
+proc top_global_connect {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
