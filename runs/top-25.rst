@@ -98,7 +98,51 @@ The check of f094c24 itself accepts them.
 Sign-off
 --------
 
-The sign-off part of the run (``signoff`` on the tile and the top, the
-hand-off views, flat timing, the boundary comparison and the other own
-checks) started at 17:52 UTC and had not ended when this record was
-written; its result is not in this record.
+``signoff run ... --record -j 14`` on both levels
+(``runs/top-25/tile-16_signoff_fse_tile.txt``,
+``runs/top-25/top-25_signoff_fse_top.txt``)::
+
+    SIGNOFF PASS fse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fse_top (not signed off): 26 passed; failed: grid, ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================================  ====================  ====================
+figure                                  release 1.1 (top-19)  top-25
+======================================  ====================  ====================
+tile setup at SS / hold at FF           +7.4 / +2.1 ps        +6.1 / +3.1 ps
+top setup at SS / hold at FF            +7.2 / +9.1 ps        +23.2 / +8.1 ps
+top's cell area                         8,319.7 um2           7,429.2 um2
+top's power at TT, workload             85.16 mW              83.56 mW
+tile power at TT, workload              2.716 mW              2.731 mW
+======================================  ====================  ====================
+
+The top's three misses:
+
+- grid: 72 supply pins on no net, on the 36 cells of the tile branch and
+  the clock delay stages. ``global_connect`` skips dont_touch cells
+  (ODB-0383, three times in each stage's log), and the tree stage marks
+  those cells dont_touch. No top since release 1.1 had reached sign-off,
+  so the miss had not been seen. Commit c661814 lifts the mark around each
+  stage's ``global_connect``; on a copy of this final database that takes
+  the pins on no net from 72 to 0. Not yet laid out.
+- ir: the drop analysis could not count those cells' current, for the same
+  cause.
+- clocks: clock slew at TT 61.1 ps at ``u_sequencer.word_q[56]``'s clock
+  pin (limit 60 ps), 7 of 6,351 pins over, in func and shift mode. These
+  are the word gate's registers that stand about 120 um south of the rest
+  (design review F17). The first ECO buffers a register clock pin only when
+  it reads more than 64.5 ps at SS and stands at least 10 um from its
+  driver, and after the last ECO no pin read over 64.5 ps at SS, so these
+  pins were not repaired; their SS figures were not read in this record.
+
+Every other check passed, among them setup and hold in both modes at both
+corners, port skew, slew and capacitance, crossings, equivalence,
+gate-level simulation, mutants, routing (no marker on the final database,
+where a fresh ``drt::check_drc`` of top-23 had shown 41) and the kit's DRC
+on the windows drawn. The figures that ``--record`` wrote are kept as
+``runs/top-25/signoff_csv_against_release-1.1.diff`` and not committed to
+``runs/signoff.csv``, which stays release 1.1's record, because top-25 is
+not signed off.
+
+The own checks after the sign-off runs (hand-off views, flat timing, the
+boundary comparison, scan shift, floorplan, four-state, latency, SLVT
+share) had not ended when this record was written.
