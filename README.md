@@ -37,9 +37,15 @@ on commit f094c24 (runs tile-16 and top-25, `runs/top-25.rst`) placed 315
 hold buffers at the top's tree stage and 237 at global routing where
 release 1.1's flow placed 11,974, routed clean with three ECOs, and put
 the tiles at -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF after the
-first ECO's balance, inside both windows. Its sign-off runs had not ended
-when this status was written; the record gives what they reached. The
-boundary agreement stays open in `signoff/pending`.
+first ECO's balance, inside both windows. The tile signed off (SIGNOFF
+PASS, 27 checks). The top did not: 26 checks passed, with setup +23.2 ps
+at SS, hold +8.1 ps at FF and 83.56 mW at TT, and three failed. The
+supply pins of the 36 dont_touch tile-branch and clock delay cells were on
+no net, because `global_connect` skips dont_touch cells (grid, and IR drop,
+which could not count their current; fixed in the flow, not yet laid out),
+and seven register clock pins of the sequencer's word gate read 61.1 ps of
+clock slew at TT against 60. Release 1.2 is therefore not made. The three
+misses and the boundary agreement stand in `signoff/pending`.
 
 Since then the top's RTL has been opened again for the register crossing
 (design review C1 and C2). `hresetn` alone could perform the last
