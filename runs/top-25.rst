@@ -143,6 +143,35 @@ on the windows drawn. The figures that ``--record`` wrote are kept as
 ``runs/signoff.csv``, which stays release 1.1's record, because top-25 is
 not signed off.
 
-The own checks after the sign-off runs (hand-off views, flat timing, the
-boundary comparison, scan shift, floorplan, four-state, latency, SLVT
-share) had not ended when this record was written.
+The own checks after the sign-off runs all passed except the boundary
+comparison, and ``make signoff`` ended at 19:12 UTC, after 6 h 50 min
+(410.4 min), with::
+
+    signoff: 2 missed: fse_top boundary-compare
+
+============================  ==========================================================
+own check                     result on tile-16 and top-25
+============================  ==========================================================
+hand-off views                pass
+flat timing                   pass: setup +23.2 ps at SS, hold +3.1 ps at FF
+                              (release 1.1: +7.2 and +1.5 ps)
+boundary comparison           miss: 773 of 3,811 pins over 5 ps at SS, 178 of 3,819 at
+                              FF (below)
+scan shift, tile / top        SCAN PASS / SCAN PASS
+slices, floorplan (tile,      pass; the floorplan check of f094c24, which accepts cells
+top, self-test)               in the rows opened in two channels (13 of 13 self-test
+                              cases)
+four-state, latency           XCHECK PASS, LATENCY PASS
+SLVT share, tile / top        5.4% / 1.8%
+============================  ==========================================================
+
+The boundary comparison (``runs/top-25/top-25_boundary_compare.txt``, the
+first on a database of this flow from an empty folder) has the worst pin
+of every ring's inputs within 3.3 ps. The largest differences are tile
+outputs with the view pessimistic: ``cfg_rdata[21]`` of every ring at
++9.2 to +13.1 ps at SS, and ``tout_data`` and the tile-to-tile
+``scan_out`` links up to +12.0 ps at FF. On top-22 the worst output had
+been -14.6 ps, the view optimistic, on a BUFx2 tile output driving a long
+top wire; in top-25 the first ECO put buffers beside 34 such outputs. Why
+the remaining outputs read about 10 ps pessimistic at both corners was
+not found.

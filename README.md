@@ -44,8 +44,11 @@ supply pins of the 36 dont_touch tile-branch and clock delay cells were on
 no net, because `global_connect` skips dont_touch cells (grid, and IR drop,
 which could not count their current; fixed in the flow, not yet laid out),
 and seven register clock pins of the sequencer's word gate read 61.1 ps of
-clock slew at TT against 60. Release 1.2 is therefore not made. The three
-misses and the boundary agreement stand in `signoff/pending`.
+clock slew at TT against 60. Every own check passed except the boundary
+comparison (773 tile pins over 5 ps at SS and 178 at FF, the largest with
+the view pessimistic); flat timing read +23.2 ps of setup and +3.1 ps of
+hold. The run took 6 h 50 min. Release 1.2 is therefore not made. The
+three misses and the boundary agreement stand in `signoff/pending`.
 
 Since then the top's RTL has been opened again for the register crossing
 (design review C1 and C2). `hresetn` alone could perform the last
