@@ -82,3 +82,5 @@ top-25,top,grt,-4.2,-40.7,-6.4,0,,7409.4,50329,f094c24
 top-25,top,route,23.2,0,-4.8,0,0,,,f094c24
 top-25,top,final,23.2,0.0,8.1,0,0,7429.2,50549,f094c24
 tile-16,tile,final,12.1,0.0,3.1,0,0,5142.5,38077,f094c24
+tile-16,tile,signoff,6.1,0,3.1,,0,5142.5,38077,f094c24
+top-25,top,signoff,23.2,0,8.1,,0,7429.2,50549,f094c24
