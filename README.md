@@ -203,14 +203,10 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   self-checks, the bench with coverage and mutants on both levels, the
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
-  the floorplan check with its self-test and the top's synthesis. In a
-  fresh clone of commit 5ccfe97 with an empty HOME and no other job on
-  the machine, `.ci/run` passed 15 checks and failed none in 6.6 minutes
-  (394 s). In a fresh clone of commit 4464834 with an empty HOME, at low
-  priority beside the top's first ECO, it passed 15 and failed none in
-  11.2 minutes (671 s); in a fresh clone of commit 97b59c4 with an empty
-  HOME, beside the top's second ECO route, 15 passed and none failed in
-  11.3 minutes (677 s).
+  the floorplan check with its self-test, the synchronizer-skew resets run
+  and the top's synthesis. In a fresh clone of commit 99c6a01 with an
+  empty HOME and no other job on the machine, `.ci/run` passed 16 checks
+  and failed none in 10.7 minutes (643 s).
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
