@@ -261,7 +261,14 @@ top-swap: top-route
 #   read 65.0 to 74.5 ps at SS, and of the pins under it only
 #   g_bank[0].u_bank.write_q[154] (55.9 ps at TT, 68.9 at SS) reads more
 #   than 64.5 ps at SS. In top-18 that pin read 60.1 ps at TT (72.1 at SS)
-#   15 um from its leaf buffer, so the reach is 10 um. A tile's clock pin
+#   15 um from its leaf buffer, so the reach is 10 um. Where the wire
+#   rather than the driver sets the slew, SS reads barely more than TT:
+#   top-25's seven word-gate registers read 62.7 to 63.5 ps at SS and 60.3
+#   to 61.1 ps at TT, so they stayed under 64.5 and failed the limit. The
+#   trigger is therefore the TT limit less 3 ps for the ECO's own route,
+#   57 ps, read at SS, which bounds TT; in top-25 it takes in those seven
+#   pins and two bank write registers (59.8 and 58.0 ps at SS, 51.1 and
+#   47.0 at TT). A tile's clock pin
 #   over TOP_ECO_TILE_CLOCK_SLEW ps at SS gets one too while setup keeps
 #   its margin (top-17: 149 ps at TT at ring 6, and flat hold -4.9 ps
 #   inside it). A clock-slew buffer stays
@@ -291,7 +298,7 @@ TOP_ECO_PORT_SKEW      := 35
 TOP_ECO_PORT_GUARD     := 45
 TOP_ECO_GATE_ROUNDS    := 6
 TOP_ECO_MOVE_SPAN      := 20
-TOP_ECO_CLOCK_SLEW     := 64.5
+TOP_ECO_CLOCK_SLEW     := 57
 TOP_ECO_CLOCK_REACH    := 10
 TOP_ECO_TILE_CLOCK_SLEW := 90
 TOP_ECO_CLOCK_BUFFER   := BUFx8_ASAP7_75t_L
@@ -327,12 +334,12 @@ TOP_ECO_VARS = CORNERS='slow typ fast' \
 
 top-eco: top-swap
 	$(TOP_STAGE) 5_4_eco --inputs $(TOP_BUILD)/5_3_swap.odb $(TOP_BUILD)/5_3_swap.spef flow/top/eco.tcl $(TOP_ECO_TCL) \
-		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_4_eco_placed.odb -- \
+		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_4_eco_placed.odb $(TOP_BUILD)/5_4_eco_placed.swaps -- \
 		$(TOP_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_VARS)
-	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_5_eco_route --inputs $(TOP_BUILD)/5_4_eco_placed.odb $(TOP_BUILD)/5_4_eco_placed.swaps $(TOP_BUILD)/5_3_swap.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_5_eco.odb -- \
 		bash flow/top/eco_route.sh $(TOP_BUILD)/reports/5_5_no_access.txt \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_5_no_access.txt TOP_ECO_ROUTE_FROM=5_4_eco_placed TOP_ECO_ROUTE_STEM=5_5 \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_5_no_access.txt TOP_ECO_ROUTE_FROM=5_4_eco_placed TOP_ECO_ROUTE_BASE=5_3_swap TOP_ECO_ROUTE_STEM=5_5 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # HOLD ECO ON THE FIRST ECO'S ROUTE
@@ -348,12 +355,12 @@ top-eco-hold: top-eco
 		--outputs $(TOP_BUILD)/5_6_eco.spef -- \
 		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract TOP_ECO_EXTRACT_FROM=5_5_eco TOP_ECO_EXTRACT_TO=5_6_eco
 	$(TOP_STAGE) 5_7_eco_hold --inputs $(TOP_BUILD)/5_5_eco.odb $(TOP_BUILD)/5_6_eco.spef flow/top/eco_hold.tcl $(TOP_ECO_TCL) \
-		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_7_eco_placed.odb -- \
+		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_7_eco_placed.odb $(TOP_BUILD)/5_7_eco_placed.swaps -- \
 		$(TOP_RUN)/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold $(TOP_ECO_VARS)
-	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_8_eco_hold_route --inputs $(TOP_BUILD)/5_7_eco_placed.odb $(TOP_BUILD)/5_7_eco_placed.swaps $(TOP_BUILD)/5_5_eco.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_8_eco.odb -- \
 		bash flow/top/eco_route.sh $(TOP_BUILD)/reports/5_8_no_access.txt \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_8_no_access.txt TOP_ECO_ROUTE_FROM=5_7_eco_placed TOP_ECO_ROUTE_STEM=5_8 \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_hold_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_8_no_access.txt TOP_ECO_ROUTE_FROM=5_7_eco_placed TOP_ECO_ROUTE_BASE=5_5_eco TOP_ECO_ROUTE_STEM=5_8 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # TILE PIN ECO ON THE HOLD ECO'S ROUTE
@@ -373,14 +380,14 @@ top-eco-tile: top-eco-hold
 		--outputs $(TOP_BUILD)/5_9_eco.spef -- \
 		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_extract TOP_ECO_EXTRACT_FROM=5_8_eco TOP_ECO_EXTRACT_TO=5_9_eco
 	$(TOP_STAGE) 5_10_eco_tile --inputs $(TOP_BUILD)/5_8_eco.odb $(TOP_BUILD)/5_9_eco.spef flow/top/eco_tile.tcl $(TOP_ECO_TCL) \
-		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_10_eco_placed.odb -- \
+		$(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_10_eco_placed.odb $(TOP_BUILD)/5_10_eco_placed.swaps -- \
 		$(TOP_RUN)/eco_tile.tcl RUN_LOG_NAME_STEM=5_10_eco_tile $(TOP_ECO_VARS) \
 		TOP_ECO3_TILE_CLOCK_SLEW=$(TOP_ECO3_TILE_CLOCK_SLEW) TOP_ECO3_TILE_INPUT_SLEW=$(TOP_ECO3_TILE_INPUT_SLEW) \
 		TOP_ECO3_TILE_SIDE=$(TOP_ECO3_TILE_SIDE)
-	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 5_11_eco_tile_route --inputs $(TOP_BUILD)/5_10_eco_placed.odb $(TOP_BUILD)/5_10_eco_placed.swaps $(TOP_BUILD)/5_8_eco.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_11_eco.odb -- \
 		bash flow/top/eco_route.sh $(TOP_BUILD)/reports/5_11_no_access.txt \
-		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_11_no_access.txt TOP_ECO_ROUTE_FROM=5_10_eco_placed TOP_ECO_ROUTE_STEM=5_11 \
+		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_11_no_access.txt TOP_ECO_ROUTE_FROM=5_10_eco_placed TOP_ECO_ROUTE_BASE=5_8_eco TOP_ECO_ROUTE_STEM=5_11 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 top-final: top-eco-tile

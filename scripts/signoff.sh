@@ -16,49 +16,80 @@ fi
 mkdir -p "$out"
 missed=()
 
-check() {
+# A check runs in the background with its log in $out/NAME.log; finish
+# waits for the named checks in their order and reports each. A check that
+# ends with no status counts as missed.
+declare -A pids=()
+launch() {
     local name="$1"
     shift
-    if "$@" >"$out/$name.log" 2>&1; then
-        echo "pass  $name"
-    else
-        echo "MISS  $name, see $out/$name.log"
-        missed+=("$name")
-    fi
+    rm -f "$out/$name.status"
+    (
+        if "$@" >"$out/$name.log" 2>&1; then
+            echo pass >"$out/$name.status"
+        else
+            echo MISS >"$out/$name.status"
+        fi
+    ) &
+    pids[$name]=$!
+}
+finish() {
+    local name
+    for name in "$@"; do
+        wait "${pids[$name]}"
+        if [[ $(cat "$out/$name.status" 2>/dev/null) == pass ]]; then
+            echo "pass  $name"
+        else
+            echo "MISS  $name, see $out/$name.log"
+            missed+=("$name")
+        fi
+    done
 }
 
 signed_off() {
     local config="$1"
     local folder="$2"
-    signoff run "$config" $mode -j "$cores" --out "$folder" | tee "$folder.out"
+    local jobs="$3"
+    signoff run "$config" $mode -j "$jobs" --out "$folder" | tee "$folder.out"
     grep -q '^SIGNOFF PASS' "$folder.out"
 }
 
 # LAYOUT
+# The tile's sign-off reads only the tile, so it runs beside the top's
+# layout on SIGNOFF_TILE_CORES cores (six): the top's stages run on six
+# threads, and its first detailed route, on twelve, began about 45 minutes
+# after the tile's views in top-25, where this run took 10 minutes on 14
+# cores. The layout stops at the first stage that fails.
 make tile-views tile-route-image || exit 1
-make top-gds top-route-image || exit 1
+launch fse_tile signed_off signoff/fse_tile.toml "$out/fse_tile" "${SIGNOFF_TILE_CORES:-6}"
+if ! make top-gds top-route-image; then
+    wait
+    exit 1
+fi
 
-# SIGN-OFF RUNS
-check fse_tile signed_off signoff/fse_tile.toml "$out/fse_tile"
-check fse_top signed_off signoff/fse_top.toml "$out/fse_top"
+# SIGN-OFF RUN OF THE TOP
+launch fse_top signed_off signoff/fse_top.toml "$out/fse_top" "$cores"
+finish fse_tile fse_top
 
-# HAND-OFF VIEWS
-check views make views
-
-# OWN CHECKS
-check flat-timing scripts/flat_timing.sh "$out/fse_top" "$out/fse_tile"
-check boundary-compare scripts/boundary_compare.sh "$out/fse_top" "$out/fse_tile" build/tile
-check scan-tile scripts/scan_shift.sh --level tile
-check scan-top scripts/scan_shift.sh --level top
-check slices python3 scripts/check_slices.py --odb build/tile/6_final.odb
-check floorplan-tile python3 scripts/check_floorplan.py --level tile --odb build/tile/6_final.odb
-check floorplan-top python3 scripts/check_floorplan.py --level top --odb build/top/6_final.odb
-check floorplan-top-selftest python3 scripts/check_floorplan.py --level top --self-test --odb build/top/6_final.odb
-check four-state scripts/four_state.sh
-check sync-skew scripts/sync_skew.sh
-check latency scripts/latency.sh
-check slvt-tile python3 scripts/slvt_share.py build/tile/6_final.v
-check slvt-top python3 scripts/slvt_share.py build/top/6_final.v
+# HAND-OFF VIEWS AND OWN CHECKS
+# Side by side, each in its own folder; one after another they took 40
+# minutes after top-25's sign-off runs.
+launch views make views
+launch flat-timing scripts/flat_timing.sh "$out/fse_top" "$out/fse_tile"
+launch boundary-compare scripts/boundary_compare.sh "$out/fse_top" "$out/fse_tile" build/tile
+launch scan-tile scripts/scan_shift.sh --level tile
+launch scan-top scripts/scan_shift.sh --level top
+launch slices python3 scripts/check_slices.py --odb build/tile/6_final.odb
+launch floorplan-tile python3 scripts/check_floorplan.py --level tile --odb build/tile/6_final.odb
+launch floorplan-top python3 scripts/check_floorplan.py --level top --odb build/top/6_final.odb
+launch floorplan-top-selftest python3 scripts/check_floorplan.py --level top --self-test --odb build/top/6_final.odb
+launch four-state scripts/four_state.sh
+launch sync-skew scripts/sync_skew.sh
+launch latency scripts/latency.sh
+launch slvt-tile python3 scripts/slvt_share.py build/tile/6_final.v
+launch slvt-top python3 scripts/slvt_share.py build/top/6_final.v
+finish views flat-timing boundary-compare scan-tile scan-top slices floorplan-tile floorplan-top \
+    floorplan-top-selftest four-state sync-skew latency slvt-tile slvt-top
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "signoff: ${#missed[@]} missed: ${missed[*]}"

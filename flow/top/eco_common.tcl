@@ -420,6 +420,27 @@ proc eco_finish {odb {swapped {}}} {
     }
   }
   note "$moved cells new or moved, [dict size $nets] nets to route again"
+  # THE SWAP LIST
+  # The incremental global route forgets the wires of every net on a cell
+  # whose master changed, even where an SLVT twin keeps the outline and the
+  # pins (top-25's third ECO swapped 32 cells, changed no net, and its 46
+  # nets lost their wires, so the route took 42 min). When nothing but such
+  # swaps changed, the stage writes them to the list beside its database,
+  # and the route stage (flow/top/eco_route.tcl) makes them on the routed
+  # database that this ECO read, which keeps every wire.
+  set list [open $::env(TOP_BUILD)/[file rootname $odb].swaps w]
+  if {$moved == 0 && [dict size $nets] == 0} {
+    puts $list "swap-only"
+    dict for {name master} $swapped {
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] ne $master} {
+        puts $list "$name [[$inst getMaster] getName]"
+      }
+    }
+  } else {
+    puts $list "route"
+  }
+  close $list
   eco_slack "before the route"
   report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
   report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end

@@ -1,9 +1,65 @@
 source $::env(TOP_ROOT)/flow/top/open.tcl
 set ::clock_tree_built 1
 set stem $::env(TOP_ECO_ROUTE_STEM)
-top_open $::env(TOP_BUILD)/$::env(TOP_ECO_ROUTE_FROM).odb
-set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
+
+# AN ECO OF SWAPS ONLY
+# The ECO stage's list (flow/top/eco_common.tcl, eco_finish) says whether it
+# changed anything but masters. If not, its swaps are made on the routed
+# database that it read, TOP_ECO_ROUTE_BASE, so that no net loses its wires,
+# and nothing is routed. Each new master must have the outline, pins and
+# routing-layer obstructions of the old one, shape for shape, or the stage
+# fails.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    # The twins' obstructions differ on their threshold implant layers
+    # (LVTN against SLVTN), which the router does not read.
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+    lappend boxes [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes obstructions [lsort $boxes]
+  return $shapes
+}
+set swap_list $::env(TOP_BUILD)/$::env(TOP_ECO_ROUTE_FROM).swaps
+set in [open $swap_list]
+set swap_lines [split [string trim [read $in]] \n]
+close $in
+set swap_only [expr {[lindex $swap_lines 0] eq "swap-only"}]
+if {!$swap_only && [lindex $swap_lines 0] ne "route"} {
+  error "eco_route: $swap_list does not say swap-only or route"
+}
+if {$swap_only} {
+  top_open $::env(TOP_BUILD)/$::env(TOP_ECO_ROUTE_BASE).odb
+  set block [ord::get_db_block]
+  foreach line [lrange $swap_lines 1 end] {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_route: swap $line names no cell or master in $::env(TOP_ECO_ROUTE_BASE)"
+    }
+    if {[master_shapes [$inst getMaster]] ne [master_shapes $master]} {
+      error "eco_route: $master_name differs in shape from [[$inst getMaster] getName] at $name"
+    }
+    $inst swapMaster $master
+  }
+  puts "eco_route: stage $::env(TOP_ECO_ROUTE_FROM) only swapped [expr {[llength $swap_lines] - 1}] masters; made on $::env(TOP_ECO_ROUTE_BASE), every wire kept"
+} else {
+  top_open $::env(TOP_BUILD)/$::env(TOP_ECO_ROUTE_FROM).odb
+  set block [ord::get_db_block]
+}
 
 # DETAILED ROUTE AFTER AN ECO
 # On a database with wires the router's first iterations run in incremental
@@ -13,7 +69,8 @@ set reports $::env(TOP_BUILD)/reports
 # router stops after TOP_ECO_DRT_END_ITER iterations, counted from zero, or
 # earlier once no marker is left.
 # An ECO that changed no net leaves every wire in place, and the router
-# would only check the whole top again (about 30 minutes on top-22).
+# would only check the whole top again (about 30 minutes on top-22, 42 on
+# top-25): see the swap list below.
 
 # PINS WITHOUT ACCESS
 # In incremental mode the router analyses pin access for nets without wires
@@ -57,8 +114,8 @@ proc access_failures {} {
   }
   return $pins
 }
-if {[design_is_routed]} {
-  puts "eco_route: every net keeps its wires after stage $stem, so nothing is routed"
+if {$swap_only} {
+  puts "eco_route: nothing to route after stage $stem"
 } elseif {[catch {detailed_route -output_drc $reports/${stem}_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(TOP_ECO_DRT_END_ITER)} message]} {
   after 2000
