@@ -174,19 +174,25 @@ if ! grep -q 'flat_port_reference' "$flat_sdc" || grep -q 'at_mean_arrival' "$fl
 fi
 reference_tcl=$(pwd)/scripts/flat_reference.tcl
 
+# TILE PARASITICS
+# A hierarchical read (read_spef -path) drops the coupling capacitors on the
+# tile's port nodes, so the flat sessions read copies with them grounded.
+python3 scripts/ground_port_coupling.py "$tile_spef_slow" "$work/tile_slow.spef"
+python3 scripts/ground_port_coupling.py "$tile_spef_fast" "$work/tile_fast.spef"
+
 # SESSIONS
 # The view and flat sessions of a corner run side by side.
 for corner in slow fast; do
   libs=$slow_libs
   check=max
   top_spef=$top_spef_slow
-  tile_spef=$tile_spef_slow
+  tile_spef=$work/tile_slow.spef
   view=$view_slow
   if [[ $corner == fast ]]; then
     libs=$fast_libs
     check=min
     top_spef=$top_spef_fast
-    tile_spef=$tile_spef_fast
+    tile_spef=$work/tile_fast.spef
     view=$view_fast
   fi
   for session in view flat; do

@@ -38,6 +38,14 @@ if ! grep -q 'flat_port_reference' "$flat_sdc" || grep -q 'at_mean_arrival' "$fl
   exit 1
 fi
 
+# TILE PARASITICS
+# A hierarchical read (read_spef -path) drops the coupling capacitors on the
+# tile's port nodes, 1.99 fF of them on cfg_rdata[21] in top-25, so each
+# tile SPEF is read with them grounded, as OpenSTA treats coupling anyway.
+for spef in SS.spef FF.spef; do
+  python3 scripts/ground_port_coupling.py "$tile_run/parasitics/$spef" "$work/tile_$spef"
+done
+
 for corner in slow fast; do
   libs=$slow_libs
   check=max
@@ -59,7 +67,7 @@ for corner in slow fast; do
     echo "link_design fse_top"
     echo "read_spef {$top_run/parasitics/$spef}"
     echo "foreach inst [get_cells -filter {ref_name == fse_tile} *] {"
-    echo "  read_spef -path [get_full_name \$inst] {$tile_run/parasitics/$spef}"
+    echo "  read_spef -path [get_full_name \$inst] {$work/tile_$spef}"
     echo "}"
     echo "set ::clock_tree_built 1"
     echo "source scripts/flat_reference.tcl"

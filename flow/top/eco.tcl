@@ -664,9 +664,13 @@ for {set round 0} {$round < $::env(TOP_ECO_GATE_ROUNDS) && [spread_score $worst]
     set change "[[$mover getInst] getName]/[[$mover getMTerm] getName] moved ahead of $name"
   } else {
     # Early: a delay buffer goes in at the gate's clock pin, the cell of
-    # TOP_ECO_SKEW_BUFFERS that gives the narrowest spread.
+    # TOP_ECO_SKEW_BUFFERS that gives the narrowest spread. A long clock
+    # net routed again came back later than its extraction (top-17), which
+    # moves an early gate towards the mean, so a gate beyond
+    # TOP_ECO_PORT_GUARD takes its buffer however long the net is (top-26:
+    # the word gate at -59.5 ps behind a net of 111 um).
     set span [net_span [[$gate findITerm CLK] getNet]]
-    if {$span > $::env(TOP_ECO_MOVE_SPAN)} {
+    if {$span > $::env(TOP_ECO_MOVE_SPAN) && abs($offset) <= $::env(TOP_ECO_PORT_GUARD)} {
       note [format "%s is %+.1f ps early at %s behind %s; a buffer at its clock pin would route a net of %.0f um again: stop" \
         [get_full_name $pin] $offset $corner [$gate getName] $span]
       break

@@ -87,8 +87,8 @@ proc net_driver {net} {
     }
   }
   foreach port [get_ports -of_objects $net] {
-    if {[sta::pin_direction $port] eq "input"} {
-      return $port
+    if {[get_property $port direction] eq "input"} {
+      return [sta::find_pin [get_full_name $port]]
     }
   }
   return ""
