@@ -84,3 +84,8 @@ top-25,top,final,23.2,0.0,8.1,0,0,7429.2,50549,f094c24
 tile-16,tile,final,12.1,0.0,3.1,0,0,5142.5,38077,f094c24
 tile-16,tile,signoff,6.1,0,3.1,,0,5142.5,38077,f094c24
 top-25,top,signoff,23.2,0,8.1,,0,7429.2,50549,f094c24
+tile-17,tile,final,12.1,0.0,3.1,0,0,5142.5,38077,3936afb
+tile-17,tile,signoff,6.1,0,3.1,,0,5142.5,38077,3936afb
+top-26,top,cts,-35.0,-35.2,12.0,,,7392.0,50283,3936afb
+top-26,top,grt,-20.9,-25.9,-2.2,0,,7453.3,51016,3936afb
+top-26,top,route,36.0,0.0,-7.4,0,0,,,3936afb

@@ -1,0 +1,97 @@
+Top-26: the mended register crossing and a floorplan with free channels
+=======================================================================
+
+Top-26 lays out the top of the mended RTL (register crossing, design review
+C1 and C2) on a floorplan that opens no rows in the channels between tiles,
+with the AHB-Lite output buffers at the spine's west edge, and with the
+supply connection of dont_touch cells fixed in the flow. ``make signoff``
+started from an empty build folder on commit 3936afb at 19:43 UTC, the tile
+on eight threads (run tile-17), the top's stages on six and its routes on
+twelve. Nothing else large ran beside the top's routes.
+
+The first ECO stopped with a Tcl error after 12 minutes (below). The stage
+was mended on commit 6a028f1, and ``make signoff`` was started again at
+22:43 in the same build folder. The stage stamps kept every stage before
+the first ECO, whose inputs had not changed, so the layout from there on is
+the one that an empty folder would give on 6a028f1, but this run is not one
+uninterrupted ``make signoff`` from an empty folder.
+
+Tile-17
+-------
+
+The tile took 57 minutes to its views and equals tile-16 netlist for
+netlist (same RTL and flow). Its sign-off ran beside the top's layout on six
+cores and passed (27 checks), in both starts.
+
+Layout of the top
+-----------------
+
+The top's synthesis, placement, tree and global route took 38 minutes. A
+trial of the same stages in a separate folder with tile-16's views ran an
+hour ahead of the run and gave the same figures, stage for stage. The
+floorplan check passes on the placed database of the trial: no cell stands
+in a channel.
+
+The tree and global route came out worse than top-25's. The top's
+registers are clocked 12.6 ps earlier at SS after the tree, so the tile
+branch took a fourth delay stage. The tree stage's hold repair placed 771
+buffers (top-25: 315) and global routing's 631 (237), and the worst setup
+path after global routing runs from ``u_sequencer.cmd_init`` to the bank
+pad registers with its launch clock 109 ps after its capture clock. The
+tiles left the SS window at global routing. The cause of the earlier
+register tree was not traced. The extraction after detailed routing gave
+setup +36.0 ps, and the first ECO brought the tiles back inside both
+windows.
+
+===========================================  =============================  =============================
+stage                                        top-25 (f094c24)               top-26
+===========================================  =============================  =============================
+tree: tile branch                            3 delay stages, tiles -8.8 ps  4 delay stages, tiles +3.7 ps
+                                             SS, +9.6 ps FF                 SS, +18.2 ps FF
+tree: hold buffers                           315                            771
+tree: setup at SS                            -0.5 ps                        -35.0 ps (u_sequencer.word_q[57],
+                                                                            from cur_valid)
+global route: hold buffers                   237                            631
+global route: setup SS / hold FF             -4.2 / -6.4 ps                 -20.9 / -2.2 ps
+global route: tiles at SS                    -9.1 to -8.1 ps                -18.8 to -3.8 ps (eight rings
+                                                                            outside the window)
+global route: cells, area                    50,329, 7,409.4 um2            51,016, 7,453.3 um2
+detailed route                               60.4 min, peak 40.3 GB         51.9 min, peak 40.0 GB; markers
+                                                                            15,850, 1,987, 1,330, 50, 0
+extracted: setup SS / hold FF                +23.2 / -4.8 ps                +36.0 / -7.4 ps
+first ECO: tiles after the balance, SS       -6.7 to +7.8 ps                -11.4 to +3.4 ps (a BUFx4 ahead
+                                                                            of the register tree)
+first ECO: tiles after the balance, FF       -0.2 to +10.6 ps               -3.9 to +26.5 ps
+first ECO: edits                             7 clock nets, 46 data nets,    26 clock pins, the word gate's
+                                             159 hold buffers               delay buffer, 60 data nets, 51
+                                                                            hold buffers; 123 cells, 233
+                                                                            nets to route
+first ECO: port registers, SS / TT / FF      within 46.6 ps (after route)   -41.0 / -33.1 / -28.6 ps
+first ECO: setup SS / hold FF before route   not kept here                  +43.6 / +8.0 ps
+===========================================  =============================  =============================
+
+The first ECO's crash
+---------------------
+
+::
+
+    eco: net haddr[7]: 299.7 ps at 1 loads up to 137 um from haddr[7], ...
+    Error: eco.tcl, 786 TypeError in method 'pin_direction', argument 1 of type 'Pin const *'
+
+The data-slew step asks each slow net for its driver. For a net driven by
+an input port the helper returned the timer's port object, and the
+direction query takes only pins. No earlier top had a slow net driven by a
+port. In this floorplan the AHB-Lite input buffers stand at the spine's
+west edge, up to 137 um from ``haddr`` and the other inputs, so ``haddr[7]``
+reached 299.7 ps at SS. The helper now returns the port's top-level pin,
+and the ECO puts a buffer beside the port.
+
+In the same stage the port-register step left the sequencer's word gate at
+-59.5 ps at SS (limit 50), because a delay buffer at the gate's clock pin
+would route its 111 um clock net again, and the ECO routes no clock net
+longer than 20 um. The tile balance had put a BUFx4 ahead of the register
+tree, which moved every register of the tree later except those of the
+gate. Since a long clock net routed again comes back later, which moves an
+early gate towards the mean, a gate beyond the 45 ps guard now takes its
+buffer. In the second start the gate took a BUFx4 and every port register
+lay within 41.0, 33.1 and 28.6 ps of the mean at SS, TT and FF.

@@ -164,6 +164,21 @@ Listed weaknesses:
   the tile's clock pin gives the flat netlist, but the view is still up to
   15 ps optimistic for setup on 236 tile outputs (44 ps on `scan_out`),
   against flat timing.
+- Flat timing and the boundary comparison read each tile's parasitics
+  with `read_spef -path`, which drops the coupling capacitors on the
+  tile's port nodes (1.99 fF on `cfg_rdata[21]`). Until commit 6a028f1
+  flat timing therefore read weakly driven tile outputs up to 8.5 ps
+  optimistic. Both scripts now ground that coupling first. On top-25's
+  sign-off outputs flat timing is unchanged (+23.2 and +3.1 ps), and the
+  boundary comparison's pins over 5 ps at SS fall from 773 to 577.
+- The rest of the boundary comparison's differences are the tile view's
+  own. It lumps the tile's 12.7 fF clock pin, so the view launches 3.5 ps
+  later at SS than the flat netlist. It is written at a clock slew of
+  55 ps where the pins see about 48 ps (1.6 ps, a bound). It has no place
+  for the resistance of the tile's own port wires, so on weakly driven
+  outputs it is up to 12 ps pessimistic for hold at FF and up to 8.5 ps
+  optimistic for setup at SS (ring 10's `cfg_rdata[15]`, top-25). Flat
+  timing covers those paths.
 - The tiles' registers are clocked 54 to 87 ps ahead of the top's own
   registers at SS after the top's tree (top-16's clock-tree report), as in
   top-13. Hold repair covers the paths out of the tiles.
