@@ -53,7 +53,7 @@ tree: setup at SS                            -0.5 ps                        -35.
                                                                             from cur_valid)
 global route: hold buffers                   237                            631
 global route: setup SS / hold FF             -4.2 / -6.4 ps                 -20.9 / -2.2 ps
-global route: tiles at SS                    -9.1 to -8.1 ps                -18.8 to -3.8 ps (eight rings
+global route: tiles at SS                    -9.1 to -8.1 ps                -18.8 to -3.8 ps (seven rings
                                                                             outside the window)
 global route: cells, area                    50,329, 7,409.4 um2            51,016, 7,453.3 um2
 detailed route                               60.4 min, peak 40.3 GB         51.9 min, peak 40.0 GB; markers
@@ -68,6 +68,21 @@ first ECO: edits                             7 clock nets, 46 data nets,    26 c
                                                                             nets to route
 first ECO: port registers, SS / TT / FF      within 46.6 ps (after route)   -41.0 / -33.1 / -28.6 ps
 first ECO: setup SS / hold FF before route   not kept here                  +43.6 / +8.0 ps
+first ECO route                              49.3 min, markers 3,457 to 1   82.9 min in two sessions (the
+                                                                            first stopped on DRT-1231 at
+                                                                            u_regs.resp_rdata[30]/SI);
+                                                                            markers 3,759 to 4
+extracted after the first ECO route          setup +23.2 ps, hold -0.1 ps   setup -24.1 ps at SS
+                                                                            (u_sequencer.rotor_phase[1]),
+                                                                            hold +6.3 ps at FF
+port registers after the first ECO route     within 46.6 ps                 +56.9 ps at SS at
+                                                                            u_sequencer.word_q[55] (limit
+                                                                            50), +49.7 TT, +45.6 FF
+word-gate clock pins after the route         not read                       63.9 to 64.4 ps at SS at five
+                                                                            of word_q[50..56]
+second ECO                                   10 hold buffers                4 hold buffers
+third ECO                                    SLVT swaps only                38 SLVT swaps and one hold
+                                                                            buffer, so its route ran
 ===========================================  =============================  =============================
 
 The first ECO's crash
@@ -95,3 +110,41 @@ gate. Since a long clock net routed again comes back later, which moves an
 early gate towards the mean, a gate beyond the 45 ps guard now takes its
 buffer. In the second start the gate took a BUFx4 and every port register
 lay within 41.0, 33.1 and 28.6 ps of the mean at SS, TT and FF.
+
+The word gate after the first ECO's route
+-----------------------------------------
+
+The extraction of the first ECO's route reads::
+
+    eco_hold: extracted, slow: setup -24.0 ps, hold 28.0 ps
+    eco_hold: 278 port registers of clk: slow +57.1 ps at u_sequencer.word_q[55]$_DFFE_PP_/CLK, ...
+    eco_hold: clock pin u_sequencer.word_q[55]$_DFFE_PP_/CLK: 64.4 ps at the slow corner
+
+The first ECO had put the word gate's registers within 41.0 ps of the mean
+with its BUFx4, measured on the old wires. The route took the 111 um clock
+net into the gate again and the gate's registers came out up to 57 ps
+late at SS, about 16 ps beyond what the ECO had measured. The later launch
+costs the sequencer's phase registers their setup (-24.0 ps at
+``u_sequencer.rotor_phase[1]``, four more endpoints to -11.4 ps). This is
+design review F16 again, now on an early gate: the guard that the first
+ECO lifted for it (6a028f1) let a long clock net be routed again, and the
+error of the new wire was larger than the gate's lead. Neither later ECO
+balances port registers or repairs setup, so the miss stands in the final
+database.
+
+The word gate's tree (the placed database of the trial) has the gate at
+(183.8, 153.9) um, most of its 64 registers 50 um north of it, around
+y = 200 to 209 um, and two leaf nets that reach south to y = 122 um
+through wire buffers that repair inserted on the clock (``wire11193``,
+``max_length11194``). The registers that stand apart are the ones with the
+slowest clock edges (63.9 to 64.4 ps at SS). A lasting fix keeps the
+gate's registers together, or gives the southern ones a gate of their own,
+before the tree is built. It has not been tried.
+
+State at the time of writing
+----------------------------
+
+This record was written while the third ECO's route ran (01:20 UTC). The
+second ECO's routed database passes the floorplan check (no cell in a
+channel between tiles). The top's final database, its sign-off and the own
+checks had not yet run.

@@ -61,11 +61,19 @@ run with every synchronizer able to pass a change a cycle late) pass on
 this RTL and fail on the RTL before the mend. The top's floorplan now
 keeps every channel between tiles free of cells, with the AHB-Lite output
 buffers at the spine's west edge (design review F12), and the floorplan
-check again fails any cell in a channel. The top of this RTL and floorplan
-has not been laid out, so its synthesis, equivalence, crossings,
-gate-level simulation and layout checks have not run; the last layout
-(top-25) has 278 cells in two channels and fails the restored check
-(`signoff/pending`).
+check again fails any cell in a channel.
+
+`make signoff` from an empty build folder on commit 3936afb (runs tile-17
+and top-26, `runs/top-26.rst`) laid out this RTL and floorplan. The tile
+signed off again (SIGNOFF PASS, 27 checks, equal to tile-16). The top's
+first ECO stopped on a script error and the run was started again in the
+same folder on commit 6a028f1, keeping the stages before it. The top
+routed clean and its second ECO's database passes the floorplan check, but
+after the first ECO's route the sequencer's word-gate registers came out
+57 ps late at SS against the mean (limit 50), the sequencer's phase
+registers missed setup by up to 24.1 ps at SS, and five word-gate clock
+pins read 64 ps of slew at SS. The top is therefore not signed off, and
+release 1.2 is not made. The misses stand in `signoff/pending`.
 
 The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
 top (run top-19, flow of commit 3740173) routes with no marker: setup
@@ -130,7 +138,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top: no cell in the channels between tiles | pass | fails: 278 cells in the west channels between rings 5 and 4 (148) and rings 4 and 3 (130): 34 AHB-Lite output buffers, 56 input buffers, 4 other buffers and 184 tap, decap and filler cells in rows opened there; the flow of this branch opens no such rows, not yet laid out | `scripts/check_floorplan.py` of this branch on top-25's final database |
+| floorplan, top: no cell in the channels between tiles | pass | passes on top-26's routed database after the second ECO; top-25 failed with 278 cells in two west channels | `scripts/check_floorplan.py` on top-26's `5_8_eco.odb` |
 
 The top's whole `signoff` run (top-19, with `--record`) ran every check in
 both modes, and `signoff/pending` held no row at release 1.1. In func the top's scan
