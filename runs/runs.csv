@@ -89,3 +89,5 @@ tile-17,tile,signoff,6.1,0,3.1,,0,5142.5,38077,3936afb
 top-26,top,cts,-35.0,-35.2,12.0,,,7392.0,50283,3936afb
 top-26,top,grt,-20.9,-25.9,-2.2,0,,7453.3,51016,3936afb
 top-26,top,route,36.0,0.0,-7.4,0,0,,,3936afb
+top-26,top,final,-24.4,-125.0,8.2,0,0,7467.7,51142,6a028f1
+top-26,top,signoff,5.9,0,8.2,,0,7467.7,51142,6a028f1

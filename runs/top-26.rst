@@ -11,7 +11,7 @@ twelve. Nothing else large ran beside the top's routes.
 
 The first ECO stopped with a Tcl error after 12 minutes (below). The stage
 was mended on commit 6a028f1, and ``make signoff`` was started again at
-22:43 in the same build folder. The stage stamps kept every stage before
+22:31 in the same build folder. The stage stamps kept every stage before
 the first ECO, whose inputs had not changed, so the layout from there on is
 the one that an empty folder would give on 6a028f1, but this run is not one
 uninterrupted ``make signoff`` from an empty folder.
@@ -80,7 +80,8 @@ port registers after the first ECO route     within 46.6 ps                 +56.
                                                                             50), +49.7 TT, +45.6 FF
 word-gate clock pins after the route         not read                       63.9 to 64.4 ps at SS at five
                                                                             of word_q[50..56]
-second ECO                                   10 hold buffers                4 hold buffers
+second ECO                                   10 hold buffers, route 47.0    4 hold buffers, route 51.2 min
+                                             min
 third ECO                                    SLVT swaps only                38 SLVT swaps and one hold
                                                                             buffer, so its route ran
 ===========================================  =============================  =============================
@@ -124,12 +125,15 @@ The first ECO had put the word gate's registers within 41.0 ps of the mean
 with its BUFx4, measured on the old wires. The route took the 111 um clock
 net into the gate again and the gate's registers came out up to 57 ps
 late at SS, about 16 ps beyond what the ECO had measured. The later launch
-costs the sequencer's phase registers their setup (-24.0 ps at
-``u_sequencer.rotor_phase[1]``, four more endpoints to -11.4 ps). This is
+costs setup on the paths that the gate's registers launch. The flow's
+timer read -24.0 ps at ``u_sequencer.rotor_phase[1]`` here and -24.4 ps on
+the final database, where sign-off and flat timing read +5.9 ps on the
+worst path (``u_sequencer.word_q[55]`` to the gap interpolator). Why the
+flow's reading is 30 ps lower was not traced. This is
 design review F16 again, now on an early gate: the guard that the first
 ECO lifted for it (6a028f1) let a long clock net be routed again, and the
 error of the new wire was larger than the gate's lead. Neither later ECO
-balances port registers or repairs setup, so the miss stands in the final
+balances port registers, so the gate's lateness stands in the final
 database.
 
 The word gate's tree (the placed database of the trial) has the gate at
@@ -141,10 +145,56 @@ slowest clock edges (63.9 to 64.4 ps at SS). A lasting fix keeps the
 gate's registers together, or gives the southern ones a gate of their own,
 before the tree is built. It has not been tried.
 
-State at the time of writing
-----------------------------
+Final database and sign-off
+---------------------------
 
-This record was written while the third ECO's route ran (01:20 UTC). The
-second ECO's routed database passes the floorplan check (no cell in a
-channel between tiles). The top's final database, its sign-off and the own
-checks had not yet run.
+The third ECO swapped 38 cells to SLVT and added one hold buffer, so its
+route ran (48.9 minutes, markers 747 to 0). The second ECO's route took
+51.2 minutes (markers 678 to 0). The final
+database has 51,142 cells and 7,467.7 um2 of cells. Its tile report puts
+rings 10 and 9 at -17.9 and -17.0 ps at SS, outside the window of -15 to
++15 ps, and the FF range at -8.5 to +22.4 ps. The layout ended at 01:59
+UTC and ``make signoff`` at 02:33 (2 h 40 min before the first ECO's stop,
+4 h 2 min after the restart), with::
+
+    SIGNOFF PASS fse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fse_top (not signed off): 26 passed; failed: grid, ir; open: clocks; ...
+    signoff: 2 missed: fse_top boundary-compare
+
+- grid and ir failed only on the pending list: "nothing fails under the
+  pending row fse_top:grid: remove the row", and the same for ir. The
+  supply pins of the dont_touch tile-branch and delay cells are connected
+  now (c661814), and the grid and the drop analysis pass.
+- clocks is open on one item, the port skew::
+
+      fail port_skew/func/SS/clk: 0.056948 ns (at most 0.05), u_sequencer.word_q[55]$_DFFE_PP_/CLK at 0.6437, mean 0.5867; 5 of 275 port registers over
+
+  Clock slew at TT passes, so the 57 ps trigger of the first ECO closed
+  top-25's miss.
+- Setup +5.9 ps at SS and hold +8.2 ps at FF; 83.57 mW at TT.
+  Equivalence, crossings, gate-level simulation, the bench (16 of 16),
+  coverage, mutants, routing, LVS and DRC on the windows drawn all pass on
+  the mended RTL.
+
+===============================  ======================  ======================
+own check                        top-25                  top-26
+===============================  ======================  ======================
+flat timing, setup SS / hold FF  +23.2 / +3.1 ps         +5.9 / +3.1 ps
+boundary comparison, pins over   773 at SS, 178 at FF    768 at SS, 188 at FF
+5 ps                             (old SPEF reading)      (port coupling
+                                                         grounded)
+floorplan, top                   pass (check of f094c24  pass (restored check:
+                                 that accepted the       no cell in a channel)
+                                 channel rows)
+scan shift, tile / top           pass / pass             pass / pass
+four-state, sync-skew, latency   pass                    pass
+SLVT share, tile / top           5.4% / 1.8%             5.4% / 2.4%
+===============================  ======================  ======================
+
+The boundary comparison's worst pins are ring 10's ``cfg_rdata[16]`` at SS
+(view 9.1 ps optimistic) and ring 1's ``cfg_rdata[31]`` at FF (view
+12.1 ps pessimistic), the terms that the README lists for the view. The
+figures that ``--record`` wrote are kept in
+``runs/top-26/signoff_csv_against_release-1.1.diff`` and not committed to
+``runs/signoff.csv``. The routed top is ``runs/top-26/fse_top_route.png``:
+the channels between the tiles hold no rows.

@@ -64,16 +64,20 @@ buffers at the spine's west edge (design review F12), and the floorplan
 check again fails any cell in a channel.
 
 `make signoff` from an empty build folder on commit 3936afb (runs tile-17
-and top-26, `runs/top-26.rst`) laid out this RTL and floorplan. The tile
-signed off again (SIGNOFF PASS, 27 checks, equal to tile-16). The top's
-first ECO stopped on a script error and the run was started again in the
-same folder on commit 6a028f1, keeping the stages before it. The top
-routed clean and its second ECO's database passes the floorplan check, but
-after the first ECO's route the sequencer's word-gate registers came out
-57 ps late at SS against the mean (limit 50), the sequencer's phase
-registers missed setup by up to 24.1 ps at SS, and five word-gate clock
-pins read 64 ps of slew at SS. The top is therefore not signed off, and
-release 1.2 is not made. The misses stand in `signoff/pending`.
+and top-26, `runs/top-26.rst`) laid out this RTL and floorplan. The top's
+first ECO stopped on a script error, and the run was started again in the
+same folder on commit 6a028f1, keeping the stages before it. The tile
+signed off again (SIGNOFF PASS, 27 checks, equal to tile-16). The top
+routed clean with no cell in a channel between tiles, and sign-off passed
+setup (+5.9 ps at SS), hold (+8.2 ps at FF), clock slew, the grid and IR
+drop (the supply fix works), equivalence, crossings, gate-level
+simulation, the bench and its mutants, LVS and DRC. It is not signed off:
+the first ECO's route made the sequencer's word gate late, and five of its
+registers stand 56.9 ps from the mean clock arrival at SS (limit 50).
+`signoff` also failed grid and ir only because their pending rows no
+longer matched a failure. Flat timing passes (+5.9 and +3.1 ps), the
+boundary comparison misses as before, and every other own check passes.
+Release 1.2 is not made. The misses stand in `signoff/pending`.
 
 The tile (tile-12) meets setup by +7.4 ps and hold by +2.1 ps at FF. The
 top (run top-19, flow of commit 3740173) routes with no marker: setup
@@ -138,7 +142,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top: no cell in the channels between tiles | pass | passes on top-26's routed database after the second ECO; top-25 failed with 278 cells in two west channels | `scripts/check_floorplan.py` on top-26's `5_8_eco.odb` |
+| floorplan, top: no cell in the channels between tiles | pass | pass on top-26's final database (top-25 failed with 278 cells in two west channels) | `scripts/check_floorplan.py` in `make signoff` on top-26 |
 
 The top's whole `signoff` run (top-19, with `--record`) ran every check in
 both modes, and `signoff/pending` held no row at release 1.1. In func the top's scan
