@@ -61,11 +61,16 @@ top-floorplan: top-synth
 # a margin of TOP_SLEW_MARGIN percent on slew and capacitance.
 TOP_PORT_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_SLEW_MARGIN := 20
+# Clock gates whose port registers the placer splits into two groups more
+# than TOP_GATE_SPLIT_DISTANCE um apart get a clone at the far group.
+TOP_GATE_SPLIT          := u_sequencer.u_gate_word.u_icg
+TOP_GATE_SPLIT_DISTANCE := 60
 
 top-place: top-floorplan
 	$(TOP_STAGE) 3_place --inputs $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/common/scan.tcl \
 		$(TOP_COMMON_TCL) --outputs $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.v -- \
-		$(TOP_RUN)/place.tcl RUN_LOG_NAME_STEM=3_place TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN)
+		$(TOP_RUN)/place.tcl RUN_LOG_NAME_STEM=3_place TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+		TOP_GATE_SPLIT='$(TOP_GATE_SPLIT)' TOP_GATE_SPLIT_DISTANCE=$(TOP_GATE_SPLIT_DISTANCE)
 	$(PYTHON) scripts/slvt_share.py $(TOP_BUILD)/3_place.v
 
 # Feed points for the IR-drop check, generated into the signoff configuration.

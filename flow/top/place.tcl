@@ -80,6 +80,107 @@ if {[llength $clk_flops] + [llength $hclk_flops] != $scan_total} {
 }
 puts "place: clk chains [stitch_domain $clk_flops {8 9 10}], hclk chain [stitch_domain $hclk_flops {11}]"
 
+# CLOCK GATE CLONES
+# The word gate's 64 registers are port registers (cur_data), which must lie
+# within 50 ps of the mean. The placer puts the nine weight registers
+# (word_q[56:48]) beside the gap interpolator, about 130 um south of the
+# gate and its other registers, and in top-26 the tree reached them through
+# wire buffers on a leaf net: their clock pins saw 64 ps of slew at SS and
+# the routed gate came out 56.9 ps late at word_q[55]. Each gate named in
+# TOP_GATE_SPLIT whose registers form two groups more than
+# TOP_GATE_SPLIT_DISTANCE um apart gets a clone at the group further from
+# it, on the same clock, enable and test enable, so that the tree reaches
+# each group from its own gate. Sign-off's equivalence takes clock gates as
+# enables, so a clone is one more gate of the same enable.
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_gate {name min_distance} {
+  global block
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "place: no clock gate $name to split"
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lappend sinks [list $iterm {*}[sink_point $iterm]]
+  }
+  if {[llength $sinks] < 2} {
+    error "place: clock gate $name has [llength $sinks] registers"
+  }
+  # Two groups by two-means, from the two registers furthest apart.
+  set far -1
+  foreach a $sinks {
+    foreach b $sinks {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $far} {
+        set far $d
+        set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {{} {}}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set d {}
+      foreach centre $centres {
+        lappend d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      }
+      set index [expr {[lindex $d 0] <= [lindex $d 1] ? 0 : 1}]
+      lset groups $index [concat [lindex $groups $index] [list $sink]]
+    }
+    set centres [lmap group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+      }
+      list [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]
+    }]
+  }
+  lassign $centres c0 c1
+  set apart [expr {abs([lindex $c0 0] - [lindex $c1 0]) + abs([lindex $c0 1] - [lindex $c1 1])}]
+  set report [format "place: clock gate %s: %d and %d registers around (%.1f, %.1f) and (%.1f, %.1f) um, %.1f um apart" \
+    $name [llength [lindex $groups 0]] [llength [lindex $groups 1]] \
+    [ord::dbu_to_microns [lindex $c0 0]] [ord::dbu_to_microns [lindex $c0 1]] \
+    [ord::dbu_to_microns [lindex $c1 0]] [ord::dbu_to_microns [lindex $c1 1]] [ord::dbu_to_microns $apart]]
+  if {$apart < [ord::microns_to_dbu $min_distance]} {
+    puts "$report: kept whole"
+    return
+  }
+  # The clone takes the group further from the gate.
+  lassign [sink_point [$gate findITerm GCLK]] gx gy
+  set d0 [expr {abs($gx - [lindex $c0 0]) + abs($gy - [lindex $c0 1])}]
+  set d1 [expr {abs($gx - [lindex $c1 0]) + abs($gy - [lindex $c1 1])}]
+  set index [expr {$d0 > $d1 ? 0 : 1}]
+  set clone [odb::dbInst_create $block [$gate getMaster] "${name}_clone"]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$gclk getName]_clone"]
+  $net setSigType [$gclk getSigType]
+  [$clone findITerm GCLK] connect $net
+  foreach sink [lindex $groups $index] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [lindex $centres $index] cx cy
+  $clone setLocation $cx $cy
+  $clone setPlacementStatus PLACED
+  puts "$report: [llength [lindex $groups $index]] registers moved to [$clone getName]"
+}
+
+foreach name $::env(TOP_GATE_SPLIT) {
+  split_gate $name $::env(TOP_GATE_SPLIT_DISTANCE)
+}
+
 estimate_parasitics -placement
 puts "place: after global placement"
 report_worst_slack -max
