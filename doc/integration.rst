@@ -295,8 +295,8 @@ Performance
 
 The bench's workload test measures a substep of 147 cycles (limit 150) and a
 step of six substeps of 888 cycles (limit 1000) at the ports
-(``FIGURE substep_cycles`` and ``step_cycles``), in the top-19 sign-off run
-of ``make signoff`` on commit 46297fc; the RTL is that of every run since commit e0a068f.
+(``FIGURE substep_cycles`` and ``step_cycles``), in the top-26 sign-off run
+of ``make signoff`` on commit 6a028f1; the RTL is that of every run since commit 7fb5506.
 
 Slice placement script
 ----------------------
