@@ -601,6 +601,46 @@ proc rehang_register {pin offset corner} {
   return 1
 }
 
+# An early register behind no gate takes a delay buffer at its clock pin,
+# the cell of TOP_ECO_SKEW_BUFFERS that gives the narrowest spread, if any
+# narrows it. In top-27 the tap that took u_regs.cfg_we[5] from +75.7 ps
+# left it at -54.9 ps at SS, and no other tap narrowed the spread.
+proc delay_register {pin offset corner} {
+  global gate_delay_index
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set before [spread_score [port_spread]]
+  set best ""
+  foreach cell $::env(TOP_ECO_SKEW_BUFFERS) {
+    incr gate_delay_index
+    set name ecodelay_$gate_delay_index
+    insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [[$iterm getNet] getName]]] \
+      -load_pins [list $pin] -location $location -buffer_name $name -net_name ${name}_net
+    set name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    set score [spread_score [port_spread]]
+    note [format "%s: %s at its clock pin gives %.1f ps" [get_full_name $pin] $cell $score]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $cell]
+    }
+    bypass_buffer $name
+    destroy_buffer $name
+  }
+  if {$best eq "" || [lindex $best 0] >= $before} {
+    note [format "%s is %+.1f ps early at %s and behind no clock gate; no delay buffer narrows the spread: stop" \
+      [get_full_name $pin] $offset $corner]
+    return 0
+  }
+  lassign $best score cell
+  incr gate_delay_index
+  set name ecodelay_$gate_delay_index
+  insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} [[$iterm getNet] getName]]] \
+    -load_pins [list $pin] -location $location -buffer_name $name -net_name ${name}_net
+  note [format "%s is %+.1f ps early at %s and behind no clock gate: %s (%s) at its clock pin, spread %.1f to %.1f ps" \
+    [get_full_name $pin] $offset $corner $name $cell $before $score]
+  return 1
+}
+
 # 2. PORT REGISTERS' SPREAD
 # The tree stage sized the gates' delay buffers on the placement estimate:
 # the sequencer's word gate took two buffers for a 41 ps lead there and put
@@ -621,8 +661,9 @@ for {set round 0} {$round < $::env(TOP_ECO_GATE_ROUNDS) && [spread_score $worst]
   lassign [dict get $worst $corner] offset pin
   set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
   if {$gate eq ""} {
-    # A register behind no gate moves to another ungated tree net nearby.
-    if {![rehang_register $pin $offset $corner]} {
+    # A register behind no gate moves to another ungated tree net nearby,
+    # or, early and with no tap that helps, takes a delay buffer.
+    if {![rehang_register $pin $offset $corner] && ($offset > 0 || ![delay_register $pin $offset $corner])} {
       break
     }
     set worst [port_spread]
