@@ -91,3 +91,8 @@ top-26,top,grt,-20.9,-25.9,-2.2,0,,7453.3,51016,3936afb
 top-26,top,route,36.0,0.0,-7.4,0,0,,,3936afb
 top-26,top,final,-24.4,-125.0,8.2,0,0,7467.7,51142,6a028f1
 top-26,top,signoff,5.9,0,8.2,,0,7467.7,51142,6a028f1
+tile-18,tile,final,12.1,0.0,3.1,0,0,5142.5,38077,9dc2ae0
+tile-18,tile,signoff,6.1,0,3.1,,0,5142.5,38077,9dc2ae0
+top-27,top,cts,0.5,0.0,12.0,,,7449.4,51046,9dc2ae0
+top-27,top,grt,1.7,0.0,-10.6,0,,7515.0,51871,9dc2ae0
+top-27,top,route,8.1,,1.4,0,0,,,9dc2ae0
