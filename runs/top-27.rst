@@ -111,3 +111,17 @@ no tap helps, as early gates do. In the second start::
 The word gate and its clone are no longer the worst port registers. The
 ECO ended with setup +26.0 ps at SS and hold +8.1 ps at FF before its
 route.
+
+Later ECOs
+----------
+
+The first ECO's route took 46.5 minutes (markers 4,694 to 3). Its
+extraction read setup +24.6 ps at SS and hold -3.7 ps at FF, the port
+registers within 42.6 ps of the mean at SS and 38.3 ps at FF, and 20
+register clock pins of bank 0's write gate over 57 ps of clock slew at
+SS, the worst 65.9 ps. At TT the worst of them reads 53.7 ps (a TT
+session on the same extraction, limit 60). The second ECO placed 85 hold
+buffers, and its route took 49.7 minutes (markers 1,049 to 0). The third
+made the driving chains of three slow tile inputs SLVT and placed four
+hold buffers, so its route ran; before it the flow read setup +25.2 ps at
+SS and hold +8.1 ps at FF.
