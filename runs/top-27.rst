@@ -125,3 +125,17 @@ buffers, and its route took 49.7 minutes (markers 1,049 to 0). The third
 made the driving chains of three slow tile inputs SLVT and placed four
 hold buffers, so its route ran; before it the flow read setup +25.2 ps at
 SS and hold +8.1 ps at FF.
+
+Final database
+--------------
+
+The third ECO's route took 49.4 minutes (markers 699 to 0). The final
+database has 52,140 cells and 7,540.2 um2 of cells, and the flow reads
+setup +24.7 ps at SS and hold +8.1 ps at FF on its extraction. Its tile
+report puts the tiles at -30.7 to -2.5 ps at SS, seven rings outside the
+window of -15 to +15 ps, and at -10.2 to +0.2 ps at FF, ring 1 just outside
+the window of -10 to +30 ps. After the first ECO's balance they had stood
+at -14.2 to +1.2 and -9.4 to +21.5 ps. The routes after the balance moved
+every tile 11 to 21 ps earlier against the top's registers; the balance's
+delay stage ahead of the register tree, whose net the first ECO's route
+laid again, is the likely cause, and was not traced.
