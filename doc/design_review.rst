@@ -281,11 +281,11 @@ runs are named by their ``+test`` argument.
        behind two wire buffers of the 100 um clock-wire split; those nine arrive 45 to 79 ps after the rest at
        SS.
      - medium
-     - Without the word gate's delay buffers (F14) the spread fits: top-18 signs off with the word's registers
-       from -33.8 ps (``word_q[38]``, SS) to +38.5 ps (``word_q[53]``, FF) of the mean. The nine registers still
-       stand apart, and they are the latest port registers at TT and FF, so they are the first to go if the
-       tree moves; grouping them with the rest of the word is not done.
-     - Clock arrivals of top-17's final database by register (runs/top-18.rst); top-18's clocks check
+     - The placement stage gives the nine registers a clone of the word gate beside them, on the same clock,
+       enable and test enable (``TOP_GATE_SPLIT``), so that the tree reaches each group from its own gate. After
+       top-27's tree the gate's 55 registers lie -18.8 ps and the clone's nine -24.2 ps from the mean at SS.
+     - The tree stage's gate report and the first ECO's port registers of top-27 (runs/top-27.rst); top-27's
+       clocks check
    * - F18
      - Flat timing of top-18 missed setup by 27.5 ps at SS on ``u_regs.cfg_addr[2]`` into the configuration
        registers of rings 3 and 2, where the top's own timing through the tile's view read +13.7 ps. The

@@ -135,7 +135,8 @@ setup +24.7 ps at SS and hold +8.1 ps at FF on its extraction. Its tile
 report puts the tiles at -30.7 to -2.5 ps at SS, seven rings outside the
 window of -15 to +15 ps, and at -10.2 to +0.2 ps at FF, ring 1 just outside
 the window of -10 to +30 ps. After the first ECO's balance they had stood
-at -14.2 to +1.2 and -9.4 to +21.5 ps. The routes after the balance moved
-every tile 11 to 21 ps earlier against the top's registers; the balance's
-delay stage ahead of the register tree, whose net the first ECO's route
-laid again, is the likely cause, and was not traced.
+at -14.2 to +1.2 and -9.4 to +21.5 ps, so the routes after the balance
+moved the range's ends 3.7 and 16.5 ps earlier at SS and 0.8 and 21.3 ps
+earlier at FF against the top's registers. The cause was not traced. The
+first ECO's route laid the net of the balance's delay stage ahead of the
+register tree again, which would move the top's registers later.
