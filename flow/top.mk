@@ -17,7 +17,12 @@ TOP_TILE_VIEWS    := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 # no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# A routed session's port budget reference must lie within
+# TOP_REFERENCE_TOLERANCE ps of the mean clock arrival (flow/top/open.tcl).
+TOP_REFERENCE_TOLERANCE := 2
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	TOP_REFERENCE_TOLERANCE=$(TOP_REFERENCE_TOLERANCE) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
 	NUM_CORES=$(TOP_THREADS) \

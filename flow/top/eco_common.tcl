@@ -25,15 +25,12 @@ proc eco_open {tag stem odb spef} {
   global block reports log eco_tag eco_stem
   set eco_tag $tag
   set eco_stem $stem
-  top_open $::env(TOP_BUILD)/$odb
+  top_open $::env(TOP_BUILD)/$odb $::env(TOP_BUILD)/$spef
   set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
   set reports $::env(TOP_BUILD)/reports
   file mkdir $reports
   set log [open $reports/$stem.txt w]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(TOP_BUILD)/$spef
-  }
   eco_slack "extracted"
 }
 

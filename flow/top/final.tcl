@@ -1,8 +1,7 @@
 source $::env(TOP_ROOT)/flow/top/open.tcl
 source $::env(TOP_ROOT)/flow/top/reports.tcl
 set ::clock_tree_built 1
-top_open $::env(TOP_BUILD)/5_11_eco.odb
-set_propagated_clock [all_clocks]
+top_read $::env(TOP_BUILD)/5_11_eco.odb
 top_global_connect
 
 # NAMES
@@ -37,9 +36,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(TOP_BUILD)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(TOP_BUILD)/6_final.spef
-}
+top_constrain $::env(TOP_BUILD)/6_final.spef
+set_propagated_clock [all_clocks]
 
 # REPORTS
 top_reports 6_final

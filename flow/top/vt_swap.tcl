@@ -8,8 +8,7 @@ source $::env(TOP_ROOT)/flow/top/open.tcl
 source $::env(TOP_ROOT)/flow/common/vt_swap.tcl
 set ::clock_tree_built 1
 set source $::env(TOP_BUILD)/5_route.odb
-top_open $source
-set_propagated_clock [all_clocks]
+top_read $source
 if {![design_is_routed]} {
   error "vt_swap: unrouted nets remain"
 }
@@ -21,9 +20,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(TOP_BUILD)/5_3_swap.spef
 write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+top_constrain $spef
+set_propagated_clock [all_clocks]
 
 set swaps [vt_swap $::env(TOP_SWAP_SETUP_TARGET) $::env(TOP_SWAP_HOLD_MARGIN) \
   $::env(TOP_BUILD)/reports/5_3_swaps.txt]
