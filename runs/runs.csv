@@ -96,3 +96,5 @@ tile-18,tile,signoff,6.1,0,3.1,,0,5142.5,38077,9dc2ae0
 top-27,top,cts,0.5,0.0,12.0,,,7449.4,51046,9dc2ae0
 top-27,top,grt,1.7,0.0,-10.6,0,,7515.0,51871,9dc2ae0
 top-27,top,route,8.1,,1.4,0,0,,,9dc2ae0
+top-27,top,final,24.7,0.0,8.1,0,0,7540.2,52140,736d6f6
+top-27,top,signoff,26.6,0,-4.6,,0,7540.2,52140,736d6f6

@@ -17,7 +17,7 @@ equivalence takes clock gates as enables, so the clone is one more gate of
 the same enable. Nothing else changed from top-26.
 
 ``make signoff`` started from an empty build folder on commit 9dc2ae0 at
-03:19 UTC: the tile on eight threads (run tile-18), the top's stages on
+03:18 UTC: the tile on eight threads (run tile-18), the top's stages on
 six and its routes on twelve, with nothing else large beside the top's
 routes. A trial of the top's stages up to global routing ran in a separate
 folder on tile-17's views while the tile was built, and gave the same
@@ -25,7 +25,7 @@ figures stage for stage.
 
 The first ECO left a port register outside the 50 ps (below), so the run
 was stopped at 06:07 as the ECO's route began, the ECO was mended on
-commit 736d6f6, and ``make signoff`` was started again at 06:13 in the same
+commit 736d6f6, and ``make signoff`` was started again at 06:07 in the same
 build folder. The stage stamps kept every stage before the first ECO,
 whose inputs had not changed, so the layout is the one that an empty
 folder gives on 736d6f6, but the run is not one uninterrupted ``make
@@ -140,3 +140,52 @@ moved the range's ends 3.7 and 16.5 ps earlier at SS and 0.8 and 21.3 ps
 earlier at FF against the top's registers. The cause was not traced. The
 first ECO's route laid the net of the balance's delay stage ahead of the
 register tree again, which would move the top's registers later.
+
+Sign-off
+--------
+
+The layout ended at 08:59 UTC and the top's sign-off at 09:27 (2 h 49 min
+before the stop, 3 h 20 min after the start again)::
+
+    SIGNOFF PASS fse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fse_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+- clocks failed only on the pending list ("nothing fails under the pending
+  row fse_top:clocks: remove the row"). The port registers of ``clk`` lie
+  within 42.7, 39.8 and 38.4 ps of the mean at SS, TT and FF (limit 50,
+  ``g_bank[2].u_bank.delay_a[27]``, 0 of 275 over), and clock slew at TT
+  is 53.7 ps (limit 60). The word gate's miss of top-26 is gone.
+- slack failed on hold at FF, in both modes::
+
+      fail hold/func/FF: -0.004601 ns (at least 0), scan_in[9] to u_gap_interpolator.rotor_outer_a[1]$_DFF_P_/SI; 2 of 16951 endpoints miss, by 0.005576 ns in all
+
+  The capture register, the first flop of chain 9, is clocked 64 ps after
+  the register that sign-off takes as the port budgets' reference. The
+  flow's ECO sessions read the SDC before the SPEF, so their reference was
+  chosen on zero wires; the third ECO read hold +6.4 ps or more on this
+  path and left it. With the SPEF read first (commit 71bd0ac, after this
+  run), a session of the third ECO on the same inputs reads hold -4.9 ps at
+  FF and mends both endpoints with 11 hold buffers (+8.1 ps before its
+  route). That session was a test only; the change is not laid out.
+- Setup +26.6 ps at SS, hold +4.4 ps at TT; 83.57 mW at TT; IR drop
+  1.371% (VDD) and 0.784% (VSS); equivalence, crossings, gate-level
+  simulation, the bench (16 of 16), coverage, mutants, routing, LVS and
+  DRC on the windows drawn all pass.
+
+===============================  ======================  ======================
+check                            top-26                  top-27
+===============================  ======================  ======================
+setup SS / hold FF, sign-off     +5.9 / +8.2 ps          +26.6 / -4.6 ps
+port registers, SS               56.9 ps (5 over)        42.7 ps (none over)
+clock slew, TT                   59.7 ps                 53.7 ps
+power, TT                        83.57 mW                83.57 mW
+cells, cell area                 51,142, 7,467.7 um2     52,140, 7,540.2 um2
+flat timing, setup SS / hold FF  +5.9 / +3.1 ps          +26.6 / -4.6 ps
+floorplan, top                   pass                    pass
+scan, four-state, sync-skew,     pass                    pass
+latency, slices, SLVT
+===============================  ======================  ======================
+
+Flat timing misses on the same ``scan_in[9]`` path as sign-off. The
+figures that ``--record`` wrote are not committed to ``runs/signoff.csv``.
+The routed top is ``runs/top-27/fse_top_route.png``.

@@ -63,19 +63,27 @@ keeps every channel between tiles free of cells, with the AHB-Lite output
 buffers at the spine's west edge (design review F12), and the floorplan
 check again fails any cell in a channel.
 
-`make signoff` from an empty build folder on commit 3936afb (runs tile-17
-and top-26, `runs/top-26.rst`) laid out this RTL and floorplan. The top's
-first ECO stopped on a script error, and the run was started again in the
-same folder on commit 6a028f1, keeping the stages before it. The tile
-signed off again (SIGNOFF PASS, 27 checks, equal to tile-16). The top
-routed clean with no cell in a channel between tiles, and sign-off passed
-setup (+5.9 ps at SS), hold (+8.2 ps at FF), clock slew, the grid and IR
-drop (the supply fix works), equivalence, crossings, gate-level
-simulation, the bench and its mutants, LVS and DRC. It is not signed off:
-the first ECO's route made the sequencer's word gate late, and five of its
-registers stand 56.9 ps from the mean clock arrival at SS (limit 50).
-`signoff` also failed grid and ir only because their pending rows no
-longer matched a failure. Flat timing passes (+5.9 and +3.1 ps), the
+`make signoff` from an empty build folder on commit 9dc2ae0 (runs tile-18
+and top-27, `runs/top-27.rst`) laid out this RTL and floorplan, with a
+clone of the sequencer's word gate placed beside its nine far registers
+(design review F17). The run was stopped in the top's first ECO and
+started again in the same folder on commit 736d6f6, which gives an early
+port register behind no clock gate a delay buffer; the stages before that
+ECO were kept by their content stamps, so the run is not one
+uninterrupted run from an empty folder. The tile signed off (SIGNOFF PASS,
+27 checks, equal to tile-16 and tile-17). The top routed clean with no
+cell in a channel between tiles, and sign-off passed setup (+26.6 ps at
+SS), the port registers' spread (42.7 ps at SS, limit 50), clock slew
+(53.7 ps at TT, limit 60), the grid, IR drop, equivalence, crossings,
+gate-level simulation, the bench and its mutants, LVS and DRC. It is not
+signed off: hold misses by 4.6 ps at FF at two endpoints from `scan_in[9]`
+into the first flop of chain 9. The flow's ECOs read that path as met,
+because their sessions read the SDC, which picks the port budgets'
+reference register, before the SPEF. Commit 71bd0ac reads the SPEF first
+in every routed session and stops a session whose reference strays; on
+top-27's inputs the third ECO then mends both endpoints. It is not laid
+out yet. Flat timing misses on the same path, the tiles stand outside
+their clock window at SS (-30.7 to -2.5 ps against -15 to +15), the
 boundary comparison misses as before, and every other own check passes.
 Release 1.2 is not made. The misses stand in `signoff/pending`.
 
@@ -142,7 +150,7 @@ recorded in `runs/`, with their commits in `runs/runs.csv`.
 | four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh` on 035cbb8 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh` on tile-12 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py` on tile-12 |
-| floorplan, top: no cell in the channels between tiles | pass | pass on top-26's final database (top-25 failed with 278 cells in two west channels) | `scripts/check_floorplan.py` in `make signoff` on top-26 |
+| floorplan, top: no cell in the channels between tiles | pass | pass on top-27's final database (top-25 failed with 278 cells in two west channels) | `scripts/check_floorplan.py` in `make signoff` on top-27 |
 
 The top's whole `signoff` run (top-19, with `--record`) ran every check in
 both modes, and `signoff/pending` held no row at release 1.1. In func the top's scan
@@ -210,9 +218,10 @@ Listed weaknesses:
   margin (+1.5 ps) inside ring 10, whose clock pin reads 45.7 ps. The
   lasting fix, a tile view whose constraints follow the pin slews, is not
   made.
-- Nine of the current word's 64 registers stand 120 um south of the rest
-  (F17). The port registers fit within 39.4 ps of the mean, and those
-  nine are the latest at TT and FF.
+- The tiles' clock offsets move after the first ECO sets them. In top-27
+  the routes after the balance moved them up to 16.5 ps earlier at SS and
+  21.3 ps at FF, and seven rings ended outside the SS window. The cause
+  was not traced.
 - DRC at the top runs on the windows that the sign-off command draws, not
   on the whole die.
 
