@@ -187,5 +187,12 @@ latency, slices, SLVT
 ===============================  ======================  ======================
 
 Flat timing misses on the same ``scan_in[9]`` path as sign-off. The
-figures that ``--record`` wrote are not committed to ``runs/signoff.csv``.
+boundary comparison misses as in top-26: 658 of 3,811 tile pins differ
+from flat timing by more than 5 ps at SS (worst ring 10's
+``cfg_rdata[15]``, view 12.1 ps optimistic) and 180 of 3,819 at FF (worst
+ring 1's ``cfg_rdata[18]``, view 14.9 ps pessimistic). ``make signoff``
+ended at 09:36. The
+figures that ``--record`` wrote are kept in
+``runs/top-27/signoff_csv_against_release-1.1.diff`` and not committed to
+``runs/signoff.csv``.
 The routed top is ``runs/top-27/fse_top_route.png``.
