@@ -80,7 +80,8 @@ signed off: hold misses by 4.6 ps at FF at two endpoints from `scan_in[9]`
 into the first flop of chain 9. The flow's ECOs read that path as met,
 because their sessions read the SDC, which picks the port budgets'
 reference register, before the SPEF. Commit 71bd0ac reads the SPEF first
-in every routed session and stops a session whose reference strays; on
+in the routed sessions that time the top and stops one whose reference
+strays; on
 top-27's inputs the third ECO then mends both endpoints. It is not laid
 out yet. Flat timing misses on the same path, the tiles stand outside
 their clock window at SS (-30.7 to -2.5 ps against -15 to +15), the
