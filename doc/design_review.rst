@@ -6,8 +6,8 @@ three passes: ordinary operation, limits and
 mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
-the route and sign-off of top-15, F14 and F15 from top-16, F16 and F17 from top-17, and F18 to F20
-from top-18. A review of the plan for clock balance at the tile boundary
+the route and sign-off of top-15, F14 and F15 from top-16, F16 and F17 from top-17, F18 to F20
+from top-18, and F21 from top-27. A review of the plan for clock balance at the tile boundary
 added the cases marked B, and a review of the register crossing after
 release 1.1 the cases marked C. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
@@ -313,6 +313,16 @@ runs are named by their ``+test`` argument.
      - low
      - The tile pin ECO moves such a buffer beside the pin (F19).
      - Tile clock pins of top-18's final database, one session at SS (runs/top-18.rst)
+   * - F21
+     - The flow's ECO, SLVT-swap and final sessions read the SDC before the SPEF, so the port budgets took as
+       their reference the register nearest the mean on zero wires. On top-27's routed top the third ECO read
+       hold from ``scan_in[9]`` into the first flop of chain 9 as +6.4 ps or more at FF, and sign-off read
+       -4.6 ps.
+     - high
+     - Routed sessions read the SPEF before the SDC and again after it, as sign-off does, and stop when the
+       reference lies more than 2 ps further from the mean than the nearest register (commit 71bd0ac).
+     - Top-26's final database in both orders (+5.9 / +8.2 ps, sign-off's figures, against a stop at 56.7 ps);
+       the third ECO of top-27 on its own inputs (runs/top-27.rst). Not yet laid out in ``make signoff``
    * - B1
      - Correcting the insertion delay that the tool's macro tree sees moves all twelve tiles together. Their
        spread was 33 to 68 ps at SS (top-08 to top-16), so the tiles of top-13 would sit at -34 to +34 ps around
