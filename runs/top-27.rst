@@ -166,7 +166,14 @@ before the stop, 3 h 20 min after the start again)::
   path and left it. With the SPEF read first (commit 71bd0ac, after this
   run), a session of the third ECO on the same inputs reads hold -4.9 ps at
   FF and mends both endpoints with 11 hold buffers (+8.1 ps before its
-  route). That session was a test only; the change is not laid out.
+  route). As a test outside ``make signoff``, in a scratch folder, that
+  ECO's route (0 markers), the final stage and ``signoff run --only
+  slack`` then ran on 71bd0ac's flow from top-27's second ECO onwards::
+
+      PASS  slack        36 of 36 items passed, 98 s
+      figures: period_ns=1 setup_slack_ns=0.026614 hold_slack_ns=0.008091
+
+  The change is not laid out in a ``make signoff``.
 - Setup +26.6 ps at SS, hold +4.4 ps at TT; 83.57 mW at TT; IR drop
   1.371% (VDD) and 0.784% (VSS); equivalence, crossings, gate-level
   simulation, the bench (16 of 16), coverage, mutants, routing, LVS and

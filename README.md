@@ -81,9 +81,10 @@ into the first flop of chain 9. The flow's ECOs read that path as met,
 because their sessions read the SDC, which picks the port budgets'
 reference register, before the SPEF. Commit 71bd0ac reads the SPEF first
 in the routed sessions that time the top and stops one whose reference
-strays; on
-top-27's inputs the third ECO then mends both endpoints. It is not laid
-out yet. Flat timing misses on the same path, the tiles stand outside
+strays. Rerun from top-27's second ECO with that flow, outside `make
+signoff`, the third ECO mends both endpoints and sign-off's timing check
+passes (setup +26.6 ps at SS, hold +8.1 ps at FF). It is not laid out in
+a `make signoff` yet. Flat timing misses on the same path, the tiles stand outside
 their clock window at SS (-30.7 to -2.5 ps against -15 to +15), the
 boundary comparison misses as before, and every other own check passes.
 Release 1.2 is not made. The misses stand in `signoff/pending`.
