@@ -8,8 +8,8 @@
 VIEWS_BUILD     ?= build/views
 VIEWS_TILE_FROM ?= $(TILE_BUILD)
 VIEWS_TOP_FROM  ?= $(TOP_BUILD)
-VIEWS_TILE_RUN  ?= tile-16
-VIEWS_TOP_RUN   ?= top-25
+VIEWS_TILE_RUN  ?= tile-19
+VIEWS_TOP_RUN   ?= top-28
 VIEWS_THREADS   := 2
 
 VIEWS_WORK  = $(VIEWS_BUILD)/work
