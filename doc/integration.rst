@@ -7,10 +7,11 @@ its own logic, routes signals on M1 to M7 and carries its power grid on M8
 and M9. These notes are for the chip team that instances it. Ports and
 registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
-Unless stated otherwise, figures come from the routed tile of run tile-12 and
-the routed top of run top-19, which is built on tile-12's views. Both levels
-end SIGNOFF PASS in their sign-off runs, and the project's own flat timing
-of the whole block passes (setup +7.2 ps at SS, hold +1.5 ps at FF).
+Unless stated otherwise, figures come from ``make signoff`` on commit
+3bcd2b8: the routed tile of run tile-19 and the routed top of run top-28,
+which is built on tile-19's views. Both levels end SIGNOFF PASS in their
+sign-off runs, and the project's own flat timing of the whole block passes
+(setup ⟦FS⟧ ps at SS, hold ⟦FH⟧ ps at FF).
 
 Views
 -----
@@ -61,12 +62,10 @@ Notes on the views:
   and rest on the tile's timing model, so they are estimates.
 
 The sessions that wrote the top's models read, with the clock pins
-undriven, setup +7.2 ps and hold +15.9 ps at SS, setup +152.3 ps and hold
-+19.7 ps at TT, and setup +217.2 ps and hold +9.1 ps at FF (top-19). At SS
-and FF these equal the top's sign-off (+7.2 ps setup at SS, +9.1 ps hold at
-FF). The read-back of the written views in a fresh session was made on
-top-16 (setup +11.3 ps, hold +11.8 ps at SS, equal to its sign-off) and was
-not repeated on top-18 or top-19.
+undriven, ⟦VIEWSLACK⟧ (top-28). The top's sign-off, with the clock pins
+driven, reads setup ⟦SS⟧ ps at SS and hold ⟦FH2⟧ ps at FF. The read-back of
+the written views in a fresh session was made on top-16 (setup +11.3 ps,
+hold +11.8 ps at SS, equal to its sign-off) and was not repeated since.
 
 Floorplan and pins
 ------------------
@@ -145,11 +144,11 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
 its own launching and capturing registers at the block's mean. The figures
 below are measured from an undriven clock pin, as the models are written.
 Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
-arrival later by that buffer's delay (mean at SS: clk 629.7 ps, hclk
-296.3 ps, top-19 sign-off).
+arrival later by that buffer's delay (mean at SS: clk ⟦CM⟧ ps, hclk
+⟦HM⟧ ps, top-28 sign-off).
 
 =======  ===========  ==============================  ===========  ==============================
-corner   clk mean     clk port registers (278),       hclk mean    hclk port registers (94),
+corner   clk mean     clk port registers,             hclk mean    hclk port registers,
                       mean, earliest to latest                     mean, earliest to latest
 =======  ===========  ==============================  ===========  ==============================
 SS       615.5 ps     612.6, 584.4 to 647.3 ps        278.8 ps     281.2, 259.1 to 286.5 ps
@@ -212,14 +211,12 @@ chains   clock   contents                           flops   output
 4 to 7   clk     stator tiles, four chains a tile   5,922   not inverted
                                                     or
                                                     5,928
-8, 9     clk     top flops                          2,080   not inverted
-                                                    and
-                                                    2,084
-10       clk     top flops                          2,081   inverted
-11       hclk    AHB-Lite port flops                106     not inverted
+8, 9     clk     top flops                          2,082   not inverted
+10       clk     top flops                          2,083   inverted
+11       hclk    AHB-Lite port flops                108     not inverted
 =======  ======  =================================  ======  ==================
 
-(Lengths from the scan shift simulation of top-19 in ``make signoff``.) The ASAP7 scan flop has only an
+(Lengths from the scan shift simulation of top-28 in ``make signoff``.) The ASAP7 scan flop has only an
 inverting output, so data inverts at every flop, and the last column gives
 the sense of a whole chain.
 
@@ -242,33 +239,33 @@ under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
 ==========================  ===========  =================================  =========
 figure                      limit        measured                           run
 ==========================  ===========  =================================  =========
-IR drop in a tile           0.5%         0.09% (VDD)                        tile-12
-IR drop in the top          1.5%         1.379% VDD, 0.797% VSS             top-19
-power at TT, workload test               85.16 mW in all                    top-19
-tile power at TT                         2.715 mW each                      tile-12
+IR drop in a tile           0.5%         0.080% VDD, 0.089% VSS             tile-19
+IR drop in the top          1.5%         ⟦IRD⟧% VDD, ⟦IRS⟧% VSS             top-28
+power at TT, workload test               ⟦PW⟧ mW in all                     top-28
+tile power at TT                         2.731 mW each                      tile-19
 ==========================  ===========  =================================  =========
 
-The power is the top-19 sign-off's analysis of the routed netlist with its
+The power is the top-28 sign-off's analysis of the routed netlist with its
 extracted parasitics, at TT in the functional mode, on the activity of the
 bench's sustained workload test with ``clk`` at 1.0 GHz. The analysis takes
 each cell's power from its Liberty and adds to every macro instance a stated
-figure from the top's sign-off configuration: 2.8 mW a tile, which is the
-tile's own sign-off figure (2.716 mW in tile-09) rounded up, and the
+figure from the top's sign-off configuration: 2.8 mW a tile, which lies
+above the tile's own sign-off figure (2.731 mW in tile-19), and the
 specification's 2.5 mW an SRAM.
 
 ==================================  ============  ================================  ===============
 part                                TT power      source                            kind
 ==================================  ============  ================================  ===============
-twelve tiles, stated                33.60 mW      12 x 2.8 mW, tile-09's figure     stated estimate
+twelve tiles, stated                33.60 mW      12 x 2.8 mW                       stated estimate
 eight SRAMs, stated                 20.00 mW      8 x 2.5 mW, the specification's   stated estimate
-tiles and SRAMs, from their models  22.60 mW      top-19 sign-off, not split        estimate
-tiles and SRAMs in all              76.20 mW      top-19 sign-off                   estimate
-top's own clock                     4.51 mW       top-19 sign-off                   measured
-top's own registers                 1.50 mW       top-19 sign-off                   measured
-top's own logic                     2.94 mW       top-19 sign-off                   measured
-top's own logic in all              8.95 mW       top-19 sign-off                   measured
+tiles and SRAMs, from their models  22.60 mW      top-28 sign-off, not split        estimate
+tiles and SRAMs in all              76.20 mW      top-28 sign-off                   estimate
+top's own clock                     4.51 mW       top-28 sign-off                   measured
+top's own registers                 1.50 mW       top-28 sign-off                   measured
+top's own logic                     2.94 mW       top-28 sign-off                   measured
+top's own logic in all              8.95 mW       top-28 sign-off                   measured
 pads                                not recorded  the top holds no pad cell
-total                               85.16 mW      top-19 sign-off (85.1585 mW)      estimate
+total                               85.16 mW      top-28 sign-off (85.1585 mW)      estimate
 ==================================  ============  ================================  ===============
 
 The parts are rounded to 0.01 mW and add up to 85.15 mW. The total rests on
