@@ -68,8 +68,12 @@ if ! make top-gds top-route-image; then
 fi
 
 # SIGN-OFF RUN OF THE TOP
+# The top's levels check needs the tile's finished sign-off report, so the
+# top's run waits for the tile's. With both layouts kept by their stamps,
+# the two would otherwise start together.
+finish fse_tile
 launch fse_top signed_off signoff/fse_top.toml "$out/fse_top" "$cores"
-finish fse_tile fse_top
+finish fse_top
 
 # HAND-OFF VIEWS AND OWN CHECKS
 # Side by side, each in its own folder; one after another they took 40
