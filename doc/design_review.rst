@@ -230,7 +230,8 @@ runs are named by their ``+test`` argument.
        alone drives about 137 um of M6 straight west, and its net to the pin is dont_touch, so that hold and
        slew repair cannot put a BUFx2 on that wire. Estimate at SS: 73 ps at the pin, 127 ps with the wire's
        capacitance doubled for coupling. The channels stay plain.
-     - Floorplan check (no cell in a channel). Sign-off electrical check of the next top layout, not yet run
+     - Floorplan check (no cell in a channel), and sign-off's electrical check of top-27 and top-28 (no pin over
+       its slew limit)
    * - F13
      - The stator scan chains left their column at ring 11's north tile, 400 um from the ``scan_out`` pins, and
        missed the output budget by 30.3 ps in flat timing.
@@ -322,7 +323,8 @@ runs are named by their ``+test`` argument.
      - Routed sessions read the SPEF before the SDC and again after it, as sign-off does, and stop when the
        reference lies more than 2 ps further from the mean than the nearest register (commit 71bd0ac).
      - Top-26's final database in both orders (+5.9 / +8.2 ps, sign-off's figures, against a stop at 56.7 ps);
-       the third ECO of top-27 on its own inputs (runs/top-27.rst). Not yet laid out in ``make signoff``
+       the third ECO of top-27 on its own inputs (runs/top-27.rst). Laid out in ``make signoff`` on top-28,
+       whose final stage and sign-off both read hold +8.0 ps at FF (runs/top-28.rst)
    * - B1
      - Correcting the insertion delay that the tool's macro tree sees moves all twelve tiles together. Their
        spread was 33 to 68 ps at SS (top-08 to top-16), so the tiles of top-13 would sit at -34 to +34 ps around
@@ -336,7 +338,11 @@ runs are named by their ``+test`` argument.
        because both estimates misplace the clock, so the first ECO now sets the offset on the extraction. On
        top-23 it reached -19.9 to -3.1 ps at SS and +1.4 to +18.7 ps at FF, outside both windows by up to
        4.9 ps; on top-24 -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF, 0.2 ps under its FF window of 0 to
-       +30 ps (runs/top-24.rst). The FF window is now -10 to +30 ps, not yet built (open, ``signoff/pending``).
+       +30 ps (runs/top-24.rst). The FF window is now -10 to +30 ps. On top-27 and top-28 the balance set
+       -14.2 to +1.2 ps at SS and -9.4 to +21.5 ps at FF, and the first ECO's own route then moved rings 6 to 11
+       about 23 ps earlier at SS: its slew step took ring 6's ``tout_data[77]``, which had coupled 12.4 fF onto
+       the branch's east arm, elsewhere. Final: -30.7 to -2.5 ps at SS and -10.2 to +0.2 ps at FF (open,
+       ``signoff/pending``, runs/top-28.rst).
    * - B2
      - A trunk tuned to 0 ps at SS with buffers puts the north tile of a column about 31 ps late at FF, because
        its 53 ps of extra wire does not shrink with the corner as the buffers that pad the south taps do.
@@ -346,8 +352,8 @@ runs are named by their ``+test`` argument.
        tile's minimum delays come from the FF window and its maximum delays from the SS window.
      - Per-tile rows at SS and FF (runs/top-20.rst, runs/top-23.rst). Routed, the FF offset was about two
        thirds of the SS offset on top-22 but equal to it on top-23, and the delay stages shift SS about 1.7
-       times as much as FF, so both windows could not be met together on top-23. Flat hold at FF into
-       rings 0 and 11: not yet run.
+       times as much as FF, so both windows could not be met together on top-23. Flat timing times every
+       path into and out of each ring in ``make signoff``: top-28 reads hold +3.1 ps at FF, inside ring 5.
    * - B3
      - One tile view serves twelve placements with clock pins at 29 to 46 ps and data pins up to 299 ps of
        slew. A view written at one slew is optimistic for hold at the sharp pins or repeats top-18's setup miss
@@ -363,7 +369,8 @@ runs are named by their ``+test`` argument.
        ``write_timing_model`` leaves out of the check arcs, and checks written at the slew bounds alone; with
        both in the views (tables over the data slew, runs/top-24.rst) 789 pins stay over 5 ps at SS and 209
        at FF, every data input within 5 ps at SS, and the outputs' rest partly from a lumped load on weakly
-       driven long wires (open). ``make signoff`` from an empty folder: not yet run.
+       driven long wires (open). ``make signoff`` on top-28: 662 pins over 5 ps at SS and 179 at FF (open,
+       ``signoff/pending``).
    * - B4
      - The plan expected the hold buffers after the tree to fall below 2,000, but in top-16 at most about 1,140
        of the 5,335 repaired endpoints are fed by tile outputs. Most of the rest are scan shift paths between

@@ -9,9 +9,11 @@ registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
 Unless stated otherwise, figures come from ``make signoff`` on commit
 3bcd2b8: the routed tile of run tile-19 and the routed top of run top-28,
-which is built on tile-19's views. Both levels end SIGNOFF PASS in their
-sign-off runs, and the project's own flat timing of the whole block passes
-(setup ⟦FS⟧ ps at SS, hold ⟦FH⟧ ps at FF).
+which is built on tile-19's views. The tile ends SIGNOFF PASS. The top's
+sign-off passes every check but ``levels``, which failed because its run
+started before the tile's had written its report, so the top is not yet
+signed off. The project's own flat timing of the whole block passes
+(setup +26.5 ps at SS, hold +3.1 ps at FF).
 
 Views
 -----
@@ -62,8 +64,9 @@ Notes on the views:
   and rest on the tile's timing model, so they are estimates.
 
 The sessions that wrote the top's models read, with the clock pins
-undriven, ⟦VIEWSLACK⟧ (top-28). The top's sign-off, with the clock pins
-driven, reads setup ⟦SS⟧ ps at SS and hold ⟦FH2⟧ ps at FF. The read-back of
+undriven, setup +26.5 ps and hold +12.9 ps at SS, setup +149.1 ps and hold
++13.4 ps at TT, and setup +204.6 ps and hold +8.0 ps at FF (top-28). At SS
+and FF these equal the top's sign-off, with the clock pins driven. The read-back of
 the written views in a fresh session was made on top-16 (setup +11.3 ps,
 hold +11.8 ps at SS, equal to its sign-off) and was not repeated since.
 
@@ -144,26 +147,26 @@ insertion delay of each clock pin (``min_clock_tree_path`` and
 its own launching and capturing registers at the block's mean. The figures
 below are measured from an undriven clock pin, as the models are written.
 Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
-arrival later by that buffer's delay (mean at SS: clk ⟦CM⟧ ps, hclk
-⟦HM⟧ ps, top-28 sign-off).
+arrival later by that buffer's delay (mean at SS: clk 586.8 ps, hclk
+293.9 ps, top-28 sign-off).
 
 =======  ===========  ==============================  ===========  ==============================
 corner   clk mean     clk port registers,             hclk mean    hclk port registers,
                       mean, earliest to latest                     mean, earliest to latest
 =======  ===========  ==============================  ===========  ==============================
-SS       615.5 ps     612.6, 584.4 to 647.3 ps        278.8 ps     281.2, 259.1 to 286.5 ps
-TT       467.7 ps     465.8, 446.9 to 500.3 ps        221.9 ps     223.7, 207.3 to 227.7 ps
-FF       384.0 ps     382.4, 364.0 to 423.3 ps        190.4 ps     191.8, 178.8 to 195.1 ps
+SS       574.4 ps     574.1, 543.6 to 617.1 ps        264.7 ps     266.8, 248.5 to 270.6 ps
+TT       435.2 ps     431.5, 408.6 to 475.0 ps        211.8 ps     213.3, 200.3 to 216.2 ps
+FF       356.3 ps     350.9, 332.6 to 394.6 ps        182.8 ps     184.0, 173.9 to 186.5 ps
 =======  ===========  ==============================  ===========  ==============================
 
-(top-19, sessions of ``make views`` in ``make signoff`` on commit 46297fc.)
+(top-28, sessions of ``make views`` in ``make signoff`` on commit 6425f0d.)
 Seen from the clock pin at SS, a current word must therefore reach its pins
-615.5 + 450 = 1065.5 ps after its launching edge reaches the clock pin, and
-a result is valid at its pins 615.5 + 600 = 1215.5 ps after its launching
+574.4 + 450 = 1024.4 ps after its launching edge reaches the clock pin, and
+a result is valid at its pins 574.4 + 600 = 1174.4 ps after its launching
 edge. The port registers of ``clk`` lie within 50 ps of the mean at every
-corner: at top-19's sign-off the farthest is 31.8 ps after it at SS
-(``u_regs.hold``), and 32.6 and 39.4 ps after it at TT and FF
-(``u_sequencer.word_q[53]``). Those of ``hclk`` lie within 19.7 ps.
+corner: at top-28's sign-off the farthest is ``g_bank[2].u_bank.delay_a[27]``,
+42.7, 39.8 and 38.4 ps after it at SS, TT and FF. Those of ``hclk`` lie
+within 16.1 ps.
 
 Resets
 ------
@@ -240,8 +243,8 @@ under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
 figure                      limit        measured                           run
 ==========================  ===========  =================================  =========
 IR drop in a tile           0.5%         0.080% VDD, 0.089% VSS             tile-19
-IR drop in the top          1.5%         ⟦IRD⟧% VDD, ⟦IRS⟧% VSS             top-28
-power at TT, workload test               ⟦PW⟧ mW in all                     top-28
+IR drop in the top          1.5%         1.371% VDD, 0.784% VSS             top-28
+power at TT, workload test               83.57 mW in all                    top-28
 tile power at TT                         2.731 mW each                      tile-19
 ==========================  ===========  =================================  =========
 
@@ -260,15 +263,15 @@ twelve tiles, stated                33.60 mW      12 x 2.8 mW                   
 eight SRAMs, stated                 20.00 mW      8 x 2.5 mW, the specification's   stated estimate
 tiles and SRAMs, from their models  22.60 mW      top-28 sign-off, not split        estimate
 tiles and SRAMs in all              76.20 mW      top-28 sign-off                   estimate
-top's own clock                     4.51 mW       top-28 sign-off                   measured
-top's own registers                 1.50 mW       top-28 sign-off                   measured
-top's own logic                     2.94 mW       top-28 sign-off                   measured
-top's own logic in all              8.95 mW       top-28 sign-off                   measured
+top's own clock                     3.18 mW       top-28 sign-off                   measured
+top's own registers                 1.51 mW       top-28 sign-off                   measured
+top's own logic                     2.67 mW       top-28 sign-off                   measured
+top's own logic in all              7.36 mW       top-28 sign-off                   measured
 pads                                not recorded  the top holds no pad cell
-total                               85.16 mW      top-28 sign-off (85.1585 mW)      estimate
+total                               83.57 mW      top-28 sign-off (83.5663 mW)      estimate
 ==================================  ============  ================================  ===============
 
-The parts are rounded to 0.01 mW and add up to 85.15 mW. The total rests on
+The parts are rounded to 0.01 mW and add up to 83.56 mW. The total rests on
 the stated figures and on the SRAM's typical-only model, so it is an
 estimate, and so are the IR-drop figures of the top.
 
@@ -324,7 +327,7 @@ The rule is that every slice register lies within 1 um of its site after
 routing, in port bit order. ``scripts/check_slices.py`` checks it on the routed
 tile (``--odb``, by default ``build/tile/6_final.odb``) and fails on a register
 more than 1 um off its site or a bus out of order. With ``--self-test`` it
-moves one register 1.2 um and must fail. On tile-12 it passes with 369
+moves one register 1.2 um and must fail. On tile-19 it passes with 369
 registers in 9 buses, every one on its site (0.000 um).
 
 Bring-up sequence
@@ -347,6 +350,16 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
+* ``make signoff`` from an empty build folder on commit 3bcd2b8 (runs
+  tile-19 and top-28): both levels were built from the RTL to GDS and the
+  tile's ``signoff run`` ended SIGNOFF PASS. The top's met every limit and
+  failed only on a row of the pending list that its result had made stale.
+  The row was removed, and ``make signoff`` on commit 6425f0d in the same
+  build folder kept every flow stage, ended SIGNOFF PASS on the tile, and
+  passed every check of the top but ``levels`` (see above). It built every
+  view of both levels and passed every own check except the boundary
+  comparison, which stands in the pending list with the tiles' clock
+  window.
 * ``SIGNOFF_RELEASE=1 make signoff`` in a fresh clone of commit dfe2b13
   with an empty build folder (release 1.1): both levels were rebuilt from
   the RTL with the netlists and extractions of tile-12 and top-19,

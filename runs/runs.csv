@@ -98,3 +98,9 @@ top-27,top,grt,1.7,0.0,-10.6,0,,7515.0,51871,9dc2ae0
 top-27,top,route,8.1,,1.4,0,0,,,9dc2ae0
 top-27,top,final,24.7,0.0,8.1,0,0,7540.2,52140,736d6f6
 top-27,top,signoff,26.6,0,-4.6,,0,7540.2,52140,736d6f6
+tile-19,tile,final,12.1,0.0,3.1,0,0,5142.5,38077,3bcd2b8
+tile-19,tile,signoff,6.1,0,3.1,,0,5142.5,38077,3bcd2b8
+top-28,top,cts,0.5,0.0,12.0,,,7449.4,51046,3bcd2b8
+top-28,top,grt,1.7,0.0,-10.6,0,,7515.0,51871,3bcd2b8
+top-28,top,route,8.1,,-12.1,0,0,,,3bcd2b8
+top-28,top,final,26.5,0.0,8.0,0,0,7540.7,52146,3bcd2b8

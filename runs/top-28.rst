@@ -130,3 +130,82 @@ outside at SS and 0.2 ps at FF, because its path is all LVT already and
 the flow loads no slower twin. A non-default rule with double spacing on
 the branch's long nets would keep a data neighbour from moving them; it
 was not tried.
+
+Sign-off
+--------
+
+The tile's sign-off ran beside the top's layout and passed (27 checks,
+equal to tile-18's figures). The top's sign-off started at 16:46 and met
+every limit that it reached. It failed slack only on the pending list::
+
+    FAIL  slack        36 of 37 items passed, 105 s
+            fail pending/*: nothing fails under the pending row fse_top:slack: remove the row
+
+The row had been left in for a result that was not yet laid out, so a
+passing run could not end SIGNOFF PASS. The run was stopped at 17:09 in
+the DRC check (``runs/top-28/top-28_signoff_fse_top_first.txt``), the row
+was removed (commit 6425f0d), and ``make signoff`` was started again at
+17:09 in the same build folder. Every stage of both levels was kept by
+its content stamps. The tile passed again (27 checks). The top::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fse_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL fse_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+With both layouts kept, ``scripts/signoff.sh`` started the tile's and the
+top's sign-off runs within a minute of each other. The tile's run empties
+its folder when it starts and wrote its report (PASS, on the GDS whose
+hash the top's run names) at 17:27, and the top's levels check had not
+found it. In every earlier run the tile's sign-off ended while the top was
+still being laid out. Commit 026f302 starts the top's run after the
+tile's has ended.
+
+The top's other 28 checks pass:
+
+=================================  ======================  ======================
+check                              top-27                  top-28
+=================================  ======================  ======================
+setup SS / hold FF, sign-off       +26.6 / -4.6 ps         +26.5 / +8.0 ps
+hold TT                            +4.4 ps                 +13.4 ps
+port registers, SS / TT / FF       42.7 / 39.8 / 38.4 ps   42.7 / 39.8 / 38.4 ps
+clock slew, TT                     53.7 ps                 53.7 ps
+IR drop, VDD / VSS                 1.371% / 0.784%         1.371% / 0.784%
+power, TT                          83.57 mW                83.57 mW
+cells, cell area                   52,140, 7,540.2 um2     52,146, 7,540.7 um2
+flat timing, setup SS / hold FF    +26.6 / -4.6 ps         +26.5 / +3.1 ps
+=================================  ======================  ======================
+
+The worst setup path is ``u_sequencer.word_q[50]`` to
+``u_gap_interpolator.rotor_outer_a[19]`` and the worst hold at FF is
+``g_bank[2].u_bank.pad_q[2]`` into the SRAM's ``wd_in[2]``. Top-27's
+``scan_in[9]`` endpoints meet hold by no less than that +8.0 ps. Flat timing passes
+with hold +3.1 ps at FF inside ring 5's tile. DRC passed on the 387
+windows drawn, and LVS, routing, equivalence, crossings, gate-level
+simulation, the bench (16 of 16), coverage and mutants pass.
+
+Own checks
+----------
+
+The second ``make signoff`` ran every own check on the same databases::
+
+    signoff: 2 missed: fse_top boundary-compare
+
+Flat timing passes (setup +26.5 ps at SS, hold +3.1 ps at FF inside ring
+5), as do both scan shift simulations, the floorplan checks and the
+floorplan self-test, slices, four-state, synchronizer skew, latency and
+both SLVT shares (top 637 of 52,146 cells). The views were built. The
+boundary comparison misses as in top-27: 662 of 3,811 tile pins over 5 ps
+at SS (worst ring 10's ``cfg_rdata[15]``, view 12.1 ps optimistic) and 179
+of 3,819 at FF (worst ring 1's ``cfg_rdata[18]``, view 14.9 ps
+pessimistic). The tile report above stays a miss. Both stand in
+``signoff/pending``.
+
+The figures that ``--record`` wrote are kept in
+``runs/top-28/signoff_csv_against_release-1.1.diff`` and not committed to
+``runs/signoff.csv``, because the top is not signed off. The routed top is
+``runs/top-28/fse_top_route.png``.
+
+Not done in this run: a ``make signoff`` that ends SIGNOFF PASS on the top.
+With 026f302 and every stage kept, it needs the tile's sign-off and then
+the top's, about an hour. The tile trim and the branch's spacing rule are
+not in the flow.
