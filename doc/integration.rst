@@ -9,10 +9,8 @@ registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
 Unless stated otherwise, figures come from ``make signoff`` on commit
 3bcd2b8: the routed tile of run tile-19 and the routed top of run top-28,
-which is built on tile-19's views. The tile ends SIGNOFF PASS. The top's
-sign-off passes every check but ``levels``, which failed because its run
-started before the tile's had written its report, so the top is not yet
-signed off. The project's own flat timing of the whole block passes
+which is built on tile-19's views. Both levels end SIGNOFF PASS in
+``make signoff`` on commit b12294f. The project's own flat timing of the whole block passes
 (setup +26.5 ps at SS, hold +3.1 ps at FF).
 
 Views
@@ -350,6 +348,9 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
+* ``make signoff`` on commit b12294f in the build folder of tile-19 and
+  top-28: every flow stage kept its output, and ``signoff run`` ended
+  SIGNOFF PASS on both levels, the top's after the tile's.
 * ``make signoff`` from an empty build folder on commit 3bcd2b8 (runs
   tile-19 and top-28): both levels were built from the RTL to GDS and the
   tile's ``signoff run`` ended SIGNOFF PASS. The top's met every limit and
