@@ -43,7 +43,7 @@ TOP_RUN = $(TOP_ORFS) \
 TOP_COMMON_TCL := flow/common/liberty.tcl flow/top/open.tcl flow/top/config.mk $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: top-eco-tile top-synth top-floorplan top-place top-bumps top-image top-ci
-.PHONY: top-cts top-global-route top-route top-swap top-eco top-eco-hold top-final top-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-swap top-eco top-eco-hold top-eco-trim top-final top-gds top-route-image
 
 top-synth:
 	$(TOP_STAGE) 1_synth --inputs $(TOP_VERILOG) flow/top/config.mk flow/top/synth_canonicalize.tcl $(TOP_SDC) \
@@ -319,7 +319,8 @@ TOP_ECO_DRT_END_ITER   := 5
 # The first ECO also sets the tiles' clock offset on the extraction
 # (flow/top/eco.tcl, step 0): at most TOP_ECO_TILE_TRIM_ROUNDS threshold
 # swaps of branch buffers in each of its two passes and
-# TOP_ECO_TILE_STAGE_ROUNDS delay-stage changes at the clk port. A port
+# TOP_ECO_TILE_STAGE_ROUNDS delay-stage changes at the clk port. The tile
+# trim after the third ECO's route runs the two swap passes again. A port
 # register behind no clock gate that lies off the mean gets a tap from one
 # of the TOP_ECO_REHANG_CANDIDATES nearest ungated clock nets within
 # TOP_ECO_REHANG_REACH um.
@@ -400,8 +401,24 @@ top-eco-tile: top-eco-hold
 		$(TOP_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=5_11_eco_tile_route TOP_ECO_NO_ACCESS=$(abspath $(TOP_BUILD))/reports/5_11_no_access.txt TOP_ECO_ROUTE_FROM=5_10_eco_placed TOP_ECO_ROUTE_BASE=5_8_eco TOP_ECO_ROUTE_STEM=5_11 \
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
-top-final: top-eco-tile
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_11_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+# TILE TRIM ON THE THIRD ECO'S ROUTE
+# The first ECO's route can move the tiles off the offset that its balance
+# set (top-27: rings 6 to 11 about 23 ps earlier at SS, after its slew step
+# rerouted a data net beside the east arm). The third ECO's routed top is
+# extracted (5_12_eco), and where a tile lies outside its windows, the
+# first ECO's threshold swaps of branch buffers run again on it
+# (flow/top/eco_trim.tcl). The stage writes the routed database with the
+# swaps made, and nothing is routed.
+top-eco-trim: top-eco-tile
+	$(TOP_STAGE) 5_12_eco_extract --inputs $(TOP_BUILD)/5_11_eco.odb flow/top/eco_extract.tcl $(TOP_COMMON_TCL) \
+		--outputs $(TOP_BUILD)/5_12_eco.spef -- \
+		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_12_eco_extract TOP_ECO_EXTRACT_FROM=5_11_eco TOP_ECO_EXTRACT_TO=5_12_eco
+	$(TOP_STAGE) 5_13_eco_trim --inputs $(TOP_BUILD)/5_11_eco.odb $(TOP_BUILD)/5_12_eco.spef flow/top/eco_trim.tcl flow/top/eco.tcl \
+		$(TOP_ECO_TCL) $(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_13_eco.odb -- \
+		$(TOP_RUN)/eco_trim.tcl RUN_LOG_NAME_STEM=5_13_eco_trim $(TOP_ECO_VARS)
+
+top-final: top-eco-trim
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_13_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
 		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final $(TOP_TILE_WINDOWS)
 
