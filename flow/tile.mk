@@ -36,7 +36,7 @@ TILE_SLICES ?= {*u_flux.east_flux_q\[*} {*u_flux.angular_flux_q\[*} {*u_flux.out
 TILE_COMMON_TCL := flow/common/liberty.tcl flow/common/checks.tcl flow/tile/open.tcl flow/tile/config.mk $(TILE_SDC)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci tile-image
-.PHONY: tile-cts tile-global-route tile-route tile-drc-repair tile-eco tile-final tile-gds tile-views tile-views-cts tile-route-image
+.PHONY: tile-cts tile-global-route tile-route tile-drc-repair tile-eco tile-final tile-gds tile-views tile-views-cts tile-latency tile-route-image
 
 tile-synth:
 	$(TILE_STAGE) 1_synth --inputs $(TILE_VERILOG) flow/tile/config.mk \
@@ -156,6 +156,20 @@ tile-views: tile-gds
 	$(TILE_STAGE) 7_views_fast --inputs $(TILE_VIEW_INPUTS) \
 		--outputs $(TILE_BUILD)/fse_tile_fast.lib $(TILE_BUILD)/fse_tile_fast.spef -- \
 		$(TILE_RUN)/views.tcl RUN_LOG_NAME_STEM=7_views_fast TILE_VIEW_CORNER=fast
+
+# CLOCK LATENCY FOR THE TOP
+# The mean clock arrival at the tile's registers after its clk pin, one
+# session a corner (flow/tile/latency.tcl), from which the top's tile trim
+# and final report place each tile against the offset windows.
+TILE_LATENCY_INPUTS = $(TILE_BUILD)/6_final.odb flow/tile/latency.tcl flow/common/checks.tcl flow/tile/config.mk $(TILE_SDC)
+
+tile-latency: tile-views
+	$(TILE_STAGE) 7_latency_slow --inputs $(TILE_LATENCY_INPUTS) $(TILE_BUILD)/fse_tile_slow.spef \
+		--outputs $(TILE_BUILD)/fse_tile_latency_slow.txt -- \
+		$(TILE_RUN)/latency.tcl RUN_LOG_NAME_STEM=7_latency_slow TILE_LATENCY_CORNER=slow
+	$(TILE_STAGE) 7_latency_fast --inputs $(TILE_LATENCY_INPUTS) $(TILE_BUILD)/fse_tile_fast.spef \
+		--outputs $(TILE_BUILD)/fse_tile_latency_fast.txt -- \
+		$(TILE_RUN)/latency.tcl RUN_LOG_NAME_STEM=7_latency_fast TILE_LATENCY_CORNER=fast
 
 # Early views from the clock-tree database, for the top's clock tree and
 # routing while the tile is still being routed. The abstract blocks M1 to M5

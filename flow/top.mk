@@ -319,8 +319,8 @@ TOP_ECO_DRT_END_ITER   := 5
 # The first ECO also sets the tiles' clock offset on the extraction
 # (flow/top/eco.tcl, step 0): at most TOP_ECO_TILE_TRIM_ROUNDS threshold
 # swaps of branch buffers in each of its two passes and
-# TOP_ECO_TILE_STAGE_ROUNDS delay-stage changes at the clk port. The tile
-# trim after the third ECO's route runs the two swap passes again. A port
+# TOP_ECO_TILE_STAGE_ROUNDS delay-stage changes at the clk port; the tile
+# trim (below) sets them again on the last route's extraction. A port
 # register behind no clock gate that lies off the mean gets a tap from one
 # of the TOP_ECO_REHANG_CANDIDATES nearest ungated clock nets within
 # TOP_ECO_REHANG_REACH um.
@@ -402,25 +402,35 @@ top-eco-tile: top-eco-hold
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # TILE TRIM ON THE THIRD ECO'S ROUTE
-# The first ECO's route can move the tiles off the offset that its balance
-# set (top-27: rings 6 to 11 about 23 ps earlier at SS, after its slew step
-# rerouted a data net beside the east arm). The third ECO's routed top is
-# extracted (5_12_eco), and where a tile lies outside its windows, the
-# first ECO's threshold swaps of branch buffers run again on it
-# (flow/top/eco_trim.tcl). The stage writes the routed database with the
-# swaps made, and nothing is routed.
+# The tiles' clock offsets are set on the extraction of the last route, the
+# third ECO's (5_12_eco), since any route before it can change what couples
+# onto the branch's long nets. flow/top/eco_trim.tcl swaps branch buffers
+# and the delay stages ahead of the register tree to their Vt twins, up to
+# TOP_TRIM_ROUNDS swaps in each of its two passes, toward the centres of the
+# tile SDC's windows, while setup and hold keep the ECOs' margins. It writes
+# the routed database with the swaps made; nothing is routed, so the
+# offsets that it measures are the final database's.
+# Each tile is placed by the mean clock arrival at its registers, which its
+# SDC counts the port budgets from: the tile's measured mean latency
+# (flow/tile/latency.tcl) after the arrival at its clk pin.
+TOP_TRIM_ROUNDS := 12
+TOP_TILE_LATENCY_SLOW ?= build/tile/fse_tile_latency_slow.txt
+TOP_TILE_LATENCY_FAST ?= build/tile/fse_tile_latency_fast.txt
+TOP_TILE_LATENCY = TOP_TILE_LATENCY_SLOW=$(abspath $(TOP_TILE_LATENCY_SLOW)) TOP_TILE_LATENCY_FAST=$(abspath $(TOP_TILE_LATENCY_FAST))
+
 top-eco-trim: top-eco-tile
 	$(TOP_STAGE) 5_12_eco_extract --inputs $(TOP_BUILD)/5_11_eco.odb flow/top/eco_extract.tcl $(TOP_COMMON_TCL) \
 		--outputs $(TOP_BUILD)/5_12_eco.spef -- \
 		$(TOP_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_12_eco_extract TOP_ECO_EXTRACT_FROM=5_11_eco TOP_ECO_EXTRACT_TO=5_12_eco
-	$(TOP_STAGE) 5_13_eco_trim --inputs $(TOP_BUILD)/5_11_eco.odb $(TOP_BUILD)/5_12_eco.spef flow/top/eco_trim.tcl flow/top/eco.tcl \
-		$(TOP_ECO_TCL) $(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) --outputs $(TOP_BUILD)/5_13_eco.odb -- \
-		$(TOP_RUN)/eco_trim.tcl RUN_LOG_NAME_STEM=5_13_eco_trim $(TOP_ECO_VARS)
+	$(TOP_STAGE) 5_13_eco_trim --inputs $(TOP_BUILD)/5_11_eco.odb $(TOP_BUILD)/5_12_eco.spef flow/top/eco_trim.tcl flow/top/eco.tcl flow/top/tile_latency.tcl \
+		$(TOP_ECO_TCL) $(TOP_COMMON_TCL) $(TOP_TILE_LIB_TYP) $(TOP_TILE_LATENCY_SLOW) $(TOP_TILE_LATENCY_FAST) --outputs $(TOP_BUILD)/5_13_eco.odb $(TOP_BUILD)/reports/5_13_eco_trim_tiles.rpt -- \
+		$(TOP_RUN)/eco_trim.tcl RUN_LOG_NAME_STEM=5_13_eco_trim $(TOP_ECO_VARS) TOP_TRIM_ROUNDS=$(TOP_TRIM_ROUNDS) $(TOP_TILE_LATENCY)
 
 top-final: top-eco-trim
-	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_13_eco.odb flow/top/final.tcl flow/top/reports.tcl $(TOP_COMMON_TCL) \
+	$(TOP_STAGE) 6_final --inputs $(TOP_BUILD)/5_13_eco.odb flow/top/final.tcl flow/top/reports.tcl flow/top/tile_latency.tcl $(TOP_COMMON_TCL) \
+		$(TOP_TILE_LATENCY_SLOW) $(TOP_TILE_LATENCY_FAST) \
 		--outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_RESULTS)/6_final.def -- \
-		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final $(TOP_TILE_WINDOWS)
+		$(TOP_RUN)/final.tcl RUN_LOG_NAME_STEM=6_final $(TOP_TILE_WINDOWS) $(TOP_TILE_LATENCY)
 
 top-gds: top-final
 	$(TOP_STAGE) 6_gds --inputs $(TOP_RESULTS)/6_final.def $(TOP_TILE_GDS) --outputs $(TOP_BUILD)/6_final.gds -- \

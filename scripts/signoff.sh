@@ -60,7 +60,7 @@ signed_off() {
 # threads, and its first detailed route, on twelve, began about 45 minutes
 # after the tile's views in top-25, where this run took 10 minutes on 14
 # cores. The layout stops at the first stage that fails.
-make tile-views tile-route-image || exit 1
+make tile-views tile-latency tile-route-image || exit 1
 launch fse_tile signed_off signoff/fse_tile.toml "$out/fse_tile" "${SIGNOFF_TILE_CORES:-6}"
 if ! make top-gds top-route-image; then
     wait
@@ -81,6 +81,7 @@ finish fse_top
 launch views make views
 launch flat-timing scripts/flat_timing.sh "$out/fse_top" "$out/fse_tile"
 launch boundary-compare scripts/boundary_compare.sh "$out/fse_top" "$out/fse_tile" build/tile
+launch tile-window scripts/tile_window.sh "$out/fse_top" "$out/fse_tile" build/tile
 launch scan-tile scripts/scan_shift.sh --level tile
 launch scan-top scripts/scan_shift.sh --level top
 launch slices python3 scripts/check_slices.py --odb build/tile/6_final.odb
@@ -92,7 +93,7 @@ launch sync-skew scripts/sync_skew.sh
 launch latency scripts/latency.sh
 launch slvt-tile python3 scripts/slvt_share.py build/tile/6_final.v
 launch slvt-top python3 scripts/slvt_share.py build/top/6_final.v
-finish views flat-timing boundary-compare scan-tile scan-top slices floorplan-tile floorplan-top \
+finish views flat-timing boundary-compare tile-window scan-tile scan-top slices floorplan-tile floorplan-top \
     floorplan-top-selftest four-state sync-skew latency slvt-tile slvt-top
 
 if [ ${#missed[@]} -gt 0 ]; then

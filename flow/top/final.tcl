@@ -1,5 +1,6 @@
 source $::env(TOP_ROOT)/flow/top/open.tcl
 source $::env(TOP_ROOT)/flow/top/reports.tcl
+source $::env(TOP_ROOT)/flow/top/tile_latency.tcl
 set ::clock_tree_built 1
 top_read $::env(TOP_BUILD)/5_13_eco.odb
 top_global_connect
