@@ -95,12 +95,10 @@ top-ci: top-synth
 # their clock pins, each measured as it goes in (at most
 # TOP_GATE_MAX_BUFFERS), and gates of TOP_GATE_LATE_MIN registers or more that lie
 # TOP_GATE_LATE ps after it are fed from an earlier net of the tree. The
-# port registers must lie within 50 ps of the mean at every corner, and
-# top-15 lost about 24 ps of that to the routed clock wires (the result
-# gates, +52 ps here, +76 ps at sign-off). Delays move the mean later,
-# away from the tiles' registers, so early gates keep top-15's 25 ps.
-# Clock wires are split at TOP_CLOCK_WIRE um: at 50 um the splits moved
-# whole branches by 60 ps.
+# port registers must lie within 50 ps of the mean at every corner, and the
+# routed clock wires take about 24 ps of that (runs/top-15.rst), so a gate
+# counts as early from 25 ps. Clock wires are split at TOP_CLOCK_WIRE um;
+# splits at 50 um moved whole branches by 60 ps.
 TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 TOP_CTS_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CTS_CLUSTER     := 20 40
@@ -116,15 +114,10 @@ TOP_GATE_LATE_MIN   := 8
 TOP_GATE_REACH      := 80
 TOP_CLOCK_WIRE      := 100
 # Named gates get a fixed number of delay buffers whatever their lead. The
-# AHB-Lite answer gate had three in top-15, for the read path from the
-# request register through the tiles' select, which now has a register
-# stage of its own and needs none. The sequencer's word gate gets none: its
-# registers are port registers, and on the routed top they come about 37 ps
-# later against the mean than the placement estimate puts them (top-16:
-# +89.7 ps on the placement estimate of its global-route database, +126.4
-# ps at sign-off). Without a
-# delay buffer they spanned -47.3 to under +50.1 ps at SS on top-16's
-# extraction (top-17's ECO trial); with one they would reach about +87.
+# sequencer's word gate gets none: its registers are port registers, and on
+# the routed top they come about 37 ps later against the mean than the
+# placement estimate puts them, so a delay buffer would take them past the
+# 50 ps limit (runs/top-16.rst, runs/top-17.rst).
 TOP_GATE_DELAYS     := u_sequencer.u_gate_word.u_icg 0
 
 # TILE CLOCK BRANCH
@@ -156,16 +149,13 @@ TOP_TILE_WINDOWS = TOP_TILE_WINDOW_SLOW='$(TOP_TILE_WINDOW_SLOW)' TOP_TILE_WINDO
 TOP_TILE_BALANCE_SIZES := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # HOLD MARGIN
-# Top-15 met hold by 9.6 ps at global routing with a 10 ps margin and
-# missed it by 6.5 ps at sign-off: the routed wires took 16 ps, and no hold
-# ECO followed the route then. At 25 ps, hold repair after the tree ran out
-# of buffers (RSZ-0060). On top-22's branch and tree, of the 12,457
-# endpoints within 60 ps of hold at FF at global routing, detailed routing
-# took more than 11.5 ps from 1% and 35.0 ps at most (scripts/hold_loss.py,
-# runs/top-20/top-22_hold_loss.txt); the largest losses were clock shifts:
-# the tiles, which the first ECO now places on the extraction, an SRAM tap
-# and a gated group. The margin before routing is that 99th percentile, and
-# the hold ECOs on the routed top take the rest with their own 8 ps.
+# Detailed routing takes hold from the endpoints that global routing
+# repaired: of those within 60 ps of hold at FF, 1% lost more than 11.5 ps
+# and none more than 35.0 ps (scripts/hold_loss.py,
+# runs/top-20/top-22_hold_loss.txt), the largest from clock shifts. The
+# margin before routing is that 99th percentile, and the hold ECOs on the
+# routed top take the rest with their own 8 ps. A margin of 25 ps runs
+# hold repair after the tree out of buffers (RSZ-0060).
 TOP_HOLD_MARGIN     := 12
 
 top-cts: top-place
@@ -212,11 +202,10 @@ top-boundary: top-cts
 
 # ROUTING
 # The M5 to M7 straps already take about a fifth of those layers, so the
-# router keeps a capacity reduction of 20% on top of them. With 20% on M2
-# to M4 too, global routing found no overflow where the detailed router
-# then left 25,766 markers after its first iteration, most on M2 to M4 in
-# the spine (top-11): the lower layers, which also give the pins their
-# access, are reduced more.
+# router keeps a capacity reduction of 20% on top of them. The lower
+# layers, which also give the pins their access, are reduced more: with
+# 20% there the detailed router left most of its markers on M2 to M4 in
+# the spine where global routing had found no overflow (runs/top-11.rst).
 TOP_GRT_ADJUSTMENT := M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.20 M7 0.20
 TOP_GRT_ITERATIONS := 10
 
@@ -227,9 +216,8 @@ top-global-route: top-cts
 		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_TILE_WINDOWS) \
 		TOP_TILE_OFFSET=$(TOP_TILE_OFFSET)
 
-# Detailed routing runs on twelve threads: on six, its first iteration
-# over the top would have taken about 50 min, and on twelve it took about
-# as long on a loaded machine (top-11). TOP_DRT_END_ITER caps the
+# Detailed routing runs on twelve threads, and nothing large beside it: its
+# first iteration takes about 50 min on six. TOP_DRT_END_ITER caps the
 # iterations, counted from zero.
 TOP_DRT_END_ITER := 30
 TOP_ROUTE_THREADS := 12
@@ -260,28 +248,19 @@ top-swap: top-route
 
 # CLOCK, SLEW AND HOLD ECO ON THE ROUTED TOP
 # flow/top/eco.tcl, on the swap stage's extraction at the slow, typical and
-# fast corners. Top-16's ECO ran the resizer's repairs on nets with no
-# parasitics (EST-0027) and lost 82 ps of setup after its route; this one
-# puts each new cell beside a pin whose net keeps its extracted wire, and
-# measures each change:
+# fast corners. Each new cell stands beside a pin whose net keeps its
+# extracted wire, so that each change is measured on the extraction (the
+# resizer's own repairs run on nets without parasitics, EST-0027):
 # - register clock pins over TOP_ECO_CLOCK_SLEW ps at the slow corner and
 #   TOP_ECO_CLOCK_REACH um or more from their driver get a
-#   TOP_ECO_CLOCK_BUFFER halfway. The limit is 60 ps at TT; the session
-#   reads each pin's worst corner, SS. Top-16's eight pins over the limit
-#   read 65.0 to 74.5 ps at SS, and of the pins under it only
-#   g_bank[0].u_bank.write_q[154] (55.9 ps at TT, 68.9 at SS) reads more
-#   than 64.5 ps at SS. In top-18 that pin read 60.1 ps at TT (72.1 at SS)
-#   15 um from its leaf buffer, so the reach is 10 um. Where the wire
-#   rather than the driver sets the slew, SS reads barely more than TT:
-#   top-25's seven word-gate registers read 62.7 to 63.5 ps at SS and 60.3
-#   to 61.1 ps at TT, so they stayed under 64.5 and failed the limit. The
-#   trigger is therefore the TT limit less 3 ps for the ECO's own route,
-#   57 ps, read at SS, which bounds TT; in top-25 it takes in those seven
-#   pins and two bank write registers (59.8 and 58.0 ps at SS, 51.1 and
-#   47.0 at TT). A tile's clock pin
-#   over TOP_ECO_TILE_CLOCK_SLEW ps at SS gets one too while setup keeps
-#   its margin (top-17: 149 ps at TT at ring 6, and flat hold -4.9 ps
-#   inside it). A clock-slew buffer stays
+#   TOP_ECO_CLOCK_BUFFER halfway. The limit is 60 ps at TT. Where the wire
+#   rather than the driver sets the slew, SS reads barely more than TT, so
+#   the trigger is the TT limit less 3 ps for the ECO's own route, read at
+#   SS, which bounds TT (runs/top-25.rst). A pin 15 um from its leaf
+#   buffer has read 60.1 ps at TT, so the reach is 10 um (runs/top-18.rst).
+#   A tile's clock pin over TOP_ECO_TILE_CLOCK_SLEW ps at SS gets one too
+#   while setup keeps its margin, since a slow tile clock pin costs hold
+#   inside the tile (design review F19). A clock-slew buffer stays
 #   only while the port registers keep within TOP_ECO_PORT_GUARD ps of the
 #   mean, or no further out than before it;
 # - clock gates move past delay or tree buffers, or get a delay buffer, one
@@ -355,8 +334,8 @@ top-eco: top-swap
 
 # HOLD ECO ON THE FIRST ECO'S ROUTE
 # The first ECO's clock moves put new wires on tree nets that its extraction
-# could not see, and the route cost hold (top-17: +8.0 to -20.3 ps at FF).
-# Its routed database is extracted again (5_6_eco), hold is repaired beside
+# could not see, and its route costs hold (runs/top-17.rst). Its routed
+# database is extracted again (5_6_eco), hold is repaired beside
 # the endpoints on that extraction with the first ECO's margins and cells,
 # and the route may run to TOP_ECO2_DRT_END_ITER iterations.
 TOP_ECO2_DRT_END_ITER := 20
@@ -375,8 +354,8 @@ top-eco-hold: top-eco
 		TOP_ECO_DRT_END_ITER=$(TOP_ECO2_DRT_END_ITER) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 # TILE PIN ECO ON THE HOLD ECO'S ROUTE
-# Flat timing of top-18 missed where the tile's view and the flat netlist
-# part ways at the tile's pins (flow/top/eco_tile.tcl): each tile clk pin
+# Where the tile's view and the flat netlist part ways at the tile's pins
+# (design review F18 and F19, flow/top/eco_tile.tcl), each tile clk pin
 # over TOP_ECO3_TILE_CLOCK_SLEW ps at SS gets its driver
 # TOP_ECO3_TILE_SIDE um beside it, and the buffers and inverters that
 # drive a tile input over TOP_ECO3_TILE_INPUT_SLEW ps at SS become SLVT.

@@ -57,9 +57,9 @@ signed_off() {
 # LAYOUT
 # The tile's sign-off reads only the tile, so it runs beside the top's
 # layout on SIGNOFF_TILE_CORES cores (six): the top's stages run on six
-# threads, and its first detailed route, on twelve, began about 45 minutes
-# after the tile's views in top-25, where this run took 10 minutes on 14
-# cores. The layout stops at the first stage that fails.
+# threads, and its first detailed route, on twelve, begins about 45 minutes
+# after the tile's views, by when the tile's sign-off has ended. The layout
+# stops at the first stage that fails.
 make tile-views tile-latency tile-route-image || exit 1
 launch fse_tile signed_off signoff/fse_tile.toml "$out/fse_tile" "${SIGNOFF_TILE_CORES:-6}"
 if ! make top-gds top-route-image; then
@@ -69,15 +69,13 @@ fi
 
 # SIGN-OFF RUN OF THE TOP
 # The top's levels check needs the tile's finished sign-off report, so the
-# top's run waits for the tile's. With both layouts kept by their stamps,
-# the two would otherwise start together.
+# top's run starts after the tile's has ended.
 finish fse_tile
 launch fse_top signed_off signoff/fse_top.toml "$out/fse_top" "$cores"
 finish fse_top
 
 # HAND-OFF VIEWS AND OWN CHECKS
-# Side by side, each in its own folder; one after another they took 40
-# minutes after top-25's sign-off runs.
+# Side by side, each in its own folder.
 launch views make views
 launch flat-timing scripts/flat_timing.sh "$out/fse_top" "$out/fse_tile"
 launch boundary-compare scripts/boundary_compare.sh "$out/fse_top" "$out/fse_tile" build/tile
