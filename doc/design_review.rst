@@ -7,7 +7,7 @@ mode changes, and the budgets. A second review of the plan later added the
 cases marked S, and a review of the wider spine of top-13, with the flow
 changes that came with it, added the cases marked F; F6 to F13 come from
 the route and sign-off of top-15, F14 and F15 from top-16, F16 and F17 from top-17, F18 to F20
-from top-18, and F21 from top-27. A review of the plan for clock balance at the tile boundary
+from top-18, F21 from top-27 and F22 from top-28. A review of the plan for clock balance at the tile boundary
 added the cases marked B, and a review of the register crossing after
 release 1.1 the cases marked C. Each row gives the failing case, the fix now in
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench
@@ -325,24 +325,32 @@ runs are named by their ``+test`` argument.
      - Top-26's final database in both orders (+5.9 / +8.2 ps, sign-off's figures, against a stop at 56.7 ps);
        the third ECO of top-27 on its own inputs (runs/top-27.rst). Laid out in ``make signoff`` on top-28,
        whose final stage and sign-off both read hold +8.0 ps at FF (runs/top-28.rst)
+   * - F22
+     - The flow's tile reports placed a tile's registers at the middle of the view's earliest and latest
+       clock-tree arcs behind its clk pin. The tile's SDC counts its budgets from the mean arrival at its
+       registers, which lies 13.5 ps later at SS and 7.6 ps later at FF on tile-19, so every offset read that
+       much early: top-28's final report put seven tiles outside the windows where three were.
+     - medium
+     - ``flow/tile/latency.tcl`` measures the mean on the routed tile, and the tile trim and the final report
+       place each tile by it. The stages from the tree to the third ECO still use the middle of the arcs
+       (open, README).
+     - ``scripts/tile_window.sh``, from the sign-off runs and not from the flow's reports, agrees with the
+       trim's measure within 0.2 ps on top-28 and top-29 (runs/top-29.rst)
    * - B1
      - Correcting the insertion delay that the tool's macro tree sees moves all twelve tiles together. Their
        spread was 33 to 68 ps at SS (top-08 to top-16), so the tiles of top-13 would sit at -34 to +34 ps around
        any centre, outside a window of +/-20 ps, and minimum delays set from the window would miss by 14 ps.
      - high
      - The tiles leave the macro tree for a clock branch of their own (``flow/top/tile_branch.tcl``), with every
-       tile behind the same buffers and the same length of wire. The window is stated in the tile's SDC, and
-       the tree stage stops when a tile lies outside it.
-     - Per-tile reports ``4_1_cts_tiles.rpt``, ``4_cts_tiles.rpt`` and ``5_1_grt_*_tiles.rpt`` at SS and FF
-       (runs/top-20.rst). After detailed routing (runs/top-23.rst): top-22's tiles came 39 to 62 ps late at SS,
-       because both estimates misplace the clock, so the first ECO now sets the offset on the extraction. On
-       top-23 it reached -19.9 to -3.1 ps at SS and +1.4 to +18.7 ps at FF, outside both windows by up to
-       4.9 ps; on top-24 -6.7 to +7.8 ps at SS and -0.2 to +10.6 ps at FF, 0.2 ps under its FF window of 0 to
-       +30 ps (runs/top-24.rst). The FF window is now -10 to +30 ps. On top-27 and top-28 the balance set
-       -14.2 to +1.2 ps at SS and -9.4 to +21.5 ps at FF, and the first ECO's own route then moved rings 6 to 11
-       about 23 ps earlier at SS: its slew step took ring 6's ``tout_data[77]``, which had coupled 12.4 fF onto
-       the branch's east arm, elsewhere. Final: -30.7 to -2.5 ps at SS and -10.2 to +0.2 ps at FF (open,
-       ``signoff/pending``, runs/top-28.rst).
+       tile behind the same buffers and the same length of wire. The windows are stated in the tile's SDC. The
+       first ECO balances the branch on the routed extraction, and the tile trim sets the offsets again on the
+       extraction of the last route, by Vt swaps of the branch and of the delay stages ahead of the register
+       tree, with each tile placed by the measured mean latency of its registers (``flow/tile/latency.tcl``).
+       Routes after the balance moved tiles by up to 23 ps at SS (runs/top-28.rst), and nothing is routed after
+       the trim.
+     - ``scripts/tile_window.sh`` in ``make signoff``, on the sign-off runs' netlists and parasitics: fails on
+       top-28 (rings 6 to 8 at -17.3 to -16.7 ps at SS) and passes on top-29, -2.9 to +11.0 ps at SS and
+       -2.4 to +13.2 ps at FF (runs/top-29.rst). Per-tile reports of every top stage, ``reports/*_tiles.rpt``.
    * - B2
      - A trunk tuned to 0 ps at SS with buffers puts the north tile of a column about 31 ps late at FF, because
        its 53 ps of extra wire does not shrink with the corner as the buffers that pad the south taps do.
@@ -353,7 +361,7 @@ runs are named by their ``+test`` argument.
      - Per-tile rows at SS and FF (runs/top-20.rst, runs/top-23.rst). Routed, the FF offset was about two
        thirds of the SS offset on top-22 but equal to it on top-23, and the delay stages shift SS about 1.7
        times as much as FF, so both windows could not be met together on top-23. Flat timing times every
-       path into and out of each ring in ``make signoff``: top-28 reads hold +3.1 ps at FF, inside ring 5.
+       path into and out of each ring in ``make signoff``: top-29 reads hold +3.1 ps at FF, inside ring 5.
    * - B3
      - One tile view serves twelve placements with clock pins at 29 to 46 ps and data pins up to 299 ps of
        slew. A view written at one slew is optimistic for hold at the sharp pins or repeats top-18's setup miss
@@ -369,7 +377,7 @@ runs are named by their ``+test`` argument.
        ``write_timing_model`` leaves out of the check arcs, and checks written at the slew bounds alone; with
        both in the views (tables over the data slew, runs/top-24.rst) 789 pins stay over 5 ps at SS and 209
        at FF, every data input within 5 ps at SS, and the outputs' rest partly from a lumped load on weakly
-       driven long wires (open). ``make signoff`` on top-28: 662 pins over 5 ps at SS and 179 at FF (open,
+       driven long wires (open). ``make signoff`` on top-29: 659 pins over 5 ps at SS and 179 at FF (open,
        ``signoff/pending``).
    * - B4
      - The plan expected the hold buffers after the tree to fall below 2,000, but in top-16 at most about 1,140

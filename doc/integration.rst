@@ -8,10 +8,10 @@ and M9. These notes are for the chip team that instances it. Ports and
 registers are specified in :doc:`interface`, the function in :doc:`plan`.
 
 Unless stated otherwise, figures come from ``make signoff`` on commit
-3bcd2b8: the routed tile of run tile-19 and the routed top of run top-28,
-which is built on tile-19's views. Both levels end SIGNOFF PASS in
-``make signoff`` on commit b12294f. The project's own flat timing of the whole block passes
-(setup +26.5 ps at SS, hold +3.1 ps at FF).
+5f546e2: the routed tile of run tile-19 and the routed top of run top-29,
+which is built on tile-19's views. Both levels end SIGNOFF PASS there.
+The project's own flat timing of the whole block passes (setup +26.5 ps at
+SS, hold +3.1 ps at FF).
 
 Views
 -----
@@ -63,7 +63,7 @@ Notes on the views:
 
 The sessions that wrote the top's models read, with the clock pins
 undriven, setup +26.5 ps and hold +12.9 ps at SS, setup +149.1 ps and hold
-+13.4 ps at TT, and setup +204.6 ps and hold +8.0 ps at FF (top-28). At SS
++13.4 ps at TT, and setup +204.6 ps and hold +8.0 ps at FF (top-29). At SS
 and FF these equal the top's sign-off, with the clock pins driven. The read-back of
 the written views in a fresh session was made on top-16 (setup +11.3 ps,
 hold +11.8 ps at SS, equal to its sign-off) and was not repeated since.
@@ -146,7 +146,7 @@ its own launching and capturing registers at the block's mean. The figures
 below are measured from an undriven clock pin, as the models are written.
 Sign-off drives the clock pins with ``BUFx4_ASAP7_75t_L`` and reads each
 arrival later by that buffer's delay (mean at SS: clk 586.8 ps, hclk
-293.9 ps, top-28 sign-off).
+293.9 ps, top-29 sign-off).
 
 =======  ===========  ==============================  ===========  ==============================
 corner   clk mean     clk port registers,             hclk mean    hclk port registers,
@@ -157,14 +157,24 @@ TT       435.2 ps     431.5, 408.6 to 475.0 ps        211.8 ps     213.3, 200.3 
 FF       356.3 ps     350.9, 332.6 to 394.6 ps        182.8 ps     184.0, 173.9 to 186.5 ps
 =======  ===========  ==============================  ===========  ==============================
 
-(top-28, sessions of ``make views`` in ``make signoff`` on commit 6425f0d.)
+(top-29, sessions of ``make views`` in ``make signoff`` on commit 5f546e2.)
 Seen from the clock pin at SS, a current word must therefore reach its pins
 574.4 + 450 = 1024.4 ps after its launching edge reaches the clock pin, and
 a result is valid at its pins 574.4 + 600 = 1174.4 ps after its launching
 edge. The port registers of ``clk`` lie within 50 ps of the mean at every
-corner: at top-28's sign-off the farthest is ``g_bank[2].u_bank.delay_a[27]``,
+corner: at top-29's sign-off the farthest is ``g_bank[2].u_bank.delay_a[27]``,
 42.7, 39.8 and 38.4 ps after it at SS, TT and FF. Those of ``hclk`` lie
 within 16.1 ps.
+
+Inside the block, each tile's port budgets count from the mean clock
+arrival at its own registers and assume the top's registers within the
+windows of the tile's SDC: the tile's mean -15 to +15 ps from the top's at
+SS and -10 to +30 ps at FF. The flow sets the twelve offsets on the
+extraction of its last route, and ``scripts/tile_window.sh`` checks them
+on the sign-off runs' netlists and parasitics in ``make signoff``:
+the tiles stand at -2.9 to +11.0 ps at SS and -2.4 to +13.2 ps at FF (top-29). The chip's clock does not enter these
+figures, since the tiles and the top's registers hang on the same ``clk``
+pin.
 
 Resets
 ------
@@ -217,7 +227,7 @@ chains   clock   contents                           flops   output
 11       hclk    AHB-Lite port flops                108     not inverted
 =======  ======  =================================  ======  ==================
 
-(Lengths from the scan shift simulation of top-28 in ``make signoff``.) The ASAP7 scan flop has only an
+(Lengths from the scan shift simulation of top-29 in ``make signoff``.) The ASAP7 scan flop has only an
 inverting output, so data inverts at every flop, and the last column gives
 the sense of a whole chain.
 
@@ -241,12 +251,12 @@ under its 16 um pad. The static IR-drop limit of 2% per rail is shared as
 figure                      limit        measured                           run
 ==========================  ===========  =================================  =========
 IR drop in a tile           0.5%         0.080% VDD, 0.089% VSS             tile-19
-IR drop in the top          1.5%         1.371% VDD, 0.784% VSS             top-28
-power at TT, workload test               83.57 mW in all                    top-28
+IR drop in the top          1.5%         1.371% VDD, 0.784% VSS             top-29
+power at TT, workload test               83.57 mW in all                    top-29
 tile power at TT                         2.731 mW each                      tile-19
 ==========================  ===========  =================================  =========
 
-The power is the top-28 sign-off's analysis of the routed netlist with its
+The power is the top-29 sign-off's analysis of the routed netlist with its
 extracted parasitics, at TT in the functional mode, on the activity of the
 bench's sustained workload test with ``clk`` at 1.0 GHz. The analysis takes
 each cell's power from its Liberty and adds to every macro instance a stated
@@ -259,14 +269,14 @@ part                                TT power      source                        
 ==================================  ============  ================================  ===============
 twelve tiles, stated                33.60 mW      12 x 2.8 mW                       stated estimate
 eight SRAMs, stated                 20.00 mW      8 x 2.5 mW, the specification's   stated estimate
-tiles and SRAMs, from their models  22.60 mW      top-28 sign-off, not split        estimate
-tiles and SRAMs in all              76.20 mW      top-28 sign-off                   estimate
-top's own clock                     3.18 mW       top-28 sign-off                   measured
-top's own registers                 1.51 mW       top-28 sign-off                   measured
-top's own logic                     2.67 mW       top-28 sign-off                   measured
-top's own logic in all              7.36 mW       top-28 sign-off                   measured
+tiles and SRAMs, from their models  22.60 mW      top-29 sign-off, not split        estimate
+tiles and SRAMs in all              76.20 mW      top-29 sign-off                   estimate
+top's own clock                     3.18 mW       top-29 sign-off                   measured
+top's own registers                 1.51 mW       top-29 sign-off                   measured
+top's own logic                     2.67 mW       top-29 sign-off                   measured
+top's own logic in all              7.36 mW       top-29 sign-off                   measured
 pads                                not recorded  the top holds no pad cell
-total                               83.57 mW      top-28 sign-off (83.5663 mW)      estimate
+total                               83.57 mW      top-29 sign-off (83.5666 mW)      estimate
 ==================================  ============  ================================  ===============
 
 The parts are rounded to 0.01 mW and add up to 83.56 mW. The total rests on
@@ -348,19 +358,17 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
-* ``make signoff`` on commit b12294f in the build folder of tile-19 and
-  top-28: every flow stage kept its output, and ``signoff run`` ended
-  SIGNOFF PASS on both levels, the top's after the tile's.
+* ``make signoff`` on commit 5f546e2 (runs tile-19 and top-29), in a copy
+  of top-28's build folder: the stages of the tile and of the top through
+  the third ECO's route were kept by their content stamps, and the tile
+  trim and the later stages were laid out. ``signoff run`` ended SIGNOFF
+  PASS on both levels, ``make views`` built every view of both levels, and
+  every own check passed except the boundary comparison, which stands in
+  the pending list.
 * ``make signoff`` from an empty build folder on commit 3bcd2b8 (runs
-  tile-19 and top-28): both levels were built from the RTL to GDS and the
-  tile's ``signoff run`` ended SIGNOFF PASS. The top's met every limit and
-  failed only on a row of the pending list that its result had made stale.
-  The row was removed, and ``make signoff`` on commit 6425f0d in the same
-  build folder kept every flow stage, ended SIGNOFF PASS on the tile, and
-  passed every check of the top but ``levels`` (see above). It built every
-  view of both levels and passed every own check except the boundary
-  comparison, which stands in the pending list with the tiles' clock
-  window.
+  tile-19 and top-28): both levels were built from the RTL to GDS, and
+  ``make signoff`` on commit b12294f in the same folder ended SIGNOFF PASS
+  on both levels (``runs/top-28.rst``).
 * ``SIGNOFF_RELEASE=1 make signoff`` in a fresh clone of commit dfe2b13
   with an empty build folder (release 1.1): both levels were rebuilt from
   the RTL with the netlists and extractions of tile-12 and top-19,

@@ -105,3 +105,5 @@ top-28,top,grt,1.7,0.0,-10.6,0,,7515.0,51871,3bcd2b8
 top-28,top,route,8.1,,-12.1,0,0,,,3bcd2b8
 top-28,top,final,26.5,0.0,8.0,0,0,7540.7,52146,3bcd2b8
 top-28,top,signoff,26.5,0,8.0,,0,7540.7,52146,b12294f
+top-29,top,final,26.5,0.0,8.0,0,0,7540.7,52146,5f546e2
+top-29,top,signoff,26.5,0,8.0,,0,7540.7,52146,5f546e2

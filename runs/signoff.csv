@@ -23,7 +23,7 @@ fse_top,exceptions,23
 fse_top,hold_slack_ns,0.008
 fse_top,max_delays_ns,3.5
 fse_top,period_ns,1
-fse_top,power_mw,83.5663
+fse_top,power_mw,83.5666
 fse_top,setup_slack_ns,0.02651
 fse_top,synth_cells,36753
 fse_top,timed_endpoints,34354

@@ -18,8 +18,10 @@
 #   - the tile alone, with no driving cell and each tile's pin slew at clk,
 #     gives the mean arrival at its registers after the clk pin.
 # Flat timing (scripts/flat_timing.sh) would give the sum in one session,
-# but its hierarchical read leaves out the resistance of the tile's clk
-# input wire, which put top-28's tiles 4.4 ps early at SS there.
+# but there the tiles' registers came 4.4 ps earlier at SS on top-28 than
+# in the tile alone, where the clk input wire takes 8.3 ps to the first
+# clock buffer; the hierarchical read of the tile's parasitics appears to
+# lose part of that wire's delay.
 # SDC overrides the tile's SDC that the windows are read from, to see the
 # check fail.
 set -euo pipefail

@@ -9,37 +9,22 @@ compute clock on ASAP7. It is hardened as twelve placements of one ring tile
 sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 32-bit AHB-Lite register port.
 
-![Routed top, run top-28](runs/fse_top_route.png)
+![Routed top, run top-29](runs/fse_top_route.png)
 
 ![Routed tile, run tile-19](runs/fse_tile_route.png)
 
 **Status: both levels are signed off on this branch, and release 1.1
-(commit dfe2b13) is the last release.** `make
-signoff` from an empty build folder on commit 3bcd2b8 (runs tile-19 and
-top-28, `runs/top-28.rst`) rebuilt both levels from the RTL to GDS in
-5 h 43 min, and the tile signed off (SIGNOFF PASS, 27 checks). The top's
-sign-off met every limit it reached but failed on the pending row
-`fse_top:slack`, which its own result had made stale, and was stopped in
-its DRC check. With the row removed, `make signoff` on commit 6425f0d in
-the same build folder kept every stage by its content stamps. The tile
-passed again, and the top passed 28 checks (setup +26.5 ps at SS, hold
-+8.0 ps at FF, port registers within 42.7 ps of the mean, DRC, LVS and IR
-drop among them) and failed one, `levels`. Its run had started beside the
-tile's and read the tile's sign-off folder before that run had written
-its report. Commit 026f302 starts the top's sign-off after the tile's, and
-`make signoff` on commit b12294f in the same folder, again with every
-stage kept, ended SIGNOFF PASS on `fse_tile` (27 checks) and on `fse_top`
-(29 checks). A release run fails on an open item, so release 1.2 is not
-made.
-
-Flat timing passes (setup +26.5 ps at SS, hold +3.1 ps at FF), and so do
-the scan shift, floorplan, slice, four-state, synchronizer-skew, latency
-and SLVT checks (second run). Two of the project's own checks miss, and both stand in
-`signoff/pending` with their figures. The boundary comparison finds 662
-tile pins more than 5 ps from flat timing at SS and 179 at FF. Rings 6 to
-11 stand at -30.7 to -23.8 ps at SS against the top's registers, and
-ring 1 at -15.7 ps, outside their window of -15 to +15 ps. Release 1.1 is
-rebuilt from commit dfe2b13 (`runs/release-1.1.rst`).
+(commit dfe2b13) is the last release.** `make signoff` on commit 5f546e2
+(runs tile-19 and top-29, `runs/top-29.rst`) ended SIGNOFF PASS on
+`fse_tile` (27 checks) and on `fse_top` (29 checks). Every own check
+passed except the boundary comparison, which stands in `signoff/pending`:
+659 tile pins more than 5 ps from flat timing at SS and 179 at FF. Every
+tile stands inside the clock offset windows of the tile's SDC (-2.9 to
++11.0 ps at SS, -2.4 to +13.2 ps at FF). The run kept, by their content
+stamps, the stages up to the top's third ECO. These were laid out from an
+empty build folder on commit 3bcd2b8 (top-28). A release run fails on an
+open item, so release 1.2 is not made. Release 1.1 is rebuilt from commit
+dfe2b13 (`runs/release-1.1.rst`).
 
 The top differs from release 1.1 in its register crossing, its floorplan
 and its clock. The tile's RTL is release 1.1's. Its constraints and views
@@ -55,9 +40,11 @@ have changed, and its layout with them.
   buffers stand at the spine's west edge (design review F12), and the
   floorplan check fails any cell in a channel.
 - The tiles hang on a clock branch of their own. The first ECO balances
-  it against the top's registers on the routed extraction, toward offset
-  windows that the tile's SDC states and its port budgets assume. The
-  top's chains are stitched along the tree.
+  it against the top's registers on the routed extraction, and the tile
+  trim sets the offsets again on the extraction of the last route,
+  toward windows that the tile's SDC states and its port budgets assume.
+  `scripts/tile_window.sh` checks them on the final database. The top's
+  chains are stitched along the tree.
 - The tile's views carry the SDC's derates in their check arcs, as tables
   over the data pin's slew, and bound the slews at the tile's pins.
 - The flow's routed sessions read the extraction before the SDC, so the
@@ -70,10 +57,9 @@ is unchanged since 3090cdc.
 
 ## Targets and results
 
-Figures at the slow corner (SS, 0.63 V, 100 C) unless stated, from the
-two `make signoff` runs of tile-19 and top-28 described above (commits
-3bcd2b8 and 6425f0d). Runs are recorded in `runs/`, with their
-commits in `runs/runs.csv`.
+Figures at the slow corner (SS, 0.63 V, 100 C) unless stated, from
+`make signoff` on commit 5f546e2 (runs tile-19 and top-29). Runs are
+recorded in `runs/`, with their commits in `runs/runs.csv`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -83,34 +69,34 @@ commits in `runs/runs.csv`.
 | tile static IR drop | 0.5% | 0.089% (VSS), 0.08% (VDD), fed at the tile's M5 pins | tile-19 |
 | tile power, TT, workload test | | 2.731 mW | tile-19 |
 | tile die area | at most 8,470 um2 | 8,468.2 um2 (130.14 x 65.07 um), 38,077 cells | tile-19 |
-| top setup at 1.0 GHz, sign-off | WNS >= 0 | +26.5 ps | top-28 |
-| top hold, sign-off | >= 0 | +8.0 ps at FF, +13.4 ps at TT | top-28 |
-| top pin slew | 320 ps | 0 pins over at any corner | top-28 |
-| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 42.7 / 39.8 / 38.4 ps at SS / TT / FF, 0 of 275 over / 53.7 ps | top-28 |
-| top detailed route | no marker | none (2 after the first ECO's route, none after the second and third) | top-28 |
-| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-28 |
-| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-28 |
-| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.371% / 0.784%, fed at 55 VDD and 110 VSS points | top-28 |
-| top power, TT, workload test | | 83.57 mW, tiles and SRAMs from their stated figures (an estimate) | top-28 |
-| top die area | at most 187,600 um2 | 187,528.1 um2 | top-28 |
-| flat timing, setup SS / hold FF | >= 0 | +26.5 ps (the gap interpolator's `rotor_outer_a[19]`) / +3.1 ps (inside ring 5's tile) | `scripts/flat_timing.sh`, top-28 |
-| tiles' clock against the top's registers, SS / FF | -15 to +15 ps / -10 to +30 ps | -30.7 to -2.5 ps (rings 1 and 6 to 11 outside) / -10.2 to +0.2 ps (ring 1 outside), MISS | top-28's final stage |
-| boundary comparison, tile views against flat timing | within 5 ps | 662 of 3,811 pins over at SS, 179 of 3,819 at FF, MISS | `scripts/boundary_compare.sh`, top-28 |
-| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,082 to 2,083 on 8 to 10, 108 on 11 | `scripts/scan_shift.sh --level top`, top-28 |
-| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,753 / 52,146 (6,355 flops and clock gates) | top-28 |
-| placed cells in all | about 432,000 | 509,070 (12 x 38,077 + 52,146) | tile-19, top-28 |
-| substep time | at most 150 cycles | 147 cycles | bench `workload`, top-28 |
-| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload`, top-28 |
-| read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh`, top-28 |
-| `hresetn` or `rst_n` alone around an access, with synchronizer skew | nothing performed again, an access during `rst_n` and in the first cycle after it answered ERROR, the next access answered | passes: 12 tries of each `hresetn` row and 840 `rst_n` tries, 4,871 of 9,686 synchronizer changes one cycle late; fails on the RTL before the mend | `scripts/sync_skew.sh`, top-28 |
-| SLVT share, tile / top's own logic | at most 25% | 5.4% / 1.2% | `scripts/slvt_share.py`, tile-19 and top-28 |
-| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-28 |
+| top setup at 1.0 GHz, sign-off | WNS >= 0 | +26.5 ps | top-29 |
+| top hold, sign-off | >= 0 | +8.0 ps at FF, +13.4 ps at TT | top-29 |
+| top pin slew | 320 ps | 0 pins over at any corner | top-29 |
+| top clock spread at port registers / clock slew at TT | 50 ps / 60 ps | 42.7 / 39.8 / 38.4 ps at SS / TT / FF, 0 of 275 over / 53.7 ps | top-29 |
+| top detailed route | no marker | none | top-29 |
+| top LVS | clean | clean (metal and vias traced to the pins; the kit has no LVS deck) | top-29 |
+| top DRC, kit's deck | clean | passes on the 387 of 1,935 windows that the run drew | top-29 |
+| top static IR drop, VDD / VSS | 1.5% of the 2% | 1.371% / 0.784%, fed at 55 VDD and 110 VSS points | top-29 |
+| top power, TT, workload test | | 83.57 mW, tiles and SRAMs from their stated figures (an estimate) | top-29 |
+| top die area | at most 187,600 um2 | 187,528.1 um2 | top-29 |
+| flat timing, setup SS / hold FF | >= 0 | +26.5 ps (the gap interpolator's `rotor_outer_a[19]`) / +3.1 ps (inside ring 5's tile) | `scripts/flat_timing.sh`, top-29 |
+| tiles' clock against the top's registers, SS / FF | -15 to +15 ps / -10 to +30 ps | -2.9 to +11.0 ps / -2.4 to +13.2 ps | `scripts/tile_window.sh`, top-29 |
+| boundary comparison, tile views against flat timing | within 5 ps | 659 of 3,811 pins over at SS, 179 of 3,819 at FF, MISS | `scripts/boundary_compare.sh`, top-29 |
+| scan shift, top's twelve chains | pass | SCAN PASS, 5,922 to 5,928 flops on chains 0 to 7, 2,082 to 2,083 on 8 to 10, 108 on 11 | `scripts/scan_shift.sh --level top`, top-29 |
+| top's own cells, synthesis / routed | 32,000 planned (limits); 16,000 in the requirements | 36,753 / 52,146 (6,355 flops and clock gates) | top-29 |
+| placed cells in all | about 432,000 | 509,070 (12 x 38,077 + 52,146) | tile-19, top-29 |
+| substep time | at most 150 cycles | 147 cycles | bench `workload`, top-29 |
+| step time, six substeps | at most 1000 cycles | 888 cycles | bench `workload`, top-29 |
+| read-to-write latency L | at most 20, odd, equal in all banks | 17 in all four banks | `scripts/latency.sh`, top-29 |
+| `hresetn` or `rst_n` alone around an access, with synchronizer skew | nothing performed again, an access during `rst_n` and in the first cycle after it answered ERROR, the next access answered | passes: 12 tries of each `hresetn` row and 840 `rst_n` tries, 4,871 of 9,686 synchronizer changes one cycle late; fails on the RTL before the mend | `scripts/sync_skew.sh`, top-29 |
+| SLVT share, tile / top's own logic | at most 25% | 5.4% / 1.2% | `scripts/slvt_share.py`, tile-19 and top-29 |
+| bench mutants, top: all / control | 85% of 30 / 70% of 20 | 30 of 30 / 19 of 20 | top-29 |
 | bench mutants, tile: all / control | 85% of 30 / 70% of 20 | 28 of 30 / 17 of 20 | tile-19 |
-| bench coverage, lines / branches | 90% | 99.6% / 99.1% (top), 100% / 100% (tile) | top-28, tile-19 |
-| four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh`, top-28 |
+| bench coverage, lines / branches | 90% | 99.6% / 99.1% (top), 100% / 100% (tile) | top-29, tile-19 |
+| four-state check, no control output unknown after reset | pass | XCHECK PASS | `scripts/four_state.sh`, top-29 |
 | scan shift, tile's four chains | pass | SCAN PASS, 987 to 988 flops a chain | `scripts/scan_shift.sh`, tile-19 |
 | slice registers within 1 um of their sites | 369 registers | all on their sites (0.000 um) | `scripts/check_slices.py`, tile-19 |
-| floorplan, top: no cell in the channels between tiles | pass | pass | `scripts/check_floorplan.py`, top-28 |
+| floorplan, top: no cell in the channels between tiles | pass | pass | `scripts/check_floorplan.py`, top-29 |
 
 The top's `signoff` run ran every check in both modes. In func the top's
 scan inputs are not timed for setup: `scripts/check_scan_paths.py` proves
@@ -119,17 +105,22 @@ on both netlists that they reach only scan-in pins of flops enabled by
 
 Listed weaknesses:
 
-- The tiles' clock offsets move after the first ECO sets them. Its
-  balance works on the extraction of the detailed route, and in the same
-  ECO its slew step buffers data nets and routes them again. In top-27
-  and top-28 one of them, ring 6's `tout_data[77]`, had coupled 12.4 fF
-  onto the east arm of the tile branch. Once it moved, the arm lost about
-  8 fF and rings 6 to 11 came about 23 ps earlier at SS than the balance
-  had set them, so the east tiles end outside the SS window. A swap-only
-  trim of the branch on the last extraction put rings 6 to 11 back inside
-  both windows in a session on top-27's final database, with setup and
-  hold unchanged; ring 1 stayed 0.7 ps outside at SS. It is not in the
-  flow of this run.
+- The stages from the tree to the third ECO place each tile by the middle
+  of its view's earliest and latest clock-tree arcs, 13.5 ps earlier at
+  SS and 7.6 ps earlier at FF than the mean latency of the tile's
+  registers that its SDC counts from (design review F22). The first
+  ECO's balance therefore aims off the windows' centres. The tile trim
+  and the final report use the measured mean, and on top-29 the trim
+  needed two swaps.
+- The tile trim keeps the ECOs' hold margin. Hold at FF stands at its
+  8 ps margin, so the trim refused five swaps that would have moved
+  ring 3, the latest tile at SS (+11.0 ps), or ring 4 earlier. The stage
+  took 33 minutes, most of it on swaps that its second pass undid. The
+  branch's long nets carry no spacing rule, so a data net's route beside
+  them can still move tiles before the trim; nothing is routed after it.
+- Comments in the flow's stage scripts and in the SDC still tell earlier
+  runs. Cleaning them changes those stages' inputs and lays the top out
+  again, so they are left for the next layout from an empty folder.
 - Six mutants survive, and each changes only when a clock gate opens. The
   bench sees only the ports, may not reach inside the design, and none of
   the six changes a port in any operation that the specification allows.
@@ -149,10 +140,17 @@ Listed weaknesses:
   SS than the flat netlist. It is written at a clock slew of 55 ps where
   the pins see about 48 ps (1.6 ps, a bound). It has no place for the
   resistance of the tile's own port wires, so on weakly driven outputs it
-  is pessimistic for hold at FF and optimistic for setup at SS (ring 1's `cfg_rdata[18]` 14.9 ps pessimistic at FF, ring 10's `cfg_rdata[15]` 12.1 ps optimistic at SS, top-28). Flat
+  is pessimistic for hold at FF and optimistic for setup at SS (ring 1's `cfg_rdata[18]` 14.9 ps pessimistic at FF, ring 10's `cfg_rdata[15]` 12.1 ps optimistic at SS, top-29). Flat
   timing covers those paths. Flat timing and the comparison read each
   tile's parasitics with `read_spef -path`, which drops the coupling on
   the tile's port nodes, so both ground that coupling first.
+- In flat timing the tiles' registers come about 4.4 ps earlier at SS
+  than in the tile alone with the same pin slew (top-28). The clk port's
+  input wire takes 8.3 ps there, and the hierarchical read of the tile's
+  parasitics appears to lose part of it. Paths from the top into a tile
+  would then read up to that much optimistic for setup and pessimistic
+  for hold in flat timing. This was not traced further.
+  `scripts/tile_window.sh` does not use flat timing.
 - The tile is signed off with a BUFx4 driving its 12.7 fF clock pin and
   with one setup and one hold value for each input, measured with a BUFx4
   at the pin (design review F18 and F19). Its views bound the slews at its
@@ -205,9 +203,13 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   input pins on the extraction of the hold ECO's route (`make
   top-eco-tile`, `flow/top/eco_tile.tcl`). The three share their
   procedures (`flow/top/eco_common.tcl`), and their routes and extractions
-  run one script each. `make signoff` on commit c195be8 reran the whole
-  ECO chain with these scripts and wrote databases equal byte for byte to
-  top-19's, then signed off both levels again (`runs/top-19.rst`).
+  run one script each. On the extraction of the third ECO's route, the
+  last route of the flow, the tile trim (`make top-eco-trim`,
+  `flow/top/eco_trim.tcl`) sets the tiles' clock offsets by Vt swaps of
+  the tile branch and of the delay stages ahead of the register tree, and
+  routes nothing. It places each tile by the mean clock latency of the
+  tile's registers, which `make tile-latency` measures on the routed tile
+  (`flow/tile/latency.tcl`).
 - `make views` builds the hand-off views of both levels into
   `build/views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
   SPEF, SDC by mode), reusing the flow's databases where their inputs are
@@ -227,8 +229,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
 - `signoff run signoff/fse_tile.toml` and `signoff run
   signoff/fse_top.toml` are the sign-off runs; `scripts/scan_shift.sh`
   (`--level top` for the top's twelve chains), `scripts/check_scan_paths.py`,
-  `scripts/check_slices.py`, `scripts/check_floorplan.py` and
-  `scripts/flat_timing.sh` are the project's own checks on the layouts.
+  `scripts/check_slices.py`, `scripts/check_floorplan.py`,
+  `scripts/flat_timing.sh`, `scripts/boundary_compare.sh` and
+  `scripts/tile_window.sh` are the project's own checks on the layouts.
 
 ## Contents
 
