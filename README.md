@@ -185,9 +185,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test, the synchronizer-skew resets run
-  and the top's synthesis. In a fresh clone of commit 99c6a01 with an
+  and the top's synthesis. In a fresh clone of commit 27e2b70 with an
   empty HOME and no other job on the machine, `.ci/run` passed 16 checks
-  and failed none in 10.7 minutes (643 s).
+  and failed none in 11.4 minutes (683 s).
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
