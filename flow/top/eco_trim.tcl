@@ -20,8 +20,8 @@ source $::env(TOP_ROOT)/flow/top/tile_latency.tcl
 #     other way. They let a tile whose own path is LVT throughout come later.
 # Two passes of single swaps, each kept only if it scores better:
 #   - spread: the widest corner's spread of the tiles as a share of its
-#     window, then the summed distance below the latest tile (branch points
-#     only, since a reference stage moves every tile alike);
+#     window (branch points only, since a reference stage moves every tile
+#     alike);
 #   - window: the largest distance of a tile from its window's centre as a
 #     share of the half-width, then the sum of the fourth powers of those
 #     distances (every point).
@@ -143,6 +143,28 @@ proc score_with {mode inst twin reference} {
   return $score
 }
 
+# A spread swap must narrow the spread itself; a window swap may also
+# only lower the sum, which pulls every tile toward its centre.
+proc trim_improves {mode a b} {
+  if {$mode eq "spread"} {
+    return [expr {[lindex $a 0] < [lindex $b 0] - 1e-3}]
+  }
+  return [trim_better $a $b]
+}
+proc candidate_order {a b} {
+  if {[trim_better [lindex $a 0] [lindex $b 0]]} {
+    return -1
+  }
+  if {[trim_better [lindex $b 0] [lindex $a 0]]} {
+    return 1
+  }
+  return 0
+}
+
+# Each round scores every swap once and takes the best that improves; a
+# swap that the slack guard refuses is undone, and the next best of the
+# same scores is tried, since nothing else changed. A refused swap is not
+# tried again in the same pass.
 proc trim_pass {mode rounds} {
   global cached_top_mean branch_points reference_points
   set refused {}
@@ -153,39 +175,37 @@ proc trim_pass {mode rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set cached_top_mean [top_mean_arrival clk [registers_under ""]]
     set current [trim_score $mode]
-    set best ""
+    set candidates {}
     foreach point $points {
       lassign $point inst reference
       foreach twin [vt_twins [[$inst getMaster] getName]] {
         if {[dict exists $refused "[$inst getName] [$twin getName]"]} continue
-        set score [score_with $mode $inst $twin $reference]
-        if {$best eq "" || [trim_better $score [lindex $best 0]]} {
-          set best [list $score $inst $twin $reference]
-        }
+        lappend candidates [list [score_with $mode $inst $twin $reference] $inst $twin $reference]
       }
     }
-    if {$best eq ""} {
-      note "$mode: no swap left to try: stop"
+    set kept 0
+    foreach candidate [lsort -command candidate_order $candidates] {
+      lassign $candidate score inst twin reference
+      if {![trim_improves $mode $score $current]} break
+      set from [[$inst getMaster] getName]
+      $inst swapMaster $twin
+      set cached_top_mean ""
+      set lost [slack_kept]
+      if {$lost ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $from]
+        dict set refused "[$inst getName] [$twin getName]" 1
+        note [format "%s: %s from %s to %s refused: %s" $mode [$inst getName] $from [$twin getName] $lost]
+        continue
+      }
+      note [format "%s: %s%s from %s to %s, %.2f, now %s" $mode [$inst getName] \
+        [expr {$reference ? " (reference)" : ""}] $from [$twin getName] [lindex [trim_score $mode] 0] [tile_offset_text]]
+      set kept 1
       break
     }
-    lassign $best score inst twin reference
-    if {![trim_better $score $current]} {
-      note [format "%s: no swap improves on %.2f (best %s to %s, %.2f): stop" $mode [lindex $current 0] \
-        [$inst getName] [$twin getName] [lindex $score 0]]
+    if {!$kept} {
+      note [format "%s: no swap improves on %.2f within the slack guard: stop" $mode [lindex $current 0]]
       break
     }
-    set from [[$inst getMaster] getName]
-    $inst swapMaster $twin
-    set cached_top_mean ""
-    set lost [slack_kept]
-    if {$lost ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $from]
-      dict set refused "[$inst getName] [$twin getName]" 1
-      note [format "%s: %s from %s to %s refused: %s" $mode [$inst getName] $from [$twin getName] $lost]
-      continue
-    }
-    note [format "%s: %s%s from %s to %s, %.2f, now %s" $mode [$inst getName] \
-      [expr {$reference ? " (reference)" : ""}] $from [$twin getName] [lindex [trim_score $mode] 0] [tile_offset_text]]
   }
   set cached_top_mean ""
 }
