@@ -358,6 +358,10 @@ STATUS.HOLD_ACTIVE, write the new values and clear HOLD.
 What was run
 ------------
 
+* ``make signoff`` on commit 708f8a1 in a copy of top-29's build folder,
+  with the faster tile trim, which wrote the same database: every flow
+  stage kept its output, and the sign-off runs and own checks gave the
+  figures of the run below.
 * ``make signoff`` on commit 5f546e2 (runs tile-19 and top-29), in a copy
   of top-28's build folder: the stages of the tile and of the top through
   the third ECO's route were kept by their content stamps, and the tile

@@ -107,3 +107,4 @@ top-28,top,final,26.5,0.0,8.0,0,0,7540.7,52146,3bcd2b8
 top-28,top,signoff,26.5,0,8.0,,0,7540.7,52146,b12294f
 top-29,top,final,26.5,0.0,8.0,0,0,7540.7,52146,5f546e2
 top-29,top,signoff,26.5,0,8.0,,0,7540.7,52146,5f546e2
+top-29,top,signoff,26.5,0,8.0,,0,7540.7,52146,708f8a1

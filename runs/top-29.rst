@@ -121,7 +121,11 @@ against top-28 (``tilebranch_east_trunk`` BUFx8 SLVT to LVT,
     fast range                    -2.6 to +13.1, spread 15.6, window -10 30
 
 The stage took 33.2 minutes. Most of that went on swaps that the window
-pass undid, and on refused swaps, each of which costs a round.
+pass undid, and on refused swaps, each of which cost a round of scoring.
+Commit 708f8a1 scores each round once, tries the swaps best first,
+remembers refusals within a pass, and keeps a spread swap only if it
+narrows the spread. On the same inputs it took 13.6 minutes and wrote a
+``5_13_eco.odb`` equal byte for byte to this one (below).
 
 Sign-off
 --------
@@ -194,3 +198,23 @@ Not done
   runs. Cleaning them changes those stages' inputs, so it waits for the
   next layout from an empty folder.
 * A spacing rule on the branch's long nets was not tried.
+
+Second run, with the faster trim
+--------------------------------
+
+``make top-eco-trim`` on the trim of commit 708f8a1, in a copy of this
+run's build folder, took 13.6 minutes. It made the same two swaps and
+wrote ``5_13_eco.odb`` and the tile report equal byte for byte to this
+run's (``cmp``). A first start of it was stopped by an edit of the stage's
+script during the run (STA-0341, incomplete command), and was started
+again. ``make signoff`` on commit 708f8a1 then ran from 21:54 to 22:51 UTC
+(``SIGNOFF_TILE_CORES=12``). Every flow stage was kept by its content
+stamps, ``6_final`` and ``6_gds`` included. The tile's and the top's
+sign-off runs ended SIGNOFF PASS (27 and 29 checks) with the figures
+above, and the own checks ended as above::
+
+    signoff: 1 missed: boundary-compare
+
+The tile window read -2.9 to +11.0 ps at SS and -2.4 to +13.2 ps at FF,
+flat timing +26.5 / +3.1 ps, and the boundary comparison 659 and 179 pins
+over 5 ps.

@@ -14,7 +14,7 @@ sequencer, the air-gap interpolator, the flux-linkage and torque sums and a
 ![Routed tile, run tile-19](runs/fse_tile_route.png)
 
 **Status: both levels are signed off on this branch, and release 1.1
-(commit dfe2b13) is the last release.** `make signoff` on commit 5f546e2
+(commit dfe2b13) is the last release.** `make signoff` on commit 708f8a1
 (runs tile-19 and top-29, `runs/top-29.rst`) ended SIGNOFF PASS on
 `fse_tile` (27 checks) and on `fse_top` (29 checks). Every own check
 passed except the boundary comparison, which stands in `signoff/pending`:
@@ -58,7 +58,8 @@ is unchanged since 3090cdc.
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) unless stated, from
-`make signoff` on commit 5f546e2 (runs tile-19 and top-29). Runs are
+`make signoff` on commit 708f8a1 (runs tile-19 and top-29), equal to
+those of the first such run, on commit 5f546e2. Runs are
 recorded in `runs/`, with their commits in `runs/runs.csv`.
 
 | target | limit | measured | run, commit |
@@ -115,7 +116,8 @@ Listed weaknesses:
 - The tile trim keeps the ECOs' hold margin. Hold at FF stands at its
   8 ps margin, so the trim refused five swaps that would have moved
   ring 3, the latest tile at SS (+11.0 ps), or ring 4 earlier. The stage
-  took 33 minutes, most of it on swaps that its second pass undid. The
+  takes about 14 minutes, most of it in timing each swap of a delay stage
+  ahead of the register tree, which moves every register. The
   branch's long nets carry no spacing rule, so a data net's route beside
   them can still move tiles before the trim; nothing is routed after it.
 - Comments in the flow's stage scripts and in the SDC still tell earlier
