@@ -187,9 +187,9 @@ platform), Yosys, Verilator, Icarus Verilog and KLayout.
   four-state check, the latency check and its self-test, the SLVT
   self-test, the scan-input check's self-test, the tile flow through placement, the early sign-off checks,
   the floorplan check with its self-test, the synchronizer-skew resets run
-  and the top's synthesis. In a fresh clone of commit 27e2b70 with an
+  and the top's synthesis. In a fresh clone of commit 437ff30 with an
   empty HOME and no other job on the machine, `.ci/run` passed 16 checks
-  and failed none in 11.4 minutes (683 s).
+  and failed none in 12.6 minutes (757 s).
 - `make bench` runs the top-level bench under `signoff`.
 - `make cases` regenerates the bench's expected data from the reference
   model.
