@@ -116,9 +116,7 @@ Listed weaknesses:
 - The tile trim keeps the ECOs' hold margin. Hold at FF stands at its
   8 ps margin, so the trim refused five swaps that would have moved
   ring 3, the latest tile at SS (+11.0 ps), or ring 4 earlier. The stage
-  takes about 14 minutes, most of it in timing each swap of a delay stage
-  ahead of the register tree, which moves every register. The
-  branch's long nets carry no spacing rule, so a data net's route beside
+  took 13.6 minutes on top-29's inputs. The branch's long nets carry no spacing rule, so a data net's route beside
   them can still move tiles before the trim; nothing is routed after it.
 - Comments in the flow's stage scripts and in the SDC still tell earlier
   runs. Cleaning them changes those stages' inputs and lays the top out
