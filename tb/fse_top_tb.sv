@@ -1437,6 +1437,36 @@ module fse_top_tb;
     compare_final_mesh();
   endtask
 
+  // HRESETN ALONE DURING A HELD WRITE
+  // The step whose current word is transfer number transfer_target runs. An NU_INIT write, held because the step
+  // is in flight, waits for it, and hresetn comes `delay` hclk cycles after the write was pushed, well before the
+  // step ends. The write must be dropped: its transfer ends with hresetn, and once the step's result (number
+  // result_target) is presented, NU_INIT still reads its old value. The clk end sees the write's request and
+  // hresetn through two-flop synchronizers, so the request is withdrawn 2.5 x delay ns, rounded to whole clk
+  // cycles, after it arrived: 30 cycles for 12, 32 or 33 for 13 and 35 for 14. Tries at 12 and 14 withdraw it
+  // after an even and an odd number of cycles in the engine's wait.
+  task automatic held_write_cut(input int transfer_target, input int result_target, input int delay,
+                                input logic [31:0] data);
+    int seq;
+    logic [31:0] nu_before;
+    string label;
+    label = $sformatf("hresetn %0d hclk cycles after a held write", delay);
+    nu_before = nu_init_shadow;
+    wait_stream(0, transfer_target, 2 * LONGEST_STEP + 800, {"the step with ", label});
+    clk_wait(step_length() / 8);
+    ahb_push(make_cmd(NU_INIT_ADDR, 1'b1, data), seq);
+    hclk_wait(delay);
+    #0.2;
+    hresetn = 1'b0;
+    hclk_wait(HRESETN_WIDTH);
+    #0.2;
+    hresetn = 1'b1;
+    if (rsp_code[seq % RESPONSE_SLOTS] != DROPPED)
+      fail({"held write completed although hresetn came in its wait states: ", label});
+    wait_stream(1, result_target, 2 * LONGEST_STEP, {"the result of the step with ", label});
+    expect_read(NU_INIT_ADDR, nu_before, {"NU_INIT after the step, with ", label});
+  endtask
+
   task automatic test_resets();
     int seq;
     int transfer_base;
@@ -1446,7 +1476,6 @@ module fse_top_tb;
     logic [31:0] data;
     logic [1:0] code;
     int waits;
-    logic [31:0] nu_before;
     if (n_steps < 3)
       fatal("resets case needs at least three steps");
     run_setup();
@@ -1501,20 +1530,7 @@ module fse_top_tb;
     // hresetn alone during a held write, which is dropped
     first_step = 1;
     later_step = 2;
-    nu_before = nu_init_shadow;
-    wait_stream(0, transfer_base + first_step + 1, 2 * LONGEST_STEP + 800, "the first step with hresetn");
-    clk_wait(step_length() / 8);
-    ahb_push(make_cmd(NU_INIT_ADDR, 1'b1, 32'h2222), seq);
-    hclk_wait(12);
-    #0.2;
-    hresetn = 1'b0;
-    hclk_wait(HRESETN_WIDTH);
-    #0.2;
-    hresetn = 1'b1;
-    if (rsp_code[seq % RESPONSE_SLOTS] != DROPPED)
-      fail("held write completed although hresetn came in its wait states");
-    wait_stream(1, result_base + first_step + 1, 2 * LONGEST_STEP, "the step with hresetn");
-    expect_read(NU_INIT_ADDR, nu_before, "NU_INIT after a held write cut by hresetn");
+    held_write_cut(transfer_base + first_step + 1, result_base + first_step + 1, 12, 32'h2222);
 
     // hresetn alone, then a write in the first hclk cycle after it
     wait_stream(0, transfer_base + later_step + 1, 2 * LONGEST_STEP + 800, "the second step with hresetn");
@@ -1534,6 +1550,10 @@ module fse_top_tb;
     if (rsp_code[seq % RESPONSE_SLOTS] != OKAY)
       fail($sformatf("write in the first hclk cycle after hresetn answered %s", code_name(rsp_code[seq % RESPONSE_SLOTS])));
     expect_read(NU_INIT_ADDR, 32'h3333, "NU_INIT written in the first cycle after hresetn");
+
+    // hresetn alone during a held write again, 13 and 14 hclk cycles after the write
+    held_write_cut(transfer_base + later_step + 2, result_base + later_step + 2, 13, 32'h4444);
+    held_write_cut(transfer_base + later_step + 3, result_base + later_step + 3, 14, 32'h5555);
 
     // the last result left waiting through the mesh read, then lost to rst_n
     wait_stream(2, result_base + n_steps - 1, n_steps * (LONGEST_STEP + 400) + 2000, "the results after the resets");
