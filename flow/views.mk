@@ -8,8 +8,8 @@
 VIEWS_BUILD     ?= build/views
 VIEWS_TILE_FROM ?= $(TILE_BUILD)
 VIEWS_TOP_FROM  ?= $(TOP_BUILD)
-VIEWS_TILE_RUN  ?= tile-19
-VIEWS_TOP_RUN   ?= top-29
+VIEWS_TILE_RUN  ?= tile-20
+VIEWS_TOP_RUN   ?= top-30
 VIEWS_THREADS   := 2
 
 VIEWS_WORK  = $(VIEWS_BUILD)/work
