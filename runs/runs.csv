@@ -108,3 +108,7 @@ top-28,top,signoff,26.5,0,8.0,,0,7540.7,52146,b12294f
 top-29,top,final,26.5,0.0,8.0,0,0,7540.7,52146,5f546e2
 top-29,top,signoff,26.5,0,8.0,,0,7540.7,52146,5f546e2
 top-29,top,signoff,26.5,0,8.0,,0,7540.7,52146,708f8a1
+tile-20,tile,final,12.1,0.0,3.1,0,0,5142.5,38077,9542d78
+tile-20,tile,signoff,6.1,0,3.1,,0,5142.5,38077,bde1b62
+top-30,top,final,26.5,0.0,8.0,0,0,7540.7,52146,9542d78
+top-30,top,signoff,26.5,0,8.0,,0,7540.7,52146,bde1b62
